@@ -1,0 +1,344 @@
+.. ============================================================================
+.. interface.rst : ports, words, registers and behaviour of SFSCHED
+.. ============================================================================
+
+======================================
+SFSCHED interface specification
+======================================
+
+1. Function
+===========
+
+SFSCHED orders the 1,024 subfields (32 x 32) of one deflection field of a
+variable-shaped-beam mask writer so that resist heating stays low. Charge
+records arrive on the west link and are summed per subfield. Once the record
+that carries field end has been summed, the block repeats one pick after
+another: every unwritten subfield with a non-zero shot count gets a predicted
+peak temperature, the lowest one is sent east as a pick word, and the picked
+subfield's 5 x 5 neighbourhood is heated by the kernel and stamped with the
+current model time. Model time then advances by the picked subfield's shot
+count. The field ends when no candidate remains, and one end word is sent.
+
+Loading and ordering alternate. No record is accepted while a field is being
+ordered or while the memories are cleared, because the memories hold exactly
+one field.
+
+2. Ports
+========
+
+All ports are listed below. Data ports are registered at the block edge.
+
+.. table:: Ports
+
+   =============== ===== ===== ========= ==========================================
+   Port            Dir   Width Clock     Use
+   =============== ===== ===== ========= ==========================================
+   ``chg_valid``   in    1     core_clk  record valid
+   ``chg_ready``   out   1     core_clk  record accepted when high with chg_valid
+   ``chg_data``    in    48    core_clk  charge record (section 3.1)
+   ``pick_valid``  out   1     core_clk  pick word valid
+   ``pick_ready``  in    1     core_clk  word taken when high with pick_valid
+   ``pick_data``   out   32    core_clk  pick word (section 3.2)
+   ``ring_in``     in    8     ring_clk  byte from the previous block of the ring
+   ``ring_out``    out   8     ring_clk  byte to the next block of the ring
+   ``ring_shift``  in    1     ring_clk  shift the ring by one byte
+   ``ring_commit`` in    1     ring_clk  hand the frame to the core
+   ``ring_busy``   out   1     ring_clk  shift and commit are ignored while high
+   ``core_clk``    in    1               core clock, 144 MHz (6.944 ns)
+   ``ring_clk``    in    1               ring clock, 25 MHz (40 ns), asynchronous
+   ``core_rst_n``  in    1     async     core reset, active low
+   ``ring_rst_n``  in    1     async     ring reset, active low
+   ``test_mode``   in    1     static    1 in scan test, 0 in operation
+   ``scan_en``     in    1     static    1 while scan chains shift
+   ``scan_in``     in    8     core_clk  scan chain inputs
+   ``scan_out``    out   8     core_clk  scan chain outputs
+   =============== ===== ===== ========= ==========================================
+
+Both links use valid/ready handshakes. A word moves on a rising edge of
+``core_clk`` where valid and ready are both high. A valid word is held stable
+until it moves. ``chg_ready`` may rise and fall whether or not ``chg_valid``
+is high.
+
+The port timing budgets are given in the table below as delays outside the
+block, counted from the clock at the registers.
+
+.. table:: Port budgets
+
+   ======================================= ======== ==========
+   Ports                                   Input    Output
+   ======================================= ======== ==========
+   chg_valid, chg_data, chg_ready          2.8 ns   2.8 ns
+   pick_valid, pick_data, pick_ready       3.5 ns   3.5 ns
+   ring_in, ring_shift, ring_commit,
+   ring_out, ring_busy                     18 ns    18 ns
+   ======================================= ======== ==========
+
+3. Words
+========
+
+3.1 Charge record
+-----------------
+
+The charge record has the fields below. Reserved bits are ignored.
+
+.. table:: Charge record (chg_data)
+
+   ========= ============ ===============================================
+   Bits      Field        Meaning
+   ========= ============ ===============================================
+   [47]      field_end    last record of the field
+   [46:34]   reserved     ignored
+   [33:24]   index        subfield index {y[4:0], x[4:0]}
+   [23:16]   shots        shot count to add
+   [15:0]    charge       charge to add
+   ========= ============ ===============================================
+
+The record that carries ``field_end`` is summed like every other record.
+Records to one subfield add up. The sums saturate at 1,048,575 (20 bits) for
+charge and 4,095 (12 bits) for shots, so at least 16 records fit in one
+subfield before either sum saturates. A field that ends with no subfield of
+non-zero shot count is empty.
+
+3.2 Pick word
+-------------
+
+A pick word carries one picked subfield. The last word of every field is an
+end word, which carries the number of pick words that went before it in the
+same field.
+
+.. table:: Pick word (pick_data)
+
+   ========= =========== ===================================================
+   Bits      Field       Meaning
+   ========= =========== ===================================================
+   [31]      end         0 in a pick word, 1 in the end word
+   [30:26]   reserved    0
+   [25:10]   peak        predicted peak temperature (pick word), else 0
+   [9:0]     index       picked subfield {y, x} (pick word), else 0
+   ========= =========== ===================================================
+
+In the end word, bits [30:11] are 0 and bits [10:0] hold the pick count of
+the field (0 to 1,024). An empty field sends the end word alone, with count 0.
+
+4. Configuration
+================
+
+4.1 Frame
+---------
+
+The configuration is one frame of 182 bytes held in the register ring. The
+ring is a shift register of 182 byte registers, ring byte 0 next to
+``ring_in`` and ring byte 181 driving ``ring_out``. Each rising edge of
+``ring_clk`` with ``ring_shift`` high and ``ring_busy`` low moves every byte
+one place towards ``ring_out`` and loads ``ring_in`` into ring byte 0. The
+master sends frame byte 0 first, so after 182 shifts frame byte j sits in
+ring byte 181 - j. Multi-byte fields are little-endian.
+
+.. table:: Frame layout
+
+   ============= ======================================================
+   Frame bytes   Content
+   ============= ======================================================
+   0 to 127      decay table, entry e (0 to 63) in bytes 2e and 2e + 1
+   128 to 177    kernel, weight k (0 to 24) in bytes 128 + 2k, 129 + 2k
+   178 to 179    kself
+   180           tshift in bits [2:0]; bits [7:3] spare
+   181           spare
+   ============= ======================================================
+
+Kernel weight k belongs to the offset (dy, dx) with k = 5 (dy + 2) + (dx + 2)
+and dy, dx from -2 to 2, dy along y. Spare bits are shifted through the ring
+and have no other effect.
+
+4.2 Commit and copies
+---------------------
+
+A rising edge of ``ring_clk`` with ``ring_commit`` high and ``ring_busy`` low
+commits the frame. If ``ring_shift`` is high on the same edge, the byte
+shifts first and the commit takes the frame that holds it. ``ring_busy`` is
+high from the next edge until the core has taken the frame and the
+four-phase handshake between the two clocks is idle again, which takes at
+most 8 ``ring_clk`` cycles while both clocks run and the core is out of
+reset. While ``ring_busy`` is high, ``ring_shift`` and ``ring_commit`` are
+ignored and the ring holds its bytes, so the core copies a stable frame.
+
+The core copies the committed frame into a pending copy within a few core
+cycles, in any phase of the field. The pending copy becomes the active copy
+when no field is being ordered and no record of the next field has been
+accepted yet. A frame committed while a field loads or is ordered therefore
+applies from the next field on, and the last frame committed before a field's
+first record applies to the whole field. Two commits before a field starts
+leave the later frame active.
+
+The core accepts the first record of a field only while it holds an active
+configuration (the configured flag). A frame that is pending when the first
+record is accepted becomes active no later than that record. Where the copy
+of a frame and a field's first record fall on the same core cycle, the frame
+applies from the next field. Once a field's first record has been accepted,
+the field is loaded and ordered to its end with the active configuration,
+whatever the ring does meanwhile.
+
+5. Ordering
+===========
+
+5.1 Stored state
+----------------
+
+Each subfield has the state below. The memory clear sets all of it to zero.
+
+.. table:: Subfield state
+
+   =========== ======= ==================================================
+   Name        Bits    Meaning
+   =========== ======= ==================================================
+   q           20      summed charge, saturating
+   s           12      summed shot count, saturating
+   T           14      temperature, saturating
+   W           1       written: picked in this field
+   stamp       17      model time of the last update, time bits [21:5]
+   =========== ======= ==================================================
+
+Model time ``now`` counts shots in 22 bits and is 0 at the start of each
+field. A field holds at most 1,024 x 4,095 shots, so ``now`` never wraps.
+``n = now[21:5]`` is the 17-bit time that stamps use.
+
+5.2 Predicted peak
+------------------
+
+Each pick evaluates every subfield with W = 0 and s > 0, using the state at
+the start of the pick:
+
+.. code-block:: none
+
+   k     = min((n >> tshift) - (stamp >> tshift), 63)
+   Tdec  = (T * (decay[k] + 1)) >> 16
+   heat  = (q * kself) >> 20
+   peak  = min(Tdec + heat, 65535)
+
+The decay factor is (decay[k] + 1) / 65,536, so 0xFFFF keeps a temperature
+exactly and 0x0000 clears it. The decay step count k is taken from the
+shifted times, so the steps of successive updates of one subfield add up to
+the steps of the whole elapsed time and are never lost to rounding.
+
+The pick is the candidate with the lowest peak. Equal peaks go to the lower
+subfield index. If there is no candidate, the field ends.
+
+5.3 Update
+----------
+
+After a pick of subfield (py, px) with charge qp and shot count sp, every
+neighbour (py + dy, px + dx) with dy, dx from -2 to 2 that lies inside the
+field is updated, written or not, the picked subfield included:
+
+.. code-block:: none
+
+   k      = min((n >> tshift) - (stamp >> tshift), 63)
+   Tdec   = (T * (decay[k] + 1)) >> 16
+   T'     = min(Tdec + ((qp * w[dy][dx]) >> 20), 16383)
+   stamp' = n
+   W'     = W or (dy = 0 and dx = 0)
+
+Neighbours outside the field are skipped. Then ``now`` advances by sp. q and
+s do not change during ordering.
+
+5.4 Timing of the loop
+----------------------
+
+With ``pick_ready`` high, consecutive words of one field are at most 300 core
+cycles apart, and the first word of a field comes at most 300 core cycles
+after the handshake of its field-end record. The order output holds four
+words, and the loop stalls only when all four are waiting, so ``pick_ready``
+held low loses no word and changes no result.
+
+After the end word has been queued, the memories are cleared (256 cycles)
+and loading of the next field may start.
+
+5.5 Loading rate
+----------------
+
+The loader accepts one record per cycle while consecutive records go to
+different banks, and one every two cycles in a run of records into one bank.
+The bank of subfield (y, x) is {y[0], x[0]}.
+
+6. Resets
+=========
+
+Each reset is asynchronous at the pin and active low. ``core_rst_n`` is
+taken into the core domain through a synchronizer that asserts and releases
+on ``core_clk`` edges, so no core register sees a reset edge near its clock.
+``ring_rst_n`` asserts the ring domain at once and releases it on a
+``ring_clk`` edge; it reaches the core domain through a synchronizer of the
+first kind. In scan test (``test_mode`` = 1) the synchronizers are bypassed.
+
+.. table:: Minimum reset lengths
+
+   ============== ================================ ================================
+   Reset          Minimum low time                 Clocks that must run
+   ============== ================================ ================================
+   core_rst_n     8 core_clk cycles                core_clk
+   ring_rst_n     4 ring_clk cycles                ring_clk and core_clk
+   both           each its own minimum             both
+   ============== ================================ ================================
+
+The core reset's length covers the two-stage synchronizer and the clearing
+of every core pipeline. The ring reset's length covers the core's
+synchronizer, the clearing of the configured flag and the fall of the core's
+acknowledge, so the handshake is idle when the ring leaves reset. At
+power-up both resets are asserted with both clocks running.
+
+.. table:: What a reset of one domain does
+
+   ============== ============================================================
+   Reset          Effect
+   ============== ============================================================
+   core_rst_n     Clears the loader, sequencer, lanes, argmin, updater and
+                  order output. Words not yet taken are lost. After release
+                  all eight memories are cleared (256 cycles) before
+                  ``chg_ready`` can rise. The pending and active copies and
+                  the configured flag are kept, so the first record after the
+                  clear is accepted without a new commit. A commit under way
+                  completes after the reset ends.
+   ring_rst_n     Clears the ring's handshake state and forces ``ring_busy``
+                  high until the ring is out of reset and the handshake is
+                  idle. Through the core's synchronizer it clears the
+                  configured flag and any pending frame not yet active. The
+                  ring bytes and the active copy are kept. A field whose
+                  first record was accepted is loaded and ordered to its end
+                  with the active configuration; the next field waits for a
+                  commit.
+   ============== ============================================================
+
+While the logic behind a port is in reset, the port takes no transfer:
+``chg_ready`` and ``pick_valid`` are low during a core reset and
+``ring_busy`` is high during a ring reset.
+
+7. Meeting cases
+================
+
+The table below gives the outcome wherever requests can meet on one
+address or resource.
+
+.. table:: Outcomes where requests meet
+
+   ============================================= ==============================================
+   Case                                          Outcome
+   ============================================= ==============================================
+   records to one subfield, back to back         summed with saturation; the order is free,
+                                                 since the saturated sum does not depend on it
+   a field ending and the next starting on one   the memory clear lies between them; the new
+   subfield                                      field starts from zero
+   commit while a field loads                    copied within 8 ring cycles; applies from the
+                                                 next field
+   commit while a field is ordered               as above; the field finishes unchanged
+   two commits before a field's first record     the later frame is active
+   ring_shift or ring_commit while busy          ignored
+   ring_shift and ring_commit on one edge        shift, then commit of the shifted frame
+   pick_ready low                                up to four words wait; the loop then stalls;
+                                                 no word is lost or reordered
+   equal peaks                                   lower subfield index first
+   update write and scan read on one memory      never meet: each bank reads all neighbours of
+                                                 an update before the first write returns
+   core reset in any phase                       section 6
+   ring reset in any phase, in each cycle of     section 6; a commit after the ring leaves
+   the handshake                                 reset is taken normally
+   ============================================= ==============================================
