@@ -308,9 +308,11 @@ power-up both resets are asserted with both clocks running.
                   commit.
    ============== ============================================================
 
-While the logic behind a port is in reset, the port takes no transfer:
-``chg_ready`` and ``pick_valid`` are low during a core reset and
-``ring_busy`` is high during a ring reset.
+While the logic behind a port is in reset, the port takes no transfer.
+``chg_ready`` and ``pick_valid`` are low from the second ``core_clk`` edge
+after ``core_rst_n`` falls, when the synchronized reset takes effect, until
+the memory clear has ended. ``ring_busy`` is high from the fall of
+``ring_rst_n`` until the ring is out of reset and the handshake is idle.
 
 7. Meeting cases
 ================

@@ -1,0 +1,593 @@
+.. ============================================================================
+.. spec.rst : design plan of SFSCHED, floorplan and clocking
+.. ============================================================================
+
+=============================
+SFSCHED design specification
+=============================
+
+1. Design
+=========
+
+SFSCHED is built as one flat level, ``sfsched``, for IHP SG13G2 at 144 MHz
+(6.944 ns) at the slow corner (1.08 V, 125 C, 5% OCV), with hold also met at
+the fast corner. It contains eight RM_IHPSG13_1P_256x32_c2_bm_bist SRAMs and
+about 31,000 placed cells (estimate), and one netlist is delivered in two
+outline revisions, a0 and b0. The ports, words, configuration frame and
+ordering rules are given in the SFSCHED interface specification and are not
+repeated here.
+
+The 1,024 subfields are held in four banks, interleaved 2 x 2 by the low bits
+of y and x. Each bank has a charge RAM and a thermal RAM behind its bank port,
+and each bank port feeds one predictor lane. A pick is one pass over the
+field. The field sequencer sweeps the 256 bank addresses, each lane computes
+the predicted peak of the subfields in its bank and keeps the lowest, and the
+argmin unit takes the lowest of the four lanes. The pick goes to the order
+output and to the kernel updater, which sends the picked subfield's
+neighbours back through the bank ports. The lanes then compute the heated
+temperatures and write them back.
+
+The units are listed below with their planned sizes. These are planning
+estimates and will be replaced by the figures of the first synthesis.
+
+.. table:: Units and planned sizes
+
+   ========================  ================  =========  ========  ===========
+   Unit                      Module            Instances  Flops     Other cells
+   ========================  ================  =========  ========  ===========
+   Field loader              field_loader      1          200       500
+   Bank port                 bank_port         4          600       1,000
+   Predictor lane            predictor_lane    4          1,800     11,200
+   Decay table lookup        decay_lookup      1          64        1,400
+   Argmin unit               argmin_unit       1          120       400
+   Kernel updater            kernel_updater    1          150       600
+   Field sequencer           field_sequencer   1          60        200
+   Order output              order_output      1          150       100
+   Register ring             config_ring       1          1,456     100
+   Configuration copies      config_shadow     1          2,920     100
+   Total                                                  7,520     15,600
+   ========================  ================  =========  ========  ===========
+
+The clock tree, the scan enable tree, the hold cells at the SRAM inputs,
+repair buffers and tie cells add about 7,000 cells after synthesis. SRAMs,
+clock gates, the test clock mux and the synchronizers are instantiated only
+through the wrappers ``sram_256x32``, ``clock_gate``, ``clock_mux``,
+``sync_2ff`` and ``reset_sync``.
+
+The lane count is the parameter ``LANES``, planned at 4. With 2 lanes, lane 0
+serves banks 0 and 2 and lane 1 serves banks 1 and 3, alternating cycle by
+cycle (section 3).
+
+2. Pipeline
+===========
+
+A scan read and a neighbour read take the same path through the bank port and
+the lane. The stages are listed below, from the request register in the bank
+port to the lane's output.
+
+.. table:: Bank port and lane stages
+
+   ======  ==========  ============================================================
+   Stage   Registers   Work
+   ======  ==========  ============================================================
+   1       request     address, enable and write of both macros
+   2       SRAM        read access
+   3       capture     ``charge_word`` and ``thermal_word``, placed at the macro
+                       pins
+   4       step        shifted stamp difference clamped to 63, candidate test (W =
+                       0 and s > 0)
+   5       factor      decay factor from ``decay_lookup``, operands chosen for a
+                       scan (q and kself) or an update (qp and the weight)
+   6       partial     partial products of T x (D + 1) and of the heat term, split
+                       on the multiplier's bytes
+   7       product     decayed temperature and heat
+   8       result      saturating sum, a 16-bit peak in a scan or a 14-bit
+                       temperature in an update
+   9       minimum     lane minimum of {peak, index} in a scan, or the write-back
+                       word in an update
+   ======  ==========  ============================================================
+
+The arithmetic is that of the SFSCHED interface specification, sections 5.2
+and 5.3. The decay table is read from the active copy through four 16-bit
+64:1 read ports in ``decay_lookup``, one per lane. The lane minimum and the
+argmin unit carry {valid, peak, index, charge, shots}, so the picked
+subfield's charge and shot count reach the updater and the sequencer with the
+pick. Comparing {peak, index} sends equal peaks to the lower index in any
+visit order. The argmin unit reduces four lane minima to two and then to one
+and registers the pick, three stages in all.
+
+The kernel updater issues the neighbours of a pick in nine slots. In slot s
+each bank receives the neighbour at row s / 3 and column s mod 3 of its 3 x 3
+grid of offsets. The 25 neighbours thus split 9, 6, 6 and 4 over the banks,
+and all banks are served in the same nine cycles. Neighbours outside the field
+are skipped. A neighbour's write-back leaves the lane at stage 9, at least
+nine cycles after its read request. Each bank has therefore issued all its
+update reads before its first write returns. An assertion in the bank port
+checks that a read and a write never share a port cycle.
+
+3. Pick loop
+============
+
+The loop cannot be pipelined across picks, because each scan needs every
+write of the previous update. One pick interval is therefore a scan, two
+pipeline drains and the update. The cycles allotted with four lanes are given
+below.
+
+.. table:: Pick loop budget, four lanes
+
+   ========================================================  ======
+   Step                                                      Cycles
+   ========================================================  ======
+   Scan, 256 reads in each bank                              256
+   Drain of the bank ports and lanes                         10
+   Argmin, four to two to one, and pick register             3
+   Neighbour generation and broadcast to the banks           2
+   Update reads, at most 9 in each bank                      9
+   Update drain and last write                               9
+   Time advance and start of the next scan                   1
+   Total                                                     290
+   ========================================================  ======
+
+The total leaves 10 cycles to the bound in section 5.4 of the SFSCHED
+interface specification. The first word of a field follows the handshake of
+its field-end record by the record's read-modify-write, the scan, the drain,
+the argmin and the order output's register, about 275 cycles. A full field of
+1,024 picks takes 1,024 x 290 cycles, about 2.06 ms. These figures assume
+``pick_ready`` high. The order output holds four words and the loop stalls
+only when all four wait. The workload run of the testbench measures both
+figures as ``pick_interval`` and ``first_pick``.
+
+With 2 lanes the scan takes 512 cycles. In an update each lane reads all
+neighbours in one of its banks and then those in the other, up to 9 and 6, so
+the writes to the first bank start only after its reads. The interval is then
+553 to 557 cycles, and both bounds become 560 cycles.
+
+4. Loading
+==========
+
+The field loader takes up to one record per cycle, decodes it and passes it,
+registered, to the bank port of its bank. The saturating adders and the
+forwarding sit in each bank port next to its charge RAM, so no
+read-modify-write loop crosses the die. A record is read, summed with the
+captured word and written back, which occupies two port cycles. A run of
+records into one bank is therefore accepted at one every two cycles, and
+records that alternate between banks at one per cycle.
+
+A record read while an earlier write to the same subfield is still in flight
+takes the sum of that write instead of the stale word. The forwarding state
+is cleared with the memory clear, so a new field never merges with the sums
+of the previous one.
+
+One record per subfield (1,024 records) loads in 1,024 to 2,048 cycles, at
+most 14.2 us, which is under 1% of the time needed to order the field.
+
+5. Memories
+===========
+
+Each bank holds 256 subfields. Subfield (y, x) lies in bank {y[0], x[0]} at
+bank address {y[4:1], x[4:1]}. The wrapper ``sram_256x32`` ties A_DLY to 1,
+as the macro's datasheet requires, ties off the BIST inputs and writes full
+words. The word layouts are given below. The widths and saturation of the
+fields are those of the SFSCHED interface specification, section 5.1.
+
+.. table:: Memory words
+
+   ============  =========  ========================================
+   Memory        Bits       Content
+   ============  =========  ========================================
+   charge        [31:12]    q, summed charge
+   charge        [11:0]     s, summed shot count
+   thermal       [31:18]    T, temperature
+   thermal       [17]       W, written flag
+   thermal       [16:0]     stamp, model time bits [21:5]
+   ============  =========  ========================================
+
+A scan reads both macros of all four banks at one address per cycle. After
+the end word of a field the sequencer clears the eight macros, writing zero
+to each of the 256 addresses. The register ring and the two configuration
+copies are flip-flops, because a commit copies the whole frame in one cycle
+and the four lanes read the decay table and the kernel in parallel.
+
+6. Clocks and modes
+===================
+
+The block has two clocks, ``core_clk`` at 6.944 ns and ``ring_clk`` at 40 ns,
+asynchronous to each other. Only the register ring and its half of the
+handshake run on ``ring_clk``. They reach it through the test clock mux
+(``clock_mux``), which selects ``core_clk`` when ``test_mode`` is 1. All scan
+chains therefore shift on the core clock pin. Clock gates (``clock_gate``,
+cell sg13g2_slgcp_1) gate the ring's shift and the loads of the pending and
+active copies.
+
+The three timing modes are listed below. They carry the same names in the
+constraint files and in the sign-off configuration.
+
+.. table:: Timing modes
+
+   =========  ==========  ========  ==========  ======================================
+   Mode       test_mode   scan_en   core_clk    ring_clk
+   =========  ==========  ========  ==========  ======================================
+   func       0           0         6.944 ns    40 ns
+   shift      1           1         40 ns       not defined, the mux selects
+                                                ``core_clk``
+   capture    1           0         40 ns       not defined
+   =========  ==========  ========  ==========  ======================================
+
+In func mode the two clocks are timed apart. Each crossing path has a
+maximum delay of one ``core_clk`` period and no hold check. In shift and
+capture mode the ring ports are timed against ``core_clk``.
+
+6.1 Crossings
+-------------
+
+The crossings between the domains are listed below.
+
+.. table:: Clock-domain crossings
+
+   ====================  =========  =========  ========================================================
+   Signal                From       To         Scheme
+   ====================  =========  =========  ========================================================
+   commit request        ring_clk   core_clk   two-stage synchronizer
+   acknowledge           core_clk   ring_clk   two-stage synchronizer
+   ring bytes            ring_clk   core_clk   qualified, copied through a clock gate whose enable
+                                               comes from the request synchronizer
+   core_rst_n            pin        core_clk   reset synchronizer, assertion and release on core_clk
+                                               edges
+   ring_rst_n            pin        core_clk   reset synchronizer, assertion and release on core_clk
+                                               edges
+   ring_rst_n            pin        ring_clk   reset synchronizer, assertion at once and release on a
+                                               ring_clk edge
+   test_mode, scan_en    pin        both       static
+   ====================  =========  =========  ========================================================
+
+A commit raises a request level in the ring domain. The core copies the frame
+bits in use (1,443 of 1,456) into the pending copy once the synchronized
+request arrives, and raises the acknowledge. The ring drops its request when
+it sees the acknowledge, and the core drops the acknowledge when it sees the
+request fall. ``ring_busy`` stays high until the acknowledge has fallen, and
+the ring ignores shifts meanwhile, so its bytes are stable while they are
+copied. With two-stage synchronizers at both ends the handshake takes about
+six ``ring_clk`` cycles (estimate), within the limit of section 4.2 of the
+SFSCHED interface specification.
+
+The ring bytes stop moving at the commit edge, which also launches the
+request. The copy takes them at least two ``core_clk`` edges after the
+request reaches the first synchronizer stage, so the one-period bound on the
+byte paths leaves at least one ``core_clk`` period of margin.
+
+In capture mode both domains run on ``core_clk``, and the crossing paths
+become ordinary paths of one clock with setup and hold checks. The ring's
+tree is built apart from the core's, behind the mux, so these paths need hold
+repair. The flow therefore repairs hold in all three modes, and sign-off
+times all three at the slow and the fast corner.
+
+7. Resets
+=========
+
+Each reset pin is asynchronous and active low. The synchronizers that take
+the resets into the two domains are listed below. Each is a ``reset_sync``
+of two stages, bypassed when ``test_mode`` is 1 so that the pins act
+directly in scan test.
+
+.. table:: Reset synchronizers
+
+   ============  ==========  ================================  ================================
+   Reset         Domain      Assertion                         Release
+   ============  ==========  ================================  ================================
+   core_rst_n    core_clk    on a core_clk edge, two stages    on a core_clk edge, two stages
+   ring_rst_n    core_clk    on a core_clk edge, two stages    on a core_clk edge, two stages
+   ring_rst_n    ring_clk    at once                           on a ring_clk edge, two stages
+   ============  ==========  ================================  ================================
+
+In the core domain both resets are synchronized in assertion as well as in
+release (``ASYNC_ASSERT`` = 0), so a reset acts only on ``core_clk`` edges.
+This protects core state that must keep working through a reset, namely the
+configured flag that feeds ``chg_ready`` and the clock-gate enable of the
+active copy. An asynchronous assertion near a clock edge could corrupt
+either. A ring reset discards the frame in any case, because the configured
+flag is cleared and a new commit is needed, so the ring domain asserts its
+reset at once.
+
+The core keeps running for two ``core_clk`` edges after ``core_rst_n``
+falls. A record or pick word that moves on those edges is lost with the
+reset, as are the words not yet taken. After the release the core's first
+active edge is the third ``core_clk`` edge, and the memory clear follows.
+
+The configured flag gates only the first record of a field. A field whose
+first record has been accepted is loaded and ordered to its end with the
+active configuration, even if a ring reset clears the flag meanwhile, and the
+next field waits for a commit. The effects of each reset and the minimum
+reset lengths are those of the SFSCHED interface specification, section 6.
+The lengths include the two synchronizer stages in assertion.
+
+8. Floorplan
+============
+
+8.1 Core size
+-------------
+
+Utilization counts placed cells and macros over the core. Placed cells
+include scan flops, the trees, hold and repair buffers and ties, and exclude
+fill. Synthesis leaves out the scan flop swap (sg13g2_sdfrbpq_1 at 63.5 um2
+against 49.0 um2), the trees, the hold cells and the ties, so the trial core
+is sized from the first synthesis as follows. ::
+
+   core area = (1.3 x synthesized cell area + 0.396 mm2) / 0.50
+   width     = 1.7 x height
+
+The 0.396 mm2 is the area of the eight macros (8 x 416.64 x 118.78 um). The
+width is rounded up to whole sites (0.48 um) and the height to whole rows
+(3.78 um). The die lies 20.16 um outside the core on every side, a multiple
+of both track pitches. The outline is fixed from the placed area of the first
+full pass, at RTL freeze. The planning figures give the core below.
+
+.. table:: Core size from the planning figures
+
+   ========================  ====================  ==================================
+   Quantity                  Value                 Basis
+   ========================  ====================  ==================================
+   Synthesized cell area     0.546 mm2             estimate
+   Placed cell area          0.710 mm2             estimate, 1.3 x synthesized
+   Macro area                0.396 mm2             macro LEF
+   Core area                 2.214 mm2             formula above, rounded
+   Core height               1,141.6 um            sqrt(2.212 mm2 / 1.7), 302 rows
+   Core width                1,939.2 um            1.7 x height
+   Die                       1,979.5 x 1,181.9 um  core and two margins
+   Utilization               about 50%             (0.710 + 0.396) / 2.214
+   ========================  ====================  ==================================
+
+8.2 Macro rows
+--------------
+
+The macros stand in two rows along the north and south core edges. All
+signal pins of the macro lie on one long edge. The north row is placed R0
+and the south row MX, so that all pin edges face the central band. The north
+row holds banks 0 and 1 and the south row banks 2 and 3. From the west end a
+row holds the charge RAM and the thermal RAM of its west bank, the central
+gap, then the thermal RAM and the charge RAM of its east bank. The two macros
+of a bank stand 10.08 um apart.
+
+A row therefore needs 1,666.6 um of macros, two gaps of 10.08 um and a
+central gap of at least 80 um, 1,766.7 um in all. At the ratio of 1.7 the
+core stays that wide while the placed cell area is at least 0.522 mm2
+(synthesized area 0.401 mm2). Below that the width is held at 1,766.7 um,
+which raises the aspect ratio within about 1.7:1, and the figure is
+recorded. With the planned width of 1,939.2 um the central gap is 252.5 um.
+
+8.3 Central band
+----------------
+
+The logic lies in the band between the rows, 904 um high in a0. Each lane
+sits against the pin edges of its bank's two macros, with its capture
+registers at the pins (section 10.1). The loader sits at the west edge and
+the order output at the east edge. The argmin unit, the kernel updater, the
+decay lookup and the configuration copies sit in the middle, and the ring by
+the north gap. Clock, reset and scan pins enter through the south gap and the
+ring pins through the north gap.
+
+The band and the gaps hold 1.818 mm2 of the a0 core, so the cells fill about
+39% of the area free of macros (estimate). The macros block Metal1 to Metal4,
+so signals that cross a row use Metal5 or pass through the gap.
+
+8.4 Revision b0
+---------------
+
+Revision b0 removes a full-width strip from the north edge, so that the same
+netlist reaches 55% utilization. Its core has the a0 row count x 50/55,
+rounded to whole rows. The north macro row moves down by the height of the
+strip, and the south row and the other edges stay in place. The b0 figures
+follow.
+
+.. table:: Revision b0 from the planning figures
+
+   ======================  ====================  ==================================
+   Quantity                Value                 Basis
+   ======================  ====================  ==================================
+   Core height             1,039.5 um            302 x 50/55, 275 rows
+   Strip removed           102.1 um              27 rows
+   Die                     1,979.5 x 1,079.8 um  core and two margins
+   Utilization             54.9%                 (0.710 + 0.396) / 2.016
+   Central band            802 um                1,039.5 - 2 x 118.78 um
+   Free area filled        44%                   0.710 / (2.016 - 0.396)
+   ======================  ====================  ==================================
+
+8.5 Pins
+--------
+
+The pins are placed by side as listed below. The west and east pins are
+centred on the central band of b0, which also lies inside the band of a0, so
+the same coordinates are legal in both revisions. In die coordinates that
+band runs from 138.9 um to 940.9 um above the south edge, and the 50 west
+pins at a pitch of 5.04 um span 247 um of it. The south and north pins are
+centred on the central gap at a pitch of 3.84 um. The south pins keep their
+x and y in both revisions, and the north pins keep their x and move down with
+the north edge. The pin comparison script checks that the west, east and
+south pins of both layouts are identical.
+
+.. table:: Pins by side
+
+   =======  ================================================  ======  ========
+   Side     Pins                                              Count   Layer
+   =======  ================================================  ======  ========
+   west     chg_valid, chg_ready, chg_data[47:0]              50      Metal3
+   east     pick_valid, pick_ready, pick_data[31:0]           34      Metal3
+   north    ring_in[7:0], ring_out[7:0], ring_shift,          19      Metal4
+            ring_commit, ring_busy
+   south    core_clk, ring_clk, core_rst_n, ring_rst_n,       22      Metal4
+            test_mode, scan_en, scan_in[7:0], scan_out[7:0]
+   =======  ================================================  ======  ========
+
+9. Power grid
+=============
+
+Signals route on Metal1 to Metal5. The grid is listed below. TopMetal2 is
+left to the chip.
+
+.. table:: Power grid
+
+   ==========  ===========  ========================================================
+   Layer       Direction    Use
+   ==========  ===========  ========================================================
+   Metal1      horizontal   followpins on the row rails (0.44 um)
+   Metal5      horizontal   straps 2.0 um wide, one VDD and one VSS every 75.6 um,
+                            across the core
+   Metal5      horizontal   over each macro, straps 2.0 um wide, one VDD and one VSS
+                            every 23.52 um
+   TopMetal1   vertical     straps 2.2 um wide, one VDD and one VSS every 75.6 um,
+                            which are the block's supply pins
+   ==========  ===========  ========================================================
+
+The Metal1 rails join the TopMetal1 straps through via stacks where they
+cross, and the Metal5 straps share current between the TopMetal1 straps. Each
+macro has VDD! pins over the 38.8 um next to its pin edge, VDDARRAY! pins over
+the remaining 73.3 um and VSS! pins over its full height, all upright on
+Metal4. The macro straps, a fifth of the macro height apart, cross all three
+groups and join the TopMetal1 straps above. VDD! and VDDARRAY! are both on
+VDD.
+
+Static IR drop is at most 2% of the supply on each rail. The limit is the
+block's share of the chip's, so the drop is judged from feeds where the
+chip's TopMetal2 straps cross the block's TopMetal1 straps, not along whole
+straps.
+
+9.1 IR estimate
+---------------
+
+The estimate below takes all eight macros read on each cycle, as in a scan,
+and a TopMetal1 strap fed at one end only, without help from the Metal5
+straps. The macro figure is the read energy of the macro's typical Liberty
+(26.0 pJ), and the logic figure is an estimate, mostly the clock of about
+3,000 ungated registers with their tree.
+
+.. table:: IR estimate at the typical corner
+
+   ============================  ============  ====================================
+   Item                          Value         Basis
+   ============================  ============  ====================================
+   SRAM reads                    30 mW         8 x 26.0 pJ x 144 MHz
+   Logic                         25 mW         estimate
+   Current                       46 mA         55 mW at 1.2 V
+   Current density               20.7 mA/mm2   over the 2.214 mm2 core
+   TopMetal1 strap current       1.79 mA       75.6 um x 1,141.6 um of core
+   TopMetal1 strap resistance    10.9 ohm      0.021 ohm/sq x 1,141.6 um / 2.2 um
+   Drop along the strap          9.7 mV        I x R / 2, fed at one end
+   Drop along a Metal1 rail      0.03 mV       75.6 um between straps, 0.135 ohm/sq
+   Drop in a via stack           1.0 mV        11.8 uA through one cut a level
+   Total                         10.8 mV       0.9% of 1.2 V, against 2%
+   ============================  ============  ====================================
+
+10. Clock tree
+==============
+
+The tree keeps the IHP fanout limit of 8, so leaf clusters hold at most eight
+sinks. The core tree has about 6,000 sinks and the ring tree about 1,460,
+which gives about 1,070 clock buffers over five and four levels (estimate).
+``scan_en`` gets a buffer tree of the same size.
+
+The SRAM clock pins hang on the register tree next to their capture
+registers rather than on a separate macro tree, and their arrival follows
+those registers. Useful skew may advance an SRAM's clock, which helps both its
+read path and its input hold, and never delays it. Advancing it costs setup
+at the SRAM inputs, where several nanoseconds are free.
+
+10.1 SRAM read path
+-------------------
+
+The SRAM read path runs from the macro's clock to its capture register. Its
+budget at the slow corner is given below.
+
+.. table:: SRAM read path, slow corner
+
+   ====================================================  ==========
+   Item                                                  ns
+   ====================================================  ==========
+   Clock period                                          6.944
+   Setup uncertainty                                     -0.200
+   Clock to output, 5.19 ns with 5% late derate          -5.450
+   Capture register setup, sg13g2_sdfrbpq_1              -0.300
+   Left for the output load and the wire                 0.994
+   ====================================================  ==========
+
+The 5.19 ns holds for a 0.1 ns clock slew and 10 fF of load, and grows to
+5.25 ns at 34 fF. The capture registers therefore stay within about 150 um
+of the macro pins, and nothing but the wire lies between pin and register.
+
+10.2 SRAM input hold
+--------------------
+
+The macro inputs need 0.85 to 0.91 ns of hold at the slow corner and about
+0.39 ns at the fast corner, at the slews expected here. The registers that
+drive them launch in about 0.37 and 0.17 ns, and each input needs added
+delay. The shortfall is given below.
+
+.. table:: Hold at the SRAM inputs
+
+   ==================================  ============  ============
+   Item                                slow, ns      fast, ns
+   ==================================  ============  ============
+   Hold requirement                    0.91          0.39
+   Hold uncertainty                    0.05          0.05
+   Clock to output, 5% early derate    -0.35         -0.16
+   Shortfall                           0.61          0.28
+   sg13g2_dlygate4sd3_1 delay          0.58 to 0.71  0.24 to 0.32
+   ==================================  ============  ============
+
+One delay cell is thus needed on each timed input, with a buffer where one
+falls short. Each macro has 43 timed inputs (8 address, 32 data, A_MEN,
+A_WEN and A_REN), so about 350 delay cells are planned. A_BM, A_DLY and the
+BIST inputs are constant and have no hold check.
+
+11. Scan
+========
+
+Scan is full. After the floorplan all flops become sg13g2_sdfrbpq_1, and
+after global placement the flops are stitched by location into eight chains,
+``scan_in[i]`` to ``scan_out[i]``. No chain mixes the two domains, so no
+lockup latch is needed, and no chain ends on the first stage of a
+synchronizer. The clock gates are sg13g2_slgcp_1 with ``scan_en`` on the test
+enable, and the gated clocks run while the chains shift. Flops without a
+functional reset have RESET_B tied high.
+
+The chains are listed below. The ring domain holds about 1,460 flops and the
+core domain about 6,060 (estimate), so the core chains are longer than the
+average of 940.
+
+.. table:: Scan chains
+
+   ========  ============  ====================
+   Chains    Domain        Flops each
+   ========  ============  ====================
+   0 to 5    core_clk      about 1,010
+   6 and 7   ring_clk      about 730
+   ========  ============  ====================
+
+Shift runs at 25 MHz on ``core_clk``, so loading the longest chain takes
+1,010 x 40 ns, about 40 us a pattern (estimate). The scan shift simulation
+passes a pattern through each of the eight chains.
+
+12. Planned figures
+===================
+
+The main planned figures are collected below with their basis. Each will be
+replaced by its measured figure, with the run that made it.
+
+.. table:: Planned figures
+
+   ==============================  ======================  ========================
+   Figure                          Planned                 Basis
+   ==============================  ======================  ========================
+   Placed cells                    31,000                  estimate
+   Flops                           7,520                   estimate
+   Placed cell area                0.710 mm2               estimate
+   Core, a0                        1,939.2 x 1,141.6 um    estimate, section 8.1
+   Core, b0                        1,939.2 x 1,039.5 um    estimate, section 8.4
+   Pick interval                   290 cycles              section 3
+   Field end to first pick         about 275 cycles        section 3
+   SRAM read path margin           0.99 ns                 Liberty, section 10.1
+   Hold cells at the SRAM inputs   about 350               Liberty, section 10.2
+   Clock buffers                   about 1,070             estimate
+   Power, typical corner           55 mW                   estimate
+   Static IR drop                  10.8 mV (0.9%)          estimate
+   Longest scan chain              about 1,010             estimate
+   Shift time per pattern          about 40 us             estimate
+   ==============================  ======================  ========================
