@@ -1,0 +1,51 @@
+# ==============================================================================
+# flow.sdc : implementation constraints, test controls left free
+# ==============================================================================
+
+set constraints_dir [file dirname [file normalize [info script]]]
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+# Both clocks run at their functional periods. test_mode and scan_en carry no
+# case analysis, so core_clk also reaches the ring registers through the clock
+# mux and the scan data pins stay timed: hold is then repaired for the
+# functional, shift and capture paths in one pass.
+set core_period 6.944
+set ring_period 40.0
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+
+# ------------------------------------------------------------------------------
+# Interfaces and resets
+# ------------------------------------------------------------------------------
+
+set ring_port_clock ring_clk
+set ring_port_period $ring_period
+source $constraints_dir/interfaces.sdc
+source $constraints_dir/resets.sdc
+
+# ------------------------------------------------------------------------------
+# Scan enable
+# ------------------------------------------------------------------------------
+
+# scan_en reaches every scan flop and clock gate. It is timed as an input on
+# core_clk with the scan ports' budget, so that its buffer tree is built to the
+# core period. It changes a whole test clock period away from any capture
+# edge, so its hold check is dropped.
+set_input_delay {*}$core_arrival -max $core_scan_budget [get_ports scan_en]
+set_input_delay {*}$core_arrival -min 0.0 [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+# With test_mode free, every register behind the ring clock mux is also clocked
+# by core_clk, so each path between the clocks is timed a second time from
+# core_clk to core_clk at the core period, with its hold check (the capture
+# mode's paths). The ring_clk halves would add ring port budgets to core_clk
+# captures that cannot occur, so they are cut here; func.sdc bounds them.
+set_false_path -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -from [get_clocks core_clk] -to [get_clocks ring_clk]
