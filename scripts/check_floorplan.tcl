@@ -1,0 +1,428 @@
+# ==============================================================================
+# check_floorplan.tcl : placed layout against the floorplan and scan targets
+# ==============================================================================
+
+# Run by openroad -exit. Words by environment: DEF (the placed layout), REV
+# (a0 or b0) and FLOW_CONFIG (the flow's settings, whose keep-outs, routing
+# layers and grid are held to the targets too). Each rule prints PASS or FAIL
+# with its figure; any FAIL ends with exit 1.
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $sram_lef
+read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_def $::env(DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set failures 0
+
+# The flow's settings that the rules below hold
+set file [open $::env(FLOW_CONFIG)]
+set settings {}
+foreach line [split [read $file] \n] {
+  if {[regexp {^export\s+(\w+)\s*\+?=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $file
+foreach name {MACRO_PLACE_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER PDN_TCL} {
+  if {![dict exists $settings $name]} {
+    error "$::env(FLOW_CONFIG) sets no $name"
+  }
+}
+
+proc um {value} {
+  expr {double($value) / $::dbu}
+}
+
+proc verdict {rule passed text} {
+  puts [format "%-4s %-22s %s" [expr {$passed ? "PASS" : "FAIL"}] $rule $text]
+  if {!$passed} {
+    incr ::failures
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+# Utilization targets of the two outlines, with the band in which a placed
+# layout may lie before the clock tree and hold buffers are in
+set utilization_target [dict get {a0 50.0 b0 55.0} $::env(REV)]
+set utilization_low [expr {$utilization_target - 10.0}]
+set utilization_high [expr {$utilization_target + 2.0}]
+set least_central_gap 80.0
+set least_margin 20.0
+set scan_master sg13g2_sdfrbpq_1
+set chains_by_domain {core {0 1 2 3 4 5} ring {6 7}}
+set chain_spread 0.10
+lassign [dict get $settings MACRO_PLACE_HALO] keepout_x keepout_y
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+set margins [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$core yMin] - [$die yMin]}]] \
+  [um [expr {[$die xMax] - [$core xMax]}]] [um [expr {[$die yMax] - [$core yMax]}]]]
+verdict outline [expr {[tcl::mathfunc::min {*}$margins] >= $least_margin}] \
+  [format "core %.2f x %.2f um, aspect %.3f, margins %s um" $core_width $core_height \
+    [expr {$core_width / $core_height}] [lmap margin $margins { format %.2f $margin }]]
+
+# ------------------------------------------------------------------------------
+# Utilization
+# ------------------------------------------------------------------------------
+
+set cell_area 0
+set macro_area 0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {![$master isFiller] && ![string match *fill* [$master getName]] && ![string match *decap* [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+    lappend cells $inst
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+verdict utilization [expr {$utilization >= $utilization_low && $utilization <= $utilization_high}] \
+  [format "%.1f%% (cells %.0f um2, macros %.0f um2; %s target %.0f%%, allowed %.0f to %.0f%% before the tree)" \
+    $utilization $cell_area $macro_area $::env(REV) $utilization_target $utilization_low $utilization_high]
+
+# ------------------------------------------------------------------------------
+# Macro rows
+# ------------------------------------------------------------------------------
+
+set row_faults {}
+set placed {}
+foreach inst $macros {
+  set name [$inst getName]
+  if {![regexp {u_bank(\d)\.u_(charge|thermal)_ram\.} $name -> bank kind]} {
+    lappend row_faults "$name belongs to no bank"
+    continue
+  }
+  dict set placed $bank $kind $inst
+}
+set slot_order {north {0 charge 0 thermal 1 thermal 1 charge} south {2 charge 2 thermal 3 thermal 3 charge}}
+set gaps {}
+if {[llength $macros] != 8} {
+  lappend row_faults "[llength $macros] macros, not 8"
+} else {
+  dict for {row slots} $slot_order {
+    set orientation [dict get {north R0 south MX} $row]
+    set lefts {}
+    set rights {}
+    foreach {bank kind} $slots {
+      if {![dict exists $placed $bank $kind]} {
+        lappend row_faults "no $kind RAM in bank $bank"
+        continue
+      }
+      set inst [dict get $placed $bank $kind]
+      set box [$inst getBBox]
+      if {[$inst getOrient] ne $orientation} {
+        lappend row_faults "[$inst getName] is [$inst getOrient], not $orientation"
+      }
+      set edge_gap [expr {$row eq "north" ? [um [expr {[$core yMax] - [$box yMax]}]] : [um [expr {[$box yMin] - [$core yMin]}]]}]
+      if {$edge_gap < 0 || $edge_gap >= 3.78} {
+        lappend row_faults "[$inst getName] stands [format %.2f $edge_gap] um off the $row core edge"
+      }
+      lappend lefts [$box xMin]
+      lappend rights [$box xMax]
+    }
+    if {[llength $lefts] == 4} {
+      if {$lefts ne [lsort -integer $lefts]} {
+        lappend row_faults "the $row row is out of order"
+      }
+      set gap [um [expr {[lindex $lefts 2] - [lindex $rights 1]}]]
+      lappend gaps [format %.2f $gap]
+      if {$gap < $least_central_gap} {
+        lappend row_faults "the $row central gap is [format %.2f $gap] um"
+      }
+    }
+  }
+}
+verdict macro_rows [expr {![llength $row_faults]}] \
+  [expr {[llength $row_faults] ? [join $row_faults {; }] : "north R0 banks 0 and 1, south MX banks 2 and 3, central gaps $gaps um"}]
+
+# ------------------------------------------------------------------------------
+# Keep-outs
+# ------------------------------------------------------------------------------
+
+set intruders {}
+set dx [expr {round($keepout_x * $dbu)}]
+set dy [expr {round($keepout_y * $dbu)}]
+foreach macro $macros {
+  set box [$macro getBBox]
+  set x0 [expr {[$box xMin] - $dx}]
+  set y0 [expr {[$box yMin] - $dy}]
+  set x1 [expr {[$box xMax] + $dx}]
+  set y1 [expr {[$box yMax] + $dy}]
+  foreach inst $cells {
+    set cell [$inst getBBox]
+    if {[$cell xMin] < $x1 && [$cell xMax] > $x0 && [$cell yMin] < $y1 && [$cell yMax] > $y0} {
+      lappend intruders [$inst getName]
+    }
+  }
+}
+verdict keepouts [expr {![llength $intruders]}] \
+  "[llength $intruders] cells within $keepout_x x $keepout_y um of a macro [lrange $intruders 0 3]"
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+proc side_of {name} {
+  switch -regexp -- $name {
+    {^chg_} { return west }
+    {^pick_} { return east }
+    {^ring_(in|out|shift|commit|busy)} { return north }
+    default { return south }
+  }
+}
+
+set pin_faults {}
+set pin_count 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set side [side_of $name]
+  set layers [dict get {west Metal3 east Metal3 north {Metal2 Metal4} south {Metal2 Metal4}} $side]
+  set bpins [$bterm getBPins]
+  if {![llength $bpins]} {
+    lappend pin_faults "$name has no pin"
+    continue
+  }
+  foreach bpin $bpins {
+    foreach box [$bpin getBoxes] {
+      incr pin_count
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni $layers} {
+        lappend pin_faults "$name on $layer"
+      }
+      set on_side [dict get [dict create \
+        west [expr {[$box xMin] == [$die xMin]}] east [expr {[$box xMax] == [$die xMax]}] \
+        south [expr {[$box yMin] == [$die yMin]}] north [expr {[$box yMax] == [$die yMax]}]] $side]
+      if {!$on_side} {
+        lappend pin_faults "$name is not on the $side edge"
+      }
+    }
+  }
+}
+verdict pins [expr {![llength $pin_faults]}] \
+  [expr {[llength $pin_faults] ? [join [lrange $pin_faults 0 5] {; }] : "$pin_count pins on their sides and layers"}]
+
+# ------------------------------------------------------------------------------
+# Scan flops and chains
+# ------------------------------------------------------------------------------
+
+# The clock port that reaches a register, through buffers, inverters, clock
+# gates and the functional input of the test clock mux
+proc clock_port {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return open
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver {}
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return undriven
+    }
+    switch -glob -- [[$driver getMaster] getName] {
+      *lgcp* { set iterm [$driver findITerm CLK] }
+      *mux2* { set iterm [$driver findITerm A0] }
+      *buf* - *inv* { set iterm [$driver findITerm A] }
+      default { return [$driver getName] }
+    }
+  }
+  return deep
+}
+
+# The register or port that drives a net, through buffers
+proc source_of {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return {none {}}
+    }
+    if {[string match *buf* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm A] getNet]
+      continue
+    }
+    return [list cell $driver]
+  }
+  return {none {}}
+}
+
+set flops {}
+set other_registers {}
+foreach register [all_registers -cells] {
+  set inst [sta::sta_to_db_inst $register]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match *lgcp* [$master getName]]} continue
+  if {[$master getName] eq $scan_master} {
+    lappend flops $inst
+  } else {
+    lappend other_registers "[$inst getName] ([$master getName])"
+  }
+}
+verdict scan_flops [expr {![llength $other_registers] && [llength $flops]}] \
+  "[llength $flops] $scan_master, [llength $other_registers] other registers [lrange $other_registers 0 3]"
+
+# Walk each chain back from its scan output through the scan data pins
+set stitched [expr {[llength $flops] && [[lindex $flops 0] findITerm SCD] ne "NULL" &&
+  [[[lindex $flops 0] findITerm SCD] getNet] ne "NULL"}]
+if {!$stitched} {
+  verdict scan_chains 1 "not stitched yet in this layout"
+} else {
+  set chain_faults {}
+  set seen {}
+  set lengths {}
+  dict for {domain chains} $chains_by_domain {
+    foreach chain $chains {
+      set out [$block findBTerm "scan_out\[$chain\]"]
+      lassign [source_of [$out getNet]] kind inst
+      set members {}
+      while {$kind eq "cell"} {
+        if {[[$inst getMaster] getName] ne $scan_master} {
+          lappend chain_faults "chain $chain passes [$inst getName]"
+          break
+        }
+        set members [linsert $members 0 $inst]
+        lassign [source_of [[$inst findITerm SCD] getNet]] kind inst
+      }
+      if {$kind ne "port" || $inst ne "scan_in\[$chain\]"} {
+        lappend chain_faults "chain $chain does not start at scan_in\[$chain\]"
+      }
+      dict set lengths $domain $chain [llength $members]
+      foreach member $members {
+        set name [$member getName]
+        if {[dict exists $seen $name]} {
+          lappend chain_faults "$name is in chains [dict get $seen $name] and $chain"
+        }
+        dict set seen $name $chain
+        set port [clock_port $member]
+        set member_domain [dict get {core_clk core ring_clk ring} $port]
+        if {$member_domain ne $domain} {
+          lappend chain_faults "$name of the $member_domain domain is in chain $chain"
+        }
+      }
+      if {[llength $members]} {
+        set last [lindex $members end]
+        if {[regexp {\.(first_stage|stages\[0\])(\$|$)} [$last getName]]} {
+          lappend chain_faults "chain $chain ends on the synchronizer stage [$last getName]"
+        }
+      }
+    }
+    set counts [dict values [dict get $lengths $domain]]
+    set mean [expr {double([tcl::mathop::+ {*}$counts]) / [llength $counts]}]
+    foreach count $counts {
+      if {abs($count - $mean) > $chain_spread * $mean + 1} {
+        lappend chain_faults "the $domain chains are uneven: $counts"
+        break
+      }
+    }
+  }
+  set missing [expr {[llength $flops] - [dict size $seen]}]
+  if {$missing} {
+    lappend chain_faults "$missing flip-flops are in no chain"
+  }
+  set summary [lmap {domain chains} $lengths { string cat $domain " " [dict values $chains] }]
+  verdict scan_chains [expr {![llength $chain_faults]}] \
+    [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 5] {; }] : "8 chains, lengths [join $summary {, }]"}]
+}
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+
+# The flow's signal layers, the grid's layers and any wire drawn so far
+set tech [ord::get_db_tech]
+set lowest_signal [dict get $settings MIN_ROUTING_LAYER]
+set highest_signal [dict get $settings MAX_ROUTING_LAYER]
+set top_signal [[$tech findLayer $highest_signal] getRoutingLevel]
+set layer_faults {}
+if {$lowest_signal ni {Metal1 Metal2} || $highest_signal ne "Metal5"} {
+  lappend layer_faults "signals route on $lowest_signal to $highest_signal"
+}
+set grid [read [set file [open [file join [file dirname $::env(FLOW_CONFIG)] [regsub {^\$\(FLOW_SETTINGS\)} [dict get $settings PDN_TCL] {}]]]]]
+close $file
+if {[regexp -line {^\s*add_pdn_\S+.*TopMetal2} $grid]} {
+  lappend layer_faults "the grid draws on TopMetal2"
+}
+foreach net [$block getNets] {
+  set special [expr {[$net getSigType] in {POWER GROUND}}]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {[$box isVia]} continue
+      if {[$layer getName] eq "TopMetal2"} {
+        lappend layer_faults "[$net getName] has a wire on TopMetal2"
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {!$special && $wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_signal} {
+        lappend layer_faults "[$net getName] is routed on [[$shape getTechLayer] getName]"
+        break
+      }
+    }
+  }
+}
+foreach name {VDD VSS} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    lappend layer_faults "no $name pin"
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "TopMetal1"} {
+        lappend layer_faults "a $name pin on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+verdict routing_layers [expr {![llength $layer_faults]}] \
+  [expr {[llength $layer_faults] ? [join [lrange $layer_faults 0 5] {; }] : "signals $lowest_signal to $highest_signal, supply pins on TopMetal1, TopMetal2 unused"}]
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+
+if {$failures} {
+  puts "check_floorplan: $failures rules failed"
+  exit 1
+}
+puts "check_floorplan: all rules passed"
