@@ -1,0 +1,228 @@
+# ==============================================================================
+# flow.mk : synthesis and layout through placement, with their checks
+# ==============================================================================
+
+# gatesyn synthesizes, laypnr runs the OpenROAD-flow-scripts steps through its
+# OpenROAD command line, openroad draws the pictures and runs the floorplan
+# check, and eqcheck proves the placed netlist against the RTL.
+
+GATESYN ?= gatesyn
+LAYPNR  ?= $(shell command -v laypnr)
+EQCHECK ?= eqcheck
+SIGNOFF ?= signoff
+THREADS ?= 8
+REV     ?= a0
+
+# build/ is a link, which eqcheck refuses, so the real path is used
+FLOW_BUILD   ?= $(shell realpath -m build)/flow
+SYNTH_DIR    := $(FLOW_BUILD)/synth
+STAMPS       := $(FLOW_BUILD)/stamps
+RESULTS       = $(FLOW_BUILD)/results/ihp-sg13g2/sfsched/$(REV)
+REPORTS       = $(FLOW_BUILD)/reports/ihp-sg13g2/sfsched/$(REV)
+OUTLINE       = $(FLOW_BUILD)/outline_$(REV).mk
+PLATFORM_DIR  = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_LIB_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_SCRIPTS := $(sort $(wildcard flow/*.tcl) flow/config.mk)
+CONSTRAINTS  := $(sort $(wildcard constraints/*.sdc))
+comma        := ,
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk REV=$(REV) WORK_HOME=$(FLOW_BUILD) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) SKIP_REPORT_METRICS=1 \
+  SYNTH_NETLIST_FILES=$(SYNTH_DIR)/sfsched.v OUTLINE_FILE=$(OUTLINE)
+
+.PHONY: synth floorplan place views layout-picture timing-report check-constraints \
+        check-floorplan check-floorplan-fault eqcheck early compare-pins congestion-report ci-flow FORCE
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stamp holds the hash of a stage's inputs and settings, and is rewritten
+# only when that hash changes, so a stage reruns when its inputs' content
+# changes, not their dates
+stamp = mkdir -p $(STAMPS) && { cat $(1); echo '$(2)'; } | sha256sum > $@.new && \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl design.json,$(THREADS) $(RTL_FILES))
+
+$(STAMPS)/floorplan_$(REV).sha: $(SYNTH_DIR)/sfsched.v $(OUTLINE) FORCE
+	$(call stamp,$(SYNTH_DIR)/sfsched.v $(OUTLINE) $(CONSTRAINTS) $(FLOW_SCRIPTS),$(THREADS) $(REV))
+
+$(STAMPS)/place_$(REV).sha: $(RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$(RESULTS)/2_floorplan.odb $(CONSTRAINTS) $(FLOW_SCRIPTS),$(THREADS) $(REV))
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+synth: $(SYNTH_DIR)/sfsched.v
+
+$(SYNTH_DIR)/sfsched.v: $(STAMPS)/synth.sha
+	mkdir -p $(SYNTH_DIR)
+	printf '%s\n' $(abspath $(RTL_FILES)) > $(SYNTH_DIR)/files.txt
+	rm -rf $(SYNTH_DIR)/stages $@
+	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) \
+	  $(GATESYN) tools/synth.tcl $@.tmp $(SYNTH_DIR)/stages $(SYNTH_DIR) \
+	  $(CURDIR)/constraints/flow.sdc $(SYNTH_DIR)/files.txt > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || (tail -20 $(SYNTH_DIR)/synth.log; false)
+	grep -E 'FLOW-04[0-6]' $(SYNTH_DIR)/synth.log || true
+	mv $@.tmp $@
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# outline.tcl sizes the trial outline from the synthesized cell area, macros
+# left out, until the outline is frozen; the file keeps its date if unchanged
+$(OUTLINE): $(SYNTH_DIR)/sfsched.v flow/outline.tcl
+	tclsh flow/outline.tcl $(REV) \
+	  $$(awk '/ cells$$/ && !total {total = $$2} /RM_IHPSG13/ {macro += $$2} END {printf "%.1f", total - macro}' \
+	  $(SYNTH_DIR)/synth_stat.txt) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ------------------------------------------------------------------------------
+# Layout steps
+# ------------------------------------------------------------------------------
+
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan_$(REV).sha
+	mkdir -p $(RESULTS)
+	cp $(SYNTH_DIR)/sfsched.v $(RESULTS)/1_2_yosys.v
+	echo "source $(CURDIR)/constraints/flow.sdc" > $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	$(ORFS) do-floorplan
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place_$(REV).sha
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# ------------------------------------------------------------------------------
+# Views of the placed layout
+# ------------------------------------------------------------------------------
+
+PLACED_DEF     = $(RESULTS)/3_place.def
+PLACED_NETLIST = $(RESULTS)/3_place.v
+PICTURE        = $(FLOW_BUILD)/sfsched_$(REV)_placed.png
+
+views: $(PLACED_DEF)
+
+$(RESULTS)/3_place.def: $(RESULTS)/3_place.odb
+	echo "read_db $<; write_def $(RESULTS)/3_place.def; write_verilog $(RESULTS)/3_place.v" > $(RESULTS)/write_views.tcl
+	$(LAYPNR) -exit $(RESULTS)/write_views.tcl > $(RESULTS)/write_views.log 2>&1 \
+	  || (tail -20 $(RESULTS)/write_views.log; false)
+
+$(RESULTS)/3_place.v: $(RESULTS)/3_place.def
+
+layout-picture: $(PICTURE)
+
+$(PICTURE): $(RESULTS)/3_place.def flow/picture.tcl
+	DEF=$(RESULTS)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl \
+	  > $(RESULTS)/picture.log 2>&1 || (tail -20 $(RESULTS)/picture.log; false)
+
+timing-report: $(RESULTS)/3_place.odb
+	mkdir -p $(REPORTS)
+	ODB=$< SDC=constraints/func.sdc REPORT=$(REPORTS)/3_place_func_timing.rpt \
+	  $(LAYPNR) -exit flow/report_timing.tcl > $(REPORTS)/3_place_func_timing.log 2>&1 \
+	  || (tail -20 $(REPORTS)/3_place_func_timing.log; false)
+	head -2 $(REPORTS)/3_place_func_timing.rpt
+
+# ------------------------------------------------------------------------------
+# Checks of the placed layout
+# ------------------------------------------------------------------------------
+
+MODES := flow func shift capture
+
+check-constraints: $(RESULTS)/3_place.odb
+	for mode in $(MODES); do \
+	  ODB=$< SDC=constraints/$$mode.sdc MODE=$$mode $(LAYPNR) -exit flow/check_constraints.tcl \
+	    > $(RESULTS)/check_$$mode.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)' -A20 $(RESULTS)/check_$$mode.log || tail -5 $(RESULTS)/check_$$mode.log; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+check-floorplan: $(PLACED_DEF)
+	set -o pipefail; DEF=$(PLACED_DEF) REV=$(REV) FLOW_CONFIG=flow/config.mk \
+	  openroad -exit scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|check_floorplan)'
+
+# The check must fail on a layout whose south SRAM row faces the die edge
+check-floorplan-fault: $(RESULTS)/3_place.def
+	DEF_IN=$(RESULTS)/3_place.def DEF_OUT=$(RESULTS)/fault_south_row.def \
+	  openroad -exit tests/cases/floorplan_fault/turn_south_row.tcl > $(RESULTS)/fault_south_row.log 2>&1
+	if $(MAKE) --no-print-directory check-floorplan PLACED_DEF=$(RESULTS)/fault_south_row.def; then \
+	  echo "check_floorplan passed a turned south row"; exit 1; \
+	else \
+	  echo "check_floorplan failed on the turned south row, as it must"; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ------------------------------------------------------------------------------
+
+# eqcheck runs in the real folder with its inputs one folder below. The scan
+# outputs are taken off both designs and scan_en is held at 0, so the scan
+# multiplexers pass functional data; with two clocks the glitch rule is off.
+EQ_DIR     = $(FLOW_BUILD)/eqcheck_$(REV)
+SLOW_LIBS  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(SRAM_LIB_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+EQ_BUDGET ?= 600
+
+eqcheck: $(RESULTS)/3_place.v $(SYNTH_DIR)/sfsched.v
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top sfsched $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	  --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(abspath $(RTL_FILES)) > $(EQ_DIR)/ref.log 2>&1 \
+	  || (tail -20 $(EQ_DIR)/ref.log; false)
+	tclsh tools/strip_outputs.tcl $(RESULTS)/3_place.v $(EQ_DIR)/in/net.v scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'sfsched'" \
+	  "verilog_design2_top: 'sfsched'" \
+	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['core_clk', 'ring_clk']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: $(EQ_BUDGET)" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'eqcheck.log'" > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; grep -E 'Verdict|error' run.log; exit $$status
+
+# ------------------------------------------------------------------------------
+# Sign-off's early run, the pins of both revisions, and the whole check for CI
+# ------------------------------------------------------------------------------
+
+early: $(PLACED_DEF)
+	$(SIGNOFF) run signoff/sfsched.toml -D rev=$(REV) --early $(PLACED_DEF)
+
+compare-pins:
+	$(MAKE) --no-print-directory views REV=a0
+	$(MAKE) --no-print-directory views REV=b0
+	tclsh scripts/compare_pins.tcl $(FLOW_BUILD)/results/ihp-sg13g2/sfsched/a0/3_place.def \
+	  $(FLOW_BUILD)/results/ihp-sg13g2/sfsched/b0/3_place.def
+
+# Through placement with every check of the flow, in order; any failure stops it
+ci-flow:
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory check-constraints
+	$(MAKE) --no-print-directory timing-report
+	$(MAKE) --no-print-directory eqcheck
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory compare-pins
+
+congestion-report: $(RESULTS)/3_place.odb
+	mkdir -p $(REPORTS)
+	ODB=$< REPORT=$(REPORTS)/3_place_congestion.rpt $(LAYPNR) -threads $(THREADS) -exit flow/report_congestion.tcl \
+	  > $(REPORTS)/3_place_congestion.log 2>&1 || (tail -20 $(REPORTS)/3_place_congestion.log; false)
+	grep -A9 'Final congestion report' $(REPORTS)/3_place_congestion.log
