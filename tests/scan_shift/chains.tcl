@@ -1,0 +1,193 @@
+# ==============================================================================
+# chains.tcl : chain list to testbench include, and faulty netlists
+# ==============================================================================
+
+# tclsh chains.tcl NETLIST CHAIN_LIST INCLUDE [swap|skip FAULT_NETLIST]
+# A swap makes two neighbours of one chain change places, a skip leaves one
+# register out of its chain.
+lassign $argv netlist_path list_path include_path fault fault_path
+if {[llength $argv] ni {3 5} || $fault ni {"" swap skip}} {
+  error "usage: chains.tcl NETLIST CHAIN_LIST INCLUDE \[swap|skip FAULT_NETLIST\]"
+}
+
+set chain_count 8
+set scan_masters {^sg13g2_sdfrbpq_[0-9]+$}
+
+proc read_text {path} {
+  if {![file readable $path]} {
+    error "$path cannot be read"
+  }
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return $text
+}
+
+# ------------------------------------------------------------------------------
+# Chain list
+# ------------------------------------------------------------------------------
+
+# Names in the list escape brackets with a backslash, as the database prints
+# them; the netlist spells them as plain escaped identifiers
+set chains {}
+set current -1
+set number 0
+foreach line [split [read_text $list_path] "\n"] {
+  incr number
+  if {[string trim $line] eq ""} continue
+  if {[regexp {^chain (\d+) (core|ring) (\d+)$} $line -> current domain count]} {
+    if {[dict exists $chains $current]} {
+      error "$list_path:$number: chain $current is listed twice"
+    }
+    dict set chains $current [dict create domain $domain count $count members {}]
+    continue
+  }
+  if {$current >= 0 && [regexp {^  (\S+)$} $line -> name]} {
+    dict with chains $current {
+      lappend members [regsub -all {\\(.)} $name {\1}]
+    }
+    continue
+  }
+  error "$list_path:$number: line not understood: $line"
+}
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  if {![dict exists $chains $chain]} {
+    error "$list_path lists no chain $chain"
+  }
+  set members [dict get $chains $chain members]
+  if {[llength $members] != [dict get $chains $chain count]} {
+    error "$list_path: chain $chain has [llength $members] registers, its header says [dict get $chains $chain count]"
+  }
+  if {[llength $members] == 0} {
+    error "$list_path: chain $chain is empty"
+  }
+}
+if {[dict size $chains] != $chain_count} {
+  error "$list_path lists [dict size $chains] chains, not $chain_count"
+}
+
+# ------------------------------------------------------------------------------
+# Scan registers of the netlist
+# ------------------------------------------------------------------------------
+
+# Instance headers read "MASTER NAME (" with NAME escaped where it needs it
+set netlist [read_text $netlist_path]
+set registers {}
+foreach {match master name} [regexp -all -inline -line {^\s*(\S+)\s+\\?(\S+)\s+\(\.} $netlist] {
+  if {[regexp $scan_masters $master]} {
+    if {[dict exists $registers $name]} {
+      error "$netlist_path holds two instances named $name"
+    }
+    dict set registers $name $master
+  }
+}
+if {[dict size $registers] == 0} {
+  error "$netlist_path holds no scan register"
+}
+
+set listed {}
+dict for {chain entry} $chains {
+  foreach name [dict get $entry members] {
+    if {![dict exists $registers $name]} {
+      error "chain $chain lists $name, which is no scan register of $netlist_path"
+    }
+    if {[dict exists $listed $name]} {
+      error "$name is listed in chains [dict get $listed $name] and $chain"
+    }
+    dict set listed $name $chain
+  }
+}
+set unlisted [lmap name [dict keys $registers] { if {[dict exists $listed $name]} continue; set name }]
+if {[llength $unlisted] > 0} {
+  error "[llength $unlisted] scan registers are in no chain, the first [lindex $unlisted 0]"
+}
+
+# ------------------------------------------------------------------------------
+# Testbench include
+# ------------------------------------------------------------------------------
+
+proc reference {name} {
+  if {[regexp {^[A-Za-z_][A-Za-z0-9_$]*$} $name]} {
+    return $name
+  }
+  return "\\$name "
+}
+
+set lengths {}
+dict for {chain entry} [lsort -stride 2 -integer -index 0 $chains] {
+  lappend lengths [llength [dict get $entry members]]
+}
+set longest [tcl::mathfunc::max {*}$lengths]
+
+set file [open $include_path w]
+puts $file "localparam int CHAINS = $chain_count;"
+puts $file "localparam int LONGEST = $longest;"
+puts $file "localparam int LENGTH \[CHAINS\] = '{[join $lengths {, }]};"
+puts $file ""
+puts $file "logic chain_bit \[CHAINS\]\[LONGEST\];"
+puts $file ""
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set position 0
+  foreach name [dict get $chains $chain members] {
+    puts $file "assign chain_bit\[$chain\]\[$position\] = dut.[reference $name].Q;"
+    incr position
+  }
+  for {} {$position < $longest} {incr position} {
+    puts $file "assign chain_bit\[$chain\]\[$position\] = 1'b0;"
+  }
+}
+close $file
+puts "chains: [join $lengths { }] registers, [dict size $registers] in all"
+
+if {$fault eq ""} {
+  exit 0
+}
+
+# ------------------------------------------------------------------------------
+# Faulty netlist
+# ------------------------------------------------------------------------------
+
+# Span of the net on one register's scan data pin, found from its header
+proc scan_data {name} {
+  global netlist
+  set start [string first " \\$name " $netlist]
+  if {$start < 0} {
+    set start [string first " $name (" $netlist]
+  }
+  if {$start < 0 || ![regexp -indices {^[^;]*?\.SCD\(([^)]*)\)} \
+      [string range $netlist $start end] -> net]} {
+    error "no scan data pin found for $name"
+  }
+  lmap index $net { expr {$index + $start} }
+}
+
+# Both faults act in the middle of chain 3
+set members [dict get $chains 3 members]
+set middle [expr {[llength $members] / 2}]
+lassign [lrange $members $middle [expr {$middle + 2}]] first second third
+foreach name [list $first $second $third] {
+  set span($name) [scan_data $name]
+  set net($name) [string range $netlist {*}$span($name)]
+}
+
+if {$fault eq "swap"} {
+  set rewire [list $second $net($first) $first $net($third) $third $net($second)]
+  puts "fault: $first and $second change places in chain 3"
+} else {
+  set rewire [list $third $net($second)]
+  puts "fault: $second is left out of chain 3"
+}
+
+# Replaced from the end of the text, so that earlier spans stay valid
+set edits {}
+foreach {name new} $rewire {
+  lappend edits [list {*}$span($name) $new]
+}
+foreach edit [lsort -integer -decreasing -index 0 $edits] {
+  lassign $edit from to new
+  set netlist [string replace $netlist $from $to $new]
+}
+set file [open $fault_path w]
+puts -nonewline $file $netlist
+close $file
