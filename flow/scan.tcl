@@ -174,6 +174,9 @@ proc scan::stitch {block chain_file} {
     dict lappend domains [domain $inst] $inst
   }
 
+  set and_master [[ord::get_db] findMaster sg13g2_and2_1]
+  set scan_enable [[$block findBTerm scan_en] getNet]
+
   set out [open $chain_file w]
   dict for {domain chains} $chains_by_domain {
     set order [serpentine [dict get $domains $domain] $dbu]
@@ -199,7 +202,8 @@ proc scan::stitch {block chain_file} {
         set previous [[$inst findITerm Q] getNet]
       }
 
-      # The output leaves its tie cell for the chain's last register
+      # The output leaves its tie cell for the chain's last register, gated by
+      # scan_en so that it stays 0 outside shift as the RTL's tie does
       set port [$block findBTerm "scan_out\[$chain\]"]
       set old [$port getNet]
       foreach iterm [$old getITerms] {
@@ -209,9 +213,13 @@ proc scan::stitch {block chain_file} {
         }
         odb::dbInst_destroy $tie
       }
-      $port disconnect
-      $port connect $previous
-      odb::dbNet_destroy $old
+      set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
+      [$gate findITerm A] connect $previous
+      [$gate findITerm B] connect $scan_enable
+      [$gate findITerm X] connect $old
+      lassign [centre [lindex $members end]] x y
+      $gate setLocation [expr {int($x)}] [expr {int($y)}]
+      $gate setPlacementStatus PLACED
 
       puts $out "chain $chain $domain [llength $members]"
       foreach inst $members {

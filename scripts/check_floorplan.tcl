@@ -278,6 +278,11 @@ proc source_of {net} {
       set net [[$driver findITerm A] getNet]
       continue
     }
+    # The scan output gate passes the chain on its A input
+    if {[string match scan_out_gate_* [$driver getName]]} {
+      set net [[$driver findITerm A] getNet]
+      continue
+    }
     return [list cell $driver]
   }
   return {none {}}
