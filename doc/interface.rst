@@ -301,7 +301,9 @@ power-up both resets are asserted with both clocks running.
    ring_rst_n     Clears the ring's handshake state and forces ``ring_busy``
                   high until the ring is out of reset and the handshake is
                   idle. Through the core's synchronizer it clears the
-                  configured flag and any pending frame not yet active. The
+                  configured flag and any pending frame not yet active,
+                  within four ``core_clk`` edges of the fall of
+                  ``ring_rst_n``. The
                   ring bytes and the active copy are kept. A field whose
                   first record was accepted is loaded and ordered to its end
                   with the active configuration; the next field waits for a
