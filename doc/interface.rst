@@ -208,7 +208,7 @@ field. A field holds at most 1,024 x 4,095 shots, so ``now`` never wraps.
 Each pick evaluates every subfield with W = 0 and s > 0, using the state at
 the start of the pick:
 
-.. code-block:: none
+.. code-block:: text
 
    k     = min((n >> tshift) - (stamp >> tshift), 63)
    Tdec  = (T * (decay[k] + 1)) >> 16
@@ -230,7 +230,7 @@ After a pick of subfield (py, px) with charge qp and shot count sp, every
 neighbour (py + dy, px + dx) with dy, dx from -2 to 2 that lies inside the
 field is updated, written or not, the picked subfield included:
 
-.. code-block:: none
+.. code-block:: text
 
    k      = min((n >> tshift) - (stamp >> tshift), 63)
    Tdec   = (T * (decay[k] + 1)) >> 16
