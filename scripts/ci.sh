@@ -1,0 +1,34 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh : checks run at every landing
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "=== $name: FAIL"
+  fi
+}
+
+# Function: locked limits, design description, bench on the RTL, mutants
+step function signoff run signoff/sfsched.toml --only lock,design,bench,mutants --out build/ci/function
+
+# Layout through placement with its own checks, equivalence and the early sign-off run
+step flow make ci-flow
+
+[ -n "$failures" ] && echo "failed steps:$failures"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
