@@ -217,6 +217,8 @@ proc scan::stitch {block chain_file} {
       [$gate findITerm A] connect $previous
       [$gate findITerm B] connect $scan_enable
       [$gate findITerm X] connect $old
+      [$gate findITerm VDD] connect [$block findNet VDD]
+      [$gate findITerm VSS] connect [$block findNet VSS]
       lassign [centre [lindex $members end]] x y
       $gate setLocation [expr {int($x)}] [expr {int($y)}]
       $gate setPlacementStatus PLACED
