@@ -80,8 +80,31 @@ export DONT_BUFFER_PORTS = 1
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# The kit's fanout limit of 8 binds the tree's leaves too. The SRAM inputs need
-# hold margin at the slow corner, where their hold times are longest.
-export CTS_CLUSTER_SIZE  = 8
-export CTS_BUF_DISTANCE  = 100
-export HOLD_SLACK_MARGIN = 0.1
+# The kit's fanout limit of 8 binds the tree's leaves too. Buffers up to
+# 300 um apart keep the tree under 20 levels across the 2 mm core, where
+# 151 um gave 35 levels and 0.5 ns more latency (cts-1).
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 300
+export CTS_LEAF_BUFFER  = sg13g2_buf_8
+
+# Port budgets follow the built tree, so the stage's own repair is skipped and
+# cts_repair.tcl reads the constraints again before it repairs. The SRAM
+# inputs need hold margin at the slow corner, where their hold times are
+# longest.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SETTINGS)cts_repair.tcl
+export SFSCHED_SDC            = $(PROJECT_ROOT)/constraints/flow.sdc
+export HOLD_SLACK_MARGIN      = 0.1
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Layer capacities come from fastroute.tcl. Diodes are added after global
+# routing and again after detailed routing.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Decap cells break rule M1.b, so the rows are filled with plain fill cells
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export USE_FILL   = 0

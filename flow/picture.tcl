@@ -3,6 +3,7 @@
 # ==============================================================================
 
 # Words by environment: DEF, PICTURE, optional PICTURE_AREA {x0 y0 x1 y1} in um
+# and PICTURE_WIDTH in pixels
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
@@ -18,4 +19,8 @@ set options {}
 foreach control {Rows/* Tracks/* Layers/Metal1 Layers/Via1} {
   lappend options -display_option [list $control false]
 }
-save_image {*}$area {*}$options -width 1600 $::env(PICTURE)
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image {*}$area {*}$options -width $width $::env(PICTURE)

@@ -3,3 +3,14 @@ synth-1,before 68b1e89,synthesis,-0.09,,,,,673793
 synth-2,abbac22,synthesis,-0.09,,,,,678521
 place-a0-1,abbac22,placement,0.507,0.000,-0.207,0,,845329
 place-b0-1,abbac22,placement,0.580,0.000,-0.209,0,,843266
+place-a0-2,after 87153c5,placement,,,,,,845111
+place-a0-3,after 87153c5,placement,,,,,,840038
+cts-a0-1,after 87153c5,clock tree,1.122,0.000,0.099,,,
+cts-a0-2,after d892016,clock tree,1.168,0.000,0.100,,,864505
+cts-a0-3,after d892016,clock tree,0.585,0.000,0.100,,,875553
+cts-a0-4,after d892016,clock tree,0.663,0.000,0.100,,,866684
+cts-a0-5,after d892016,clock tree,0.684,0.000,0.100,,,866445
+route-a0-1,after 87153c5,gds,0.668,0.000,0.055,0,0,870589
+route-b0-1,after 87153c5,gds,0.722,0.000,0.018,0,0,875045
+route-a0-2,after 4b17a39,gds,0.629,0.000,0.045,0,0,870848
+route-b0-2,after 4b17a39,gds,0.702,0.000,0.043,0,0,868403
