@@ -1,16 +1,17 @@
 # ==============================================================================
-# flow.mk : synthesis and layout through placement, with their checks
+# flow.mk : synthesis and layout to GDS, with their checks
 # ==============================================================================
 
 # gatesyn synthesizes, laypnr runs the OpenROAD-flow-scripts steps through its
 # OpenROAD command line, openroad draws the pictures and runs the floorplan
-# check, and eqcheck proves the placed netlist against the RTL.
+# check, KLayout merges the GDS, and eqcheck proves the placed netlist against
+# the RTL. Four threads let a0 and b0 run side by side.
 
 GATESYN ?= gatesyn
 LAYPNR  ?= $(shell command -v laypnr)
 EQCHECK ?= eqcheck
 SIGNOFF ?= signoff
-THREADS ?= 8
+THREADS ?= 4
 REV     ?= a0
 
 # build/ is a link, which eqcheck refuses, so the real path is used
@@ -23,7 +24,10 @@ OUTLINE       = $(FLOW_BUILD)/outline_$(REV).mk
 PLATFORM_DIR  = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_LIB_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_SCRIPTS := $(sort $(wildcard flow/*.tcl) flow/config.mk)
+# Scripts by the stages that read them; reports and checks are read by none
+LATE_SCRIPTS := $(sort $(wildcard flow/cts_*.tcl flow/clock_*.tcl flow/route_*.tcl flow/final_*.tcl))
+FLOW_SCRIPTS := $(filter-out $(LATE_SCRIPTS) flow/report_%.tcl flow/check_%.tcl flow/picture.tcl,\
+                  $(sort $(wildcard flow/*.tcl) flow/config.mk))
 CONSTRAINTS  := $(sort $(wildcard constraints/*.sdc))
 comma        := ,
 
@@ -33,7 +37,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(SYNTH_DIR)/sfsched.v OUTLINE_FILE=$(OUTLINE)
 
 .PHONY: synth floorplan place views layout-picture timing-report check-constraints \
-        check-floorplan check-floorplan-fault eqcheck early compare-pins congestion-report ci-flow FORCE
+        check-floorplan check-floorplan-fault eqcheck early compare-pins congestion-report ci-flow FORCE \
+        cts grt route final gds layout mode-timing routed-picture doc-picture
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -53,6 +58,18 @@ $(STAMPS)/floorplan_$(REV).sha: $(SYNTH_DIR)/sfsched.v $(OUTLINE) FORCE
 
 $(STAMPS)/place_$(REV).sha: $(RESULTS)/2_floorplan.odb FORCE
 	$(call stamp,$(RESULTS)/2_floorplan.odb $(CONSTRAINTS) $(FLOW_SCRIPTS),$(THREADS) $(REV))
+
+$(STAMPS)/cts_$(REV).sha: $(RESULTS)/3_place.odb FORCE
+	$(call stamp,$(RESULTS)/3_place.odb $(CONSTRAINTS) $(FLOW_SCRIPTS) $(LATE_SCRIPTS),$(THREADS) $(REV) $(CTS_ARGS))
+
+$(STAMPS)/grt_$(REV).sha: $(RESULTS)/4_cts.odb FORCE
+	$(call stamp,$(RESULTS)/4_cts.odb $(FLOW_SCRIPTS) $(LATE_SCRIPTS),$(THREADS) $(REV))
+
+$(STAMPS)/route_$(REV).sha: $(RESULTS)/5_1_grt.odb FORCE
+	$(call stamp,$(RESULTS)/5_1_grt.odb $(FLOW_SCRIPTS) $(LATE_SCRIPTS),$(THREADS) $(REV))
+
+$(STAMPS)/final_$(REV).sha: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,$(RESULTS)/5_route.odb $(FLOW_SCRIPTS) $(LATE_SCRIPTS),$(THREADS) $(REV))
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -102,6 +119,60 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place_$(REV).sha
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # ------------------------------------------------------------------------------
+# Clock tree, routing and the final layout
+# ------------------------------------------------------------------------------
+
+# laypnr's tree builder spends up to a tenth of the period as skew on data
+# paths unless -max_skew bounds it (649 ps in cts-a0-1). That skew may delay
+# an SRAM clock, and sign-off allows port registers 300 ps from the mean.
+# CTS_ARGS replaces the flow's cluster size and buffer distance, so they are
+# repeated here.
+CTS_ARGS ?= -sink_clustering_size 8 -distance_between_buffers 300 -max_skew 0.15
+
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.def
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts_$(REV).sha
+	$(ORFS) $(if $(CTS_ARGS),CTS_ARGS='$(CTS_ARGS)') do-cts
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt_$(REV).sha
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route_$(REV).sha
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.def: $(STAMPS)/final_$(REV).sha
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef: $(RESULTS)/6_final.def
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(ORFS) do-gds
+
+# A whole revision: GDS and DEF, every mode's timing and the routed picture
+layout: $(RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory mode-timing
+	$(MAKE) --no-print-directory routed-picture
+
+# Each sign-off mode at the slow and fast corners behind the tree.
+# TIMING_STAGE picks the database (4_cts, 5_1_grt or 6_final) and its wires.
+TIMING_STAGE ?= 6_final
+TIMING_WIRES  = $(or $(if $(filter 4_cts,$(TIMING_STAGE)),placement),\
+                  $(if $(filter 5_1_grt,$(TIMING_STAGE)),global_routing),$(RESULTS)/6_final.spef)
+
+mode-timing: $(RESULTS)/$(TIMING_STAGE).odb
+	mkdir -p $(REPORTS)
+	for mode in func shift capture; do \
+	  ODB=$< SDC=constraints/$$mode.sdc MODE=$$mode WIRES=$(TIMING_WIRES) \
+	    REPORT=$(REPORTS)/$(TIMING_STAGE)_$${mode}_timing.rpt $(LAYPNR) -threads $(THREADS) -exit flow/report_modes.tcl \
+	    > $(REPORTS)/$(TIMING_STAGE)_$${mode}_timing.log 2>&1 || { tail -20 $(REPORTS)/$(TIMING_STAGE)_$${mode}_timing.log; exit 1; }; \
+	  head -4 $(REPORTS)/$(TIMING_STAGE)_$${mode}_timing.rpt; \
+	done
+
+# ------------------------------------------------------------------------------
 # Views of the placed layout
 # ------------------------------------------------------------------------------
 
@@ -121,8 +192,24 @@ $(RESULTS)/3_place.v: $(RESULTS)/3_place.def
 layout-picture: $(PICTURE)
 
 $(PICTURE): $(RESULTS)/3_place.def flow/picture.tcl
-	DEF=$(RESULTS)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl \
+	DEF=$(RESULTS)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit flow/picture.tcl \
 	  > $(RESULTS)/picture.log 2>&1 || (tail -20 $(RESULTS)/picture.log; false)
+
+ROUTED_PICTURE = $(FLOW_BUILD)/sfsched_$(REV)_routed.png
+DOC_PICTURE    = doc/layout_$(REV).png
+
+routed-picture: $(ROUTED_PICTURE)
+
+$(ROUTED_PICTURE): $(RESULTS)/6_final.def flow/picture.tcl
+	DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit flow/picture.tcl \
+	  > $(RESULTS)/picture_routed.log 2>&1 || (tail -20 $(RESULTS)/picture_routed.log; false)
+
+# A small copy for the documents, 640 pixels wide
+doc-picture: $(DOC_PICTURE)
+
+$(DOC_PICTURE): $(RESULTS)/6_final.def flow/picture.tcl
+	DEF=$< PICTURE=$@ PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit flow/picture.tcl \
+	  > $(RESULTS)/picture_doc.log 2>&1 || (tail -20 $(RESULTS)/picture_doc.log; false)
 
 timing-report: $(RESULTS)/3_place.odb
 	mkdir -p $(REPORTS)
@@ -203,7 +290,7 @@ eqcheck: $(RESULTS)/3_place.v $(SYNTH_DIR)/sfsched.v
 # ------------------------------------------------------------------------------
 
 early: $(PLACED_DEF)
-	$(SIGNOFF) run signoff/sfsched.toml -D rev=$(REV) --early $(PLACED_DEF)
+	$(SIGNOFF) run signoff/sfsched.toml -D rev=$(REV) -j $(THREADS) --early $(PLACED_DEF)
 
 compare-pins:
 	$(MAKE) --no-print-directory views REV=a0
