@@ -22,3 +22,13 @@ help:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# ------------------------------------------------------------------------------
+# Supply feed points for sign-off
+# ------------------------------------------------------------------------------
+
+FINAL_DEF = build/flow/results/ihp-sg13g2/sfsched/$(1)/6_final.def
+
+.PHONY: power-sources
+power-sources:
+	python3 scripts/power_sources.py $(call FINAL_DEF,a0) $(call FINAL_DEF,b0) > signoff/power_sources.toml
