@@ -14,6 +14,7 @@ help:
 	@echo "make bench | bench-long            testbench runs, and the full-field run"
 	@echo "make scan-shift | four-state       scan flush and unknown-output checks"
 	@echo "make ci                            every check run at a landing"
+	@echo "make signoff                       both revisions to GDS, sign-off and own checks"
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -32,3 +33,27 @@ FINAL_DEF = build/flow/results/ihp-sg13g2/sfsched/$(1)/6_final.def
 .PHONY: power-sources
 power-sources:
 	python3 scripts/power_sources.py $(call FINAL_DEF,a0) $(call FINAL_DEF,b0) > signoff/power_sources.toml
+
+# ------------------------------------------------------------------------------
+# Whole sign-off
+# ------------------------------------------------------------------------------
+
+# Both revisions from the RTL to GDS, the sign-off command on each, then the
+# project's own checks of what it does not measure: routed pin comparison,
+# floorplan and utilization rules, scan flush and four-state run on the
+# routed netlists, and the full-field ordering time
+.PHONY: signoff
+signoff:
+	$(MAKE) layout REV=a0
+	$(MAKE) layout REV=b0
+	python3 scripts/power_sources.py $(call FINAL_DEF,a0) $(call FINAL_DEF,b0) | cmp - signoff/power_sources.toml
+	signoff run signoff/sfsched.toml -D rev=a0 --out build/signoff/sfsched_a0
+	signoff run signoff/sfsched.toml -D rev=b0 --out build/signoff/sfsched_b0
+	tclsh scripts/compare_pins.tcl $(call FINAL_DEF,a0) $(call FINAL_DEF,b0)
+	$(MAKE) check-floorplan REV=a0 PLACED_DEF=$(abspath $(call FINAL_DEF,a0))
+	$(MAKE) check-floorplan REV=b0 PLACED_DEF=$(abspath $(call FINAL_DEF,b0))
+	$(MAKE) scan-shift REV=a0 NETLIST_STAGE=6_final
+	$(MAKE) scan-shift REV=b0 NETLIST_STAGE=6_final
+	$(MAKE) four-state REV=a0 NETLIST_STAGE=6_final
+	$(MAKE) four-state-netlist REV=b0 NETLIST_STAGE=6_final
+	$(MAKE) bench-long

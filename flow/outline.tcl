@@ -5,9 +5,11 @@
 # tclsh outline.tcl REV CELL_AREA_UM2 writes make assignments to standard output.
 lassign $argv revision cell_area
 
-# Until RTL freeze the outline follows the synthesized cell area. At freeze the
-# area is written here, and both revisions keep that outline from then on.
-set frozen_area {}
+# Until RTL freeze the outline followed the synthesized cell area. It is now
+# frozen at the area of the RTL freeze's synthesis (synth-2), on which the
+# routed a0 of route-1 reached 49.5% utilization, and both revisions keep
+# this outline whatever a later synthesis gives.
+set frozen_area 678521.4
 if {$frozen_area ne {}} {
   set cell_area $frozen_area
 }

@@ -23,8 +23,8 @@ step() {
   fi
 }
 
-# Function: locked limits, design description, bench on the RTL, mutants
-step function signoff run signoff/sfsched.toml --only lock,design,bench,mutants --out build/ci/function
+# Function: locked limits, design description, bench on the RTL, coverage, mutants
+step function signoff run signoff/sfsched.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
 # Layout through placement with its own checks, equivalence and the early sign-off run
 step flow make ci-flow
