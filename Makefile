@@ -42,13 +42,15 @@ power-sources:
 # project's own checks of what it does not measure: routed pin comparison,
 # floorplan and utilization rules, scan flush and four-state run on the
 # routed netlists, and the full-field ordering time
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff:
 	$(MAKE) layout REV=a0
 	$(MAKE) layout REV=b0
 	python3 scripts/power_sources.py $(call FINAL_DEF,a0) $(call FINAL_DEF,b0) | cmp - signoff/power_sources.toml
-	signoff run signoff/sfsched.toml -D rev=a0 --out build/signoff/sfsched_a0
-	signoff run signoff/sfsched.toml -D rev=b0 --out build/signoff/sfsched_b0
+	signoff run signoff/sfsched.toml -D rev=a0 --out build/signoff/sfsched_a0 $(SIGNOFF_FLAGS)
+	signoff run signoff/sfsched.toml -D rev=b0 --out build/signoff/sfsched_b0 $(SIGNOFF_FLAGS)
 	tclsh scripts/compare_pins.tcl $(call FINAL_DEF,a0) $(call FINAL_DEF,b0)
 	$(MAKE) check-floorplan REV=a0 PLACED_DEF=$(abspath $(call FINAL_DEF,a0))
 	$(MAKE) check-floorplan REV=b0 PLACED_DEF=$(abspath $(call FINAL_DEF,b0))

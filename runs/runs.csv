@@ -12,5 +12,5 @@ cts-a0-4,after d892016,clock tree,0.663,0.000,0.100,,,866684
 cts-a0-5,after d892016,clock tree,0.684,0.000,0.100,,,866445
 route-a0-1,after 87153c5,gds,0.668,0.000,0.055,0,0,870589
 route-b0-1,after 87153c5,gds,0.722,0.000,0.018,0,0,875045
-route-a0-2,after 4b17a39,gds,0.629,0.000,0.045,0,0,870848
-route-b0-2,after 4b17a39,gds,0.702,0.000,0.043,0,0,868403
+route-a0-2,d275d34,gds,0.629,0.000,0.045,0,0,870848
+route-b0-2,d275d34,gds,0.702,0.000,0.043,0,0,868403

@@ -4,6 +4,7 @@
 
 include = ["signoff/sfsched.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
+name    = "sfsched-$rev"
 
 [vars]
 rev = "a0"
