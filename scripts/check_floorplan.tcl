@@ -259,10 +259,11 @@ proc clock_port {inst} {
 
 # The register or port that drives a net, through buffers
 proc source_of {net} {
+  set inversions 0
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
-        return [list port [$bterm getName]]
+        return [list port [$bterm getName] $inversions]
       }
     }
     set driver {}
@@ -272,9 +273,16 @@ proc source_of {net} {
       }
     }
     if {$driver eq {}} {
-      return {none {}}
+      return [list none {} $inversions]
     }
-    if {[string match *buf* [[$driver getMaster] getName]]} {
+    set master [[$driver getMaster] getName]
+    if {[string match *buf* $master] || [string match *dlygate* $master]} {
+      set net [[$driver findITerm A] getNet]
+      continue
+    }
+    # Repair may split a scan net with a pair of inverters, counted here
+    if {[string match *inv* $master]} {
+      incr inversions
       set net [[$driver findITerm A] getNet]
       continue
     }
@@ -283,9 +291,9 @@ proc source_of {net} {
       set net [[$driver findITerm A] getNet]
       continue
     }
-    return [list cell $driver]
+    return [list cell $driver $inversions]
   }
-  return {none {}}
+  return [list none {} $inversions]
 }
 
 set flops {}
@@ -315,7 +323,7 @@ if {!$stitched} {
   dict for {domain chains} $chains_by_domain {
     foreach chain $chains {
       set out [$block findBTerm "scan_out\[$chain\]"]
-      lassign [source_of [$out getNet]] kind inst
+      lassign [source_of [$out getNet]] kind inst inversions
       set members {}
       while {$kind eq "cell"} {
         if {[[$inst getMaster] getName] ne $scan_master} {
@@ -323,10 +331,15 @@ if {!$stitched} {
           break
         }
         set members [linsert $members 0 $inst]
-        lassign [source_of [[$inst findITerm SCD] getNet]] kind inst
+        if {$inversions % 2} {
+          lappend chain_faults "chain $chain inverts ahead of [$inst getName]"
+        }
+        lassign [source_of [[$inst findITerm SCD] getNet]] kind inst inversions
       }
       if {$kind ne "port" || $inst ne "scan_in\[$chain\]"} {
         lappend chain_faults "chain $chain does not start at scan_in\[$chain\]"
+      } elseif {$inversions % 2} {
+        lappend chain_faults "chain $chain inverts after scan_in\[$chain\]"
       }
       dict set lengths $domain $chain [llength $members]
       foreach member $members {
