@@ -5,6 +5,12 @@ four_state: control outputs after reset from X
 1. Result
 =========
 
+This record first gives the run that decided the scan output gate. After
+the stitch gated each scan_out with scan_en (``d892016``, ``4b17a39``), the
+same check passed on the placed a0 and on the routed a0 and b0 of
+signoff-2, with every control output known in all 470 samples.
+
+
 The RTL passes: no control output is unknown after reset. Every layout
 netlist fails, and only on scan_out, which shows the last register of a chain
 that holds X. chg_ready, pick_valid and ring_busy are known in every netlist.

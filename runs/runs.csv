@@ -14,3 +14,6 @@ route-a0-1,after 87153c5,gds,0.668,0.000,0.055,0,0,870589
 route-b0-1,after 87153c5,gds,0.722,0.000,0.018,0,0,875045
 route-a0-2,d275d34,gds,0.629,0.000,0.045,0,0,870848
 route-b0-2,d275d34,gds,0.702,0.000,0.043,0,0,868403
+signoff-1-a0,e41f2b9,signoff,0.629,0.000,0.045,0,0,870848
+signoff-2-a0,8c14bbf,signoff,0.629,0.000,0.045,0,0,870848
+signoff-2-b0,8c14bbf,signoff,0.702,0.000,0.043,0,0,868403

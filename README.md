@@ -10,82 +10,105 @@ each bank of two 256x32 SRAMs, evaluate the field in 256 cycles per pick. The
 block is built in IHP SG13G2 at 144 MHz in two outline revisions, a0 and b0,
 from one netlist.
 
-![Placed a0 layout](doc/placed_a0.png)
+![Routed a0 layout](doc/layout_a0.png)
 
-The picture shows the placed a0 layout (run place-1): the eight SRAMs in two
-rows with their pins facing the central band of logic, the TopMetal1 straps,
-and the west, east, north and south pins.
+The picture shows the routed a0 layout: the eight SRAMs in two rows with
+their pins facing the central band of logic, the TopMetal1 straps, and the
+west, east, north and south pins. `doc/layout_b0.png` shows b0.
 
 ## Targets and results
 
-The specification's targets and the figures measured so far are listed below.
-Each figure names the run that made it; the runs are recorded in `runs/`.
-Figures come from commit `67b80d1` (RTL, bench and flow through placement)
-unless a row says otherwise. The design is **not signed off**: no whole
-sign-off run of the committed flow has completed yet.
+The specification's targets and the measured figures are listed below. The
+layout figures come from the whole sign-off runs of signoff-2 (`make signoff
+SIGNOFF_FLAGS=--record`) at commit `8c14bbf`, the others from the runs named;
+the runs are recorded in `runs/`.
 
-| Item | Target | Measured | Run |
-|---|---|---|---|
-| Core clock, slow corner, 5% OCV | 144 MHz (6.944 ns) | WNS +0.507 ns placed a0, +0.580 ns placed b0 | place-1 |
-| Pick interval within a field | at most 300 cycles | 287 cycles | bench workload |
-| Field end to first pick | at most 300 cycles | 279 cycles | bench workload |
-| Full 1,024-subfield field | about 2.1 ms | 294,166 cycles, 2.043 ms | bench full_field |
-| Outline | about 1.7:1, 50% (a0), 55% (b0) | core 2,084.64 x 1,228.50 um (1.697:1), 48.5% placed a0; b0 53.3% | place-1 |
-| Pins | west, east, south equal in a0 and b0 | 125 pins agree | compare_pins in CI |
-| Size | about 31,000 cells, at most 62,000 | 34,107 synthesized, 38,493 placed | synth-2, ties-1 |
-| Bench on RTL | every run passes | 11 of 11 | CI |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | CI |
-| Scan | full scan, eight chains | 9,059 scan flops in 6 x 1,266 and 732 + 731, flushed | scan_shift |
-| Equivalence | placed netlist equal to the RTL | proved | CI |
-| Static IR drop | 2% per rail | not yet judged on the committed flow | |
-| DRC, LVS | clean, no waiver | not yet judged on the committed flow | |
+| Item | Target | a0 | b0 | Run |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | signoff-2 |
+| Setup slack, every mode, slow corner, 5% OCV | 0 or more at 6.944 ns | +0.629 ns | +0.702 ns | signoff-2 |
+| Hold slack, every mode and corner | 0 or more | +0.045 ns | +0.043 ns | signoff-2 |
+| Clock skew, clock-pin slew | slew 150 ps | 0.167 ns, 54 ps | 0.174 ns, 59 ps | signoff-2 |
+| Static IR drop, fed at the chip's strap crossings | 2% per rail | 0.11% | 0.08% | signoff-2 |
+| DRC (main rules), LVS, router violations, antennas | none | 0, clean, 0, 0 | 0, clean, 0, 0 | signoff-2 |
+| Utilization (cells and macros over the core) | 50% a0, 55% b0 | 49.5% | 54.4% | signoff-2 |
+| Outline, die | about 1.7:1 | 2,124.96 x 1,273.86 um (core 1.697:1) | 2,124.96 x 1,160.46 um | signoff-2 |
+| West, east and south pins | equal in a0 and b0 | 125 pins agree, routed | | compare_pins |
+| Placed cells | about 31,000, at most 62,000 | 40,775 | 40,477 | signoff-2 |
+| Power, workload run | | 64.8 mW | 64.7 mW | signoff-2 |
+| Pick interval within a field | at most 300 cycles | 287 | | bench workload |
+| Field end to first pick | at most 300 cycles | 279 | | bench workload |
+| Full 1,024-subfield field | about 2.1 ms | 294,166 cycles, 2.043 ms | | bench full_field |
+| Coverage, lines and branches | 90% | 98.6%, 97.1% | | signoff-2 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | | signoff-2 |
+| Scan | full scan, eight chains | 9,059 flops in 6 x 1,266 and 732 + 731, flushed on both routed netlists | | scan_shift |
+
+The routed a0 has 870,848 um2 of cells and 395,908 um2 of macros. At 50%
+utilization and 1.7:1 they give a core of 2,075 x 1,221 um and a die of
+2,116 x 1,266 um with the flow's margins of 20.16 and 22.68 um; the frozen outline (core 2,084.64 x
+1,228.50 um) lies within 1% of that, at 49.5%.
+
+The sign-off runs leave out the kit's extra DRC rules and its density rules,
+as a release run does above 10,000 cells (`signoff/sfsched.toml`, section
+Decks), because the extra rules ran for over 25 minutes on one core each
+without an end. The IR drop assumes chip straps on TopMetal2 every 200 um per
+net (`scripts/power_sources.py`).
 
 ## Status
 
-Closed: the interface specification and design specification, the reference
-model and case generator, the full RTL, the testbench with eleven runs and the
-long full-field run, the constraints for the func, shift and capture modes,
-the flow through placement on the designed floorplan with scan, the
-equivalence and early sign-off checks, the floorplan and pin checks, and CI.
+The RTL is frozen at commit `abbac22`, and the outline is frozen with it
+(`flow/outline.tcl`). From here an RTL change needs a reason from a report,
+a review or a failing test.
+
+Closed: the interface and design specifications, the review table, the
+reference model, the full RTL, the testbench with eleven runs and the long
+full-field run, the constraints of the func, shift and capture modes, the
+flow from RTL to GDS for both revisions with scan, clock tree, routing and
+the power grid, the project's own checks (floorplan and utilization, pin
+comparison, scan flush, four-state run), and CI.
 
 Open:
 - The lane count stays at four although two lanes would come nearer the
   planned 31,000 cells, because the locked pick-interval goals of 300 cycles
-  hold only with four lanes (`runs/lanes.rst`).
-- Clock tree, routing, GDS and the whole sign-off of both revisions, the RTL
-  freeze and coverage in CI.
+  hold only with four lanes (`runs/lanes.rst`). The placed count is 40,775,
+  31% over the plan's estimate.
+- Hold slack at the fast corner is 45 ps, at the SRAM data inputs; an ECO
+  that touches those nets has little room.
+- The kit's extra DRC rules and density rules have not been run.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench and mutant checks, then the flow from RTL
-through placement for a0 and b0 with its constraint checks, the equivalence
-check, the early sign-off run, the floorplan check and the pin comparison,
-and closes with a count of passed and failed steps. Other targets:
+command's lock, design, bench, coverage and mutant checks, then the flow
+from RTL through placement for a0 and b0 with its constraint checks, the
+equivalence check, the early sign-off run, the floorplan check and the pin
+comparison, and closes with a count of passed and failed steps.
 
 | Target | What it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place` | layout steps, `REV=a0` or `REV=b0` |
+| `make signoff` | both revisions from RTL to GDS, the sign-off command on each, and the project's own checks |
+| `make layout REV=a0` | one revision to GDS (`synth`, `floorplan`, `place`, `cts`, `route`, `gds` step by step) |
 | `make bench`, `make bench-verilator` | every testbench run |
 | `make bench-long` | the full-field run |
 | `make scan-shift`, `make four-state` | scan flush and unknown-output checks |
 | `make cases-check` | the case files against the reference model |
+| `make power-sources` | renews the sign-off feed points from the final DEFs |
 
 The tools that run each step, and their versions, are given in
 `tools/README.rst`. The sign-off command `signoff` (configured in
-`signoff/sfsched.toml`) is needed for the project's sign-off; `build/` holds
+`signoff/sfsched.toml`) is needed for the project's sign-off. `build/` holds
 every result and is never committed.
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
-| `doc/` | interface and design specifications, review table, integration notes |
+| `doc/` | interface and design specifications, review table, integration notes, layout pictures |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/` | testbench, case files, scan shift and four-state checks |
 | `model/` | reference model and case generator |
 | `constraints/` | SDC by mode |
-| `flow/` | floorplan, power grid, scan, placement and stage settings |
-| `signoff/` | sign-off configuration and locked limits |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and stage settings |
+| `signoff/` | sign-off configuration, locked limits and feed points |
 | `runs/` | table of runs and records of the runs that decided something |
 | `tools/` | tool-specific make includes, synthesis script and notes |
