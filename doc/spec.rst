@@ -586,7 +586,7 @@ the run named.
    Field end to first pick         about 275 cycles        section 3                 279 cycles (bench workload)
    SRAM read path margin           0.99 ns                 Liberty, section 10.1     0.507 ns, placed (place-1)
    Hold cells at the SRAM inputs   about 350               Liberty, section 10.2     not counted apart
-   Clock buffers                   about 1,070             estimate                  1,769 buffers and inverters (route-1)
+   Clock buffers                   about 1,070             estimate                  1,752 (signoff-2)
    Power, typical corner           55 mW                   estimate                  64.8 mW (signoff-2)
    Static IR drop                  10.8 mV (0.9%)          estimate                  1.27 mV (0.11%) (signoff-2)
    Longest scan chain              about 1,010             estimate                  1,266 (place-1)
