@@ -64,6 +64,17 @@ Four-state run, RTL, a0 and b0 at 6_final      ``FOUR STATE PASS``
 3. Not checked
 ==============
 
-The new branch of the chain walk that fails an odd count of inverters was
-not seen to fail on a bad input. The kit's extra DRC rules and density rules
-were not run.
+The kit's extra DRC rules and density rules were not run.
+
+4. Checks seen to fail
+======================
+
+The new branch of the chain walk was seen to fail on a copy of the placed a0
+with one inverter put after scan_in[0] (``make check-floorplan-fault``,
+``tests/cases/floorplan_fault/invert_chain.tcl``)::
+
+  FAIL scan_chains            chain 0 inverts after scan_in[0]
+
+The feed-point script stopped on a DEF without supply stripes::
+
+  power_sources: no TopMetal1 stripes of VDD and VSS in /tmp/empty.def
