@@ -245,6 +245,13 @@ check-floorplan-fault: $(RESULTS)/3_place.def
 	else \
 	  echo "check_floorplan failed on the turned south row, as it must"; \
 	fi
+	DEF_IN=$(RESULTS)/3_place.def DEF_OUT=$(RESULTS)/fault_invert_chain.def \
+	  openroad -exit tests/cases/floorplan_fault/invert_chain.tcl > $(RESULTS)/fault_invert_chain.log 2>&1
+	if $(MAKE) --no-print-directory check-floorplan PLACED_DEF=$(RESULTS)/fault_invert_chain.def; then \
+	  echo "check_floorplan passed an inverted chain"; exit 1; \
+	else \
+	  echo "check_floorplan failed on the inverted chain, as it must"; \
+	fi
 
 # ------------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
