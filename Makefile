@@ -15,6 +15,7 @@ help:
 	@echo "make scan-shift | four-state       scan flush and unknown-output checks"
 	@echo "make ci                            every check run at a landing"
 	@echo "make signoff                       both revisions to GDS, sign-off and own checks"
+	@echo "make views-handoff REV=a0          GDS, LEF, Liberty, netlist, SPEF and SDC of a revision"
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -59,3 +60,5 @@ signoff:
 	$(MAKE) four-state REV=a0 NETLIST_STAGE=6_final
 	$(MAKE) four-state-netlist REV=b0 NETLIST_STAGE=6_final
 	$(MAKE) bench-long
+	$(MAKE) views-handoff REV=a0
+	$(MAKE) views-handoff REV=b0

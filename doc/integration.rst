@@ -14,17 +14,18 @@ decompressor on its west side and the deflection sequencer on its east side.
 It is delivered from one netlist in two outline revisions, a0 and b0, which
 differ only in the height of the north edge. Its ports and behaviour are
 given in the SFSCHED interface specification, and its floorplan, grid and
-clocking in the SFSCHED design specification. The planned outlines are given
-below. They are estimates until the outline is frozen.
+clocking in the SFSCHED design specification. The outlines, frozen with the
+RTL, are given below with the utilization of the signed-off layouts (run
+signoff-2).
 
-.. table:: Planned outlines
+.. table:: Outlines
 
-   ==========  ======================  ======================  ============
-   Revision    Die                     Core                    Utilization
-   ==========  ======================  ======================  ============
-   a0          1,979.5 x 1,181.9 um    1,939.2 x 1,141.6 um    50%
-   b0          1,979.5 x 1,079.8 um    1,939.2 x 1,039.5 um    55%
-   ==========  ======================  ======================  ============
+   ==========  ========================  ========================  ============
+   Revision    Die                       Core                      Utilization
+   ==========  ========================  ========================  ============
+   a0          2,124.96 x 1,273.86 um    2,084.64 x 1,228.50 um    49.5%
+   b0          2,124.96 x 1,160.46 um    2,084.64 x 1,115.10 um    54.4%
+   ==========  ========================  ========================  ============
 
 2. Pins
 =======
@@ -117,23 +118,48 @@ revision has its own GDS, LEF, Liberty and SPEF.
 8. Hand-off views
 =================
 
-The Makefile builds the views below for each revision from a clean checkout.
+The views of each revision are built from its final layout with
+``make views-handoff REV=a0`` (or ``b0``) and are written to
+``build/views/REV``. They are rebuilt only when the layout or the
+constraints change. The files are listed below.
 
 .. table:: Hand-off views
 
-   ==========  ============================================================
-   View        Content
-   ==========  ============================================================
-   GDS         layout with the cells and the SRAMs merged
-   LEF         abstract with the size, pins, supply straps and obstructions
-   Liberty     timing model of the func mode at the slow, typical and fast
-               corners
-   netlist     final Verilog netlist, with scan and the clock tree
-   SPEF        parasitics extracted from the final layout, for each RC
-               corner
-   SDC         constraints of the func, shift and capture modes, as signed
-               off
-   ==========  ============================================================
+   ========================  ====================================================
+   File                      Content
+   ========================  ====================================================
+   ``sfsched.gds``           final layout, with the cells and the SRAMs merged
+   ``sfsched.lef``           abstract with the die size, every signal pin on its
+                             side and layer, VDD and VSS on TopMetal1, and
+                             obstructions over Metal1 to TopMetal1
+   ``sfsched_slow.lib``      timing model at 1.08 V and 125 C
+   ``sfsched_typ.lib``       timing model at 1.20 V and 25 C
+   ``sfsched_fast.lib``      timing model at 1.32 V and -40 C (SRAMs at -55 C)
+   ``sfsched.v``             final netlist with scan and the clock tree, without
+                             fill and tap cells
+   ``sfsched_slow.spef``     parasitics of the final layout, capacitance x 1.12
+   ``sfsched_typ.spef``      parasitics of the final layout, nominal
+   ``sfsched_fast.spef``     parasitics of the final layout, capacitance x 0.88
+   ``sfsched.sdc``           functional mode as signed off, written flat
+   ========================  ====================================================
+
+Each timing model describes the functional mode. It is written with only its
+own corner's libraries loaded, because a model written with several corners
+loaded takes the slow corner's clock-to-output, and that would hide hold
+misses in the chip. The models are timed without the input driving cells of
+the functional constraints. A driving cell on a clock pin would otherwise be
+counted into every arc, and the chip drives the pins with its own cells.
+
+The layout is extracted once with the kit's nominal rules. The slow and fast
+SPEF files carry the same wiring with the capacitance unit scaled by 1.12 and
+0.88, which is the spread at which sign-off times those corners. The
+timing model of each corner is written from its own SPEF.
+
+In ``sfsched.sdc`` the port budgets are referenced to the clock pin of one
+register near the mean clock arrival (``-reference_pin``). The file keeps the
+``sg13g2_buf_4`` drivers and the 10 fF loads of section 2. The shift and
+capture modes are not modelled. Their constraints are kept by mode with the
+RTL.
 
 9. Scan test
 ============

@@ -93,6 +93,7 @@ comparison, and closes with a count of passed and failed steps.
 | `make scan-shift`, `make four-state` | scan flush and unknown-output checks |
 | `make cases-check` | the case files against the reference model |
 | `make power-sources` | renews the sign-off feed points from the final DEFs |
+| `make views-handoff REV=a0` | hand-off views of a revision in `build/views/REV`: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC |
 
 The tools that run each step, and their versions, are given in
 `tools/README.rst`. The sign-off command `signoff` (configured in
