@@ -45,13 +45,13 @@ the runs are recorded in `runs/`.
 
 The routed a0 has 870,848 um2 of cells and 395,908 um2 of macros. At 50%
 utilization and 1.7:1 they give a core of 2,075 x 1,221 um and a die of
-2,116 x 1,266 um with the flow's margins of 20.16 and 22.68 um; the frozen outline (core 2,084.64 x
-1,228.50 um) lies within 1% of that, at 49.5%.
+2,116 x 1,266 um with the flow's margins of 20.16 and 22.68 um. The frozen
+outline (core 2,084.64 x 1,228.50 um) lies within 1% of that, at 49.5%.
 
-The sign-off runs leave out the kit's extra DRC rules and its density rules,
-as a release run does above 10,000 cells (`signoff/sfsched.toml`, section
-Decks), because the extra rules ran for over 25 minutes on one core each
-without an end. The IR drop assumes chip straps on TopMetal2 every 200 um per
+The sign-off runs leave out the kit's extra DRC rules, as a release run does
+above 10,000 cells (`signoff/sfsched.toml`, section Decks), because they ran
+for over 25 minutes on one core each without an end. The density rules were
+not run either: the layout has no metal fill. The IR drop assumes chip straps on TopMetal2 every 200 um per
 net (`scripts/power_sources.py`).
 
 ## Status
