@@ -5,6 +5,11 @@
 .DEFAULT_GOAL := help
 SHELL         := bash
 
+# Where the machine installs the open flow scripts and the process kits; a
+# shell that sets neither, as a CI job may, gets these paths
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT  ?= /opt/pdk
+
 include $(sort $(wildcard tools/*.mk))
 
 .PHONY: help
