@@ -46,8 +46,9 @@ power-sources:
 
 # Both revisions from the RTL to GDS, the sign-off command on each, then the
 # project's own checks of what it does not measure: routed pin comparison,
-# floorplan and utilization rules, scan flush and four-state run on the
-# routed netlists, and the full-field ordering time
+# floorplan and utilization rules with the fault case of the port diodes,
+# scan flush and four-state run on the routed netlists, and the full-field
+# ordering time
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
@@ -60,6 +61,7 @@ signoff:
 	tclsh scripts/compare_pins.tcl $(call FINAL_DEF,a0) $(call FINAL_DEF,b0)
 	$(MAKE) check-floorplan REV=a0 PLACED_DEF=$(abspath $(call FINAL_DEF,a0))
 	$(MAKE) check-floorplan REV=b0 PLACED_DEF=$(abspath $(call FINAL_DEF,b0))
+	$(MAKE) check-floorplan-routed-fault REV=a0
 	$(MAKE) scan-shift REV=a0 NETLIST_STAGE=6_final
 	$(MAKE) scan-shift REV=b0 NETLIST_STAGE=6_final
 	$(MAKE) four-state REV=a0 NETLIST_STAGE=6_final

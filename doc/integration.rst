@@ -143,6 +143,13 @@ constraints change. The files are listed below.
    ``sfsched.sdc``           functional mode as signed off, written flat
    ========================  ====================================================
 
+The abstract carries no antenna figures. To keep the chip's wires on the
+input pins within the kit's antenna ratio, each input whose net reaches a
+gate has an ``sg13g2_antennanp`` diode on that net inside the block, near
+its pin; the unread inputs ``chg_data[46:34]`` reach no gate. The gates that
+the block's outputs drive are the chip's, so their diodes are the chip's
+too.
+
 Each timing model describes the functional mode. It is written with only its
 own corner's libraries loaded, because a model written with several corners
 loaded takes the slow corner's clock-to-output, and that would hide hold

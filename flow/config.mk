@@ -100,8 +100,10 @@ export HOLD_SLACK_MARGIN      = 0.1
 # Routing
 # ------------------------------------------------------------------------------
 
-# Layer capacities come from fastroute.tcl. Diodes are added after global
-# routing and again after detailed routing.
+# Layer capacities come from fastroute.tcl. Each read input port gets its
+# antenna diode before global routing; further diodes are added after global
+# routing and again after detailed routing where a net needs them.
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_SETTINGS)route_port_diodes.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

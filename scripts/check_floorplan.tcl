@@ -223,6 +223,72 @@ verdict pins [expr {![llength $pin_faults]}] \
   [expr {[llength $pin_faults] ? [join [lrange $pin_faults 0 5] {; }] : "$pin_count pins on their sides and layers"}]
 
 # ------------------------------------------------------------------------------
+# Antenna diodes at the input ports
+# ------------------------------------------------------------------------------
+
+# Each input port whose net reaches a gate holds one sg13g2_antennanp on that
+# net, within reach of the gate nearest to the pin, since the chip's router
+# sees no gate behind the pin. The diodes are put in before global routing,
+# so a layout without signal wires has none yet and the rule does not apply.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set diode_reach 30.0
+set diode_faults {}
+set diode_count 0
+foreach bterm [$block getBTerms] {
+  if {!$routed} break
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set gates {}
+  set diodes {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      lappend diodes [$iterm getInst]
+    } else {
+      lappend gates [$iterm getInst]
+    }
+  }
+  if {![llength $gates]} continue
+  set name [$bterm getName]
+  if {[llength $diodes] != 1} {
+    lappend diode_faults "$name has [llength $diodes] diodes"
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  set nearest {}
+  set best {}
+  foreach gate $gates {
+    set box [$gate getBBox]
+    set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
+    if {$best eq {} || $distance < $best} {
+      set best $distance
+      set nearest $gate
+    }
+  }
+  set gate_box [$nearest getBBox]
+  set diode_box [[lindex $diodes 0] getBBox]
+  set distance [um [expr {abs([$diode_box xMin] - [$gate_box xMin]) + abs([$diode_box yMin] - [$gate_box yMin])}]]
+  if {$distance > $diode_reach} {
+    lappend diode_faults [format "%s has its diode %.1f um from its gate" $name $distance]
+    continue
+  }
+  incr diode_count
+}
+if {$routed} {
+  verdict port_diodes [expr {![llength $diode_faults] && $diode_count > 0}] \
+    [expr {[llength $diode_faults] ? [join [lrange $diode_faults 0 5] {; }] : "$diode_count read inputs, each with its diode within $diode_reach um of its gate"}]
+} else {
+  puts [format "%-4s %-22s %s" N/A port_diodes "no signal wires yet: the diodes are put in before global routing"]
+}
+
+# ------------------------------------------------------------------------------
 # Scan flops and chains
 # ------------------------------------------------------------------------------
 
@@ -397,6 +463,7 @@ close $file
 if {[regexp -line {^\s*add_pdn_\S+.*TopMetal2} $grid]} {
   lappend layer_faults "the grid draws on TopMetal2"
 }
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   set special [expr {[$net getSigType] in {POWER GROUND}}]
   foreach swire [$net getSWires] {
@@ -408,11 +475,14 @@ foreach net [$block getNets] {
       }
     }
   }
+  # A signal's wire is read point by point; a via counts with its upper layer
   set wire [$net getWire]
   if {!$special && $wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_signal} {
-        lappend layer_faults "[$net getName] is routed on [[$shape getTechLayer] getName]"
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_signal} {
+        lappend layer_faults "[$net getName] is routed on [$layer getName]"
         break
       }
     }
