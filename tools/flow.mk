@@ -37,7 +37,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(SYNTH_DIR)/sfsched.v OUTLINE_FILE=$(OUTLINE)
 
 .PHONY: synth floorplan place views layout-picture timing-report check-constraints \
-        check-floorplan check-floorplan-fault eqcheck early compare-pins congestion-report ci-flow FORCE \
+        check-floorplan check-floorplan-fault check-floorplan-routed-fault eqcheck early compare-pins congestion-report ci-flow FORCE \
         cts grt route final gds layout mode-timing routed-picture doc-picture
 
 # ------------------------------------------------------------------------------
@@ -234,7 +234,7 @@ check-constraints: $(RESULTS)/3_place.odb
 
 check-floorplan: $(PLACED_DEF)
 	set -o pipefail; DEF=$(PLACED_DEF) REV=$(REV) FLOW_CONFIG=flow/config.mk \
-	  openroad -exit scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|check_floorplan)'
+	  openroad -exit scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|N/A|Error|check_floorplan)'
 
 # The check must fail on a layout whose south SRAM row faces the die edge
 check-floorplan-fault: $(RESULTS)/3_place.def
@@ -251,6 +251,21 @@ check-floorplan-fault: $(RESULTS)/3_place.def
 	  echo "check_floorplan passed an inverted chain"; exit 1; \
 	else \
 	  echo "check_floorplan failed on the inverted chain, as it must"; \
+	fi
+
+# The port diodes come before global routing, so their fault case needs the
+# final layout, and the check must fail on that rule
+check-floorplan-routed-fault: $(RESULTS)/6_final.def
+	DEF_IN=$(RESULTS)/6_final.def DEF_OUT=$(RESULTS)/fault_port_diode.def \
+	  openroad -exit tests/cases/floorplan_fault/drop_port_diode.tcl > $(RESULTS)/fault_port_diode.log 2>&1
+	if $(MAKE) --no-print-directory check-floorplan PLACED_DEF=$(RESULTS)/fault_port_diode.def \
+	  > $(RESULTS)/fault_port_diode.check; then \
+	  cat $(RESULTS)/fault_port_diode.check; echo "check_floorplan passed a missing port diode"; exit 1; \
+	elif grep -q '^FAIL port_diodes *chg_valid has 0 diodes' $(RESULTS)/fault_port_diode.check; then \
+	  grep '^FAIL' $(RESULTS)/fault_port_diode.check; \
+	  echo "check_floorplan failed on the missing port diode, as it must"; \
+	else \
+	  cat $(RESULTS)/fault_port_diode.check; echo "check_floorplan failed, but not on the missing port diode"; exit 1; \
 	fi
 
 # ------------------------------------------------------------------------------
