@@ -16,7 +16,7 @@ differ only in the height of the north edge. Its ports and behaviour are
 given in the SFSCHED interface specification, and its floorplan, grid and
 clocking in the SFSCHED design specification. The outlines, frozen with the
 RTL, are given below with the utilization of the signed-off layouts (run
-signoff-2).
+signoff-4).
 
 .. table:: Outlines
 

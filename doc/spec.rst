@@ -569,7 +569,7 @@ passes a pattern through each of the eight chains.
 ================================
 
 The main planned figures are collected below with their basis, beside the
-figures measured on the routed a0 in the whole sign-off run signoff-2 or in
+figures measured on the routed a0 in the whole sign-off run signoff-4 or in
 the run named.
 
 .. table:: Planned and measured figures
@@ -577,18 +577,18 @@ the run named.
    ==============================  ======================  ========================  ===================================
    Figure                          Planned                 Basis                     Measured (a0, run)
    ==============================  ======================  ========================  ===================================
-   Placed cells                    31,000                  estimate                  40,775 (signoff-2)
+   Placed cells                    31,000                  estimate                  40,839 (signoff-4)
    Flops                           7,520                   estimate                  9,059 (synth-2)
-   Placed cell area                0.710 mm2               estimate                  0.871 mm2 (signoff-2)
+   Placed cell area                0.710 mm2               estimate                  0.871 mm2 (signoff-4)
    Core, a0                        1,939.2 x 1,141.6 um    estimate, section 8.1     2,084.64 x 1,228.50 um (place-1)
    Core, b0                        1,939.2 x 1,039.5 um    estimate, section 8.4     2,084.64 x 1,115.10 um (place-1)
    Pick interval                   290 cycles              section 3                 287 cycles (bench workload)
    Field end to first pick         about 275 cycles        section 3                 279 cycles (bench workload)
-   SRAM read path margin           0.99 ns                 Liberty, section 10.1     0.507 ns, placed (place-1)
+   SRAM read path margin           0.99 ns                 Liberty, section 10.1     0.725 ns, routed (signoff-4)
    Hold cells at the SRAM inputs   about 350               Liberty, section 10.2     not counted apart
-   Clock buffers                   about 1,070             estimate                  1,752 (signoff-2)
-   Power, typical corner           55 mW                   estimate                  64.8 mW (signoff-2)
-   Static IR drop                  10.8 mV (0.9%)          estimate                  1.27 mV (0.11%) (signoff-2)
+   Clock buffers                   about 1,070             estimate                  1,752 (signoff-4)
+   Power, typical corner           55 mW                   estimate                  64.8 mW (signoff-4)
+   Static IR drop                  10.8 mV (0.9%)          estimate                  1.27 mV (0.11%) (signoff-4)
    Longest scan chain              about 1,010             estimate                  1,266 (place-1)
    Shift time per pattern          about 40 us             estimate                  50.6 us at 25 MHz
    ==============================  ======================  ========================  ===================================

@@ -19,33 +19,34 @@ west, east, north and south pins. `doc/layout_b0.png` shows b0.
 ## Targets and results
 
 The specification's targets and the measured figures are listed below. The
-layout figures come from the whole sign-off runs of signoff-2 (`make signoff
-SIGNOFF_FLAGS=--record`) at commit `8c14bbf`, the others from the runs named;
+layout figures come from the whole sign-off run signoff-4 (`make signoff
+SIGNOFF_FLAGS=--record`) at commit `d1565ca`, the others from the runs named;
 the runs are recorded in `runs/`.
 
 | Item | Target | a0 | b0 | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | PASS | signoff-2 |
-| Setup slack, every mode, slow corner, 5% OCV | 0 or more at 6.944 ns | +0.629 ns | +0.702 ns | signoff-2 |
-| Hold slack, every mode and corner | 0 or more | +0.045 ns | +0.043 ns | signoff-2 |
-| Clock skew, clock-pin slew | slew 150 ps | 0.167 ns, 54 ps | 0.174 ns, 59 ps | signoff-2 |
-| Static IR drop, fed at the chip's strap crossings | 2% per rail | 0.11% | 0.08% | signoff-2 |
-| DRC (main rules), LVS, router violations, antennas | none | 0, clean, 0, 0 | 0, clean, 0, 0 | signoff-2 |
-| Utilization (cells and macros over the core) | 50% a0, 55% b0 | 49.5% | 54.4% | signoff-2 |
-| Outline, die | about 1.7:1 | 2,124.96 x 1,273.86 um (core 1.697:1) | 2,124.96 x 1,160.46 um | signoff-2 |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | signoff-4 |
+| Setup slack, every mode, slow corner, 5% OCV | 0 or more at 6.944 ns | +0.725 ns | +0.700 ns | signoff-4 |
+| Hold slack, every mode and corner | 0 or more | +0.045 ns | +0.039 ns | signoff-4 |
+| Clock skew, clock-pin slew | slew 150 ps | 0.150 ns, 54 ps | 0.161 ns, 59 ps | signoff-4 |
+| Static IR drop, fed at the chip's strap crossings | 2% per rail | 0.11% | 0.08% | signoff-4 |
+| DRC (main rules), LVS, router violations, antennas | none | 0, clean, 0, 0 | 0, clean, 0, 0 | signoff-4 |
+| Antenna diode at each read input pin | one a pin | 61 of 61 | 61 of 61 | signoff-4, floorplan check |
+| Utilization (cells and macros over the core) | 50% a0, 55% b0 | 49.5% | 54.4% | signoff-4 |
+| Outline, die | about 1.7:1 | 2,124.96 x 1,273.86 um (core 1.697:1) | 2,124.96 x 1,160.46 um | signoff-4 |
 | West, east and south pins | equal in a0 and b0 | 125 pins agree, routed | | compare_pins |
-| Placed cells | about 31,000, at most 62,000 | 40,775 | 40,477 | signoff-2 |
-| Power, workload run | | 64.8 mW | 64.7 mW | signoff-2 |
+| Placed cells | about 31,000, at most 62,000 | 40,839 | 40,538 | signoff-4 |
+| Power, workload run | | 64.8 mW | 64.7 mW | signoff-4 |
 | Pick interval within a field | at most 300 cycles | 287 | | bench workload |
 | Field end to first pick | at most 300 cycles | 279 | | bench workload |
-| Full 1,024-subfield field | about 2.1 ms | 294,166 cycles, 2.043 ms | | bench full_field |
-| Coverage, lines and branches | 90% | 98.6%, 97.1% | | signoff-2 |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | | signoff-2 |
+| Full 1,024-subfield field | about 2.1 ms | 294,166 cycles, 2.043 ms | | bench full_field, signoff-4 |
+| Coverage, lines and branches | 90% | 98.6%, 97.1% | | signoff-4 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | | signoff-4 |
 | Scan | full scan, eight chains | 9,059 flops in 6 x 1,266 and 732 + 731, flushed on both routed netlists | | scan_shift |
 
-The routed a0 has 870,848 um2 of cells and 395,908 um2 of macros. At 50%
-utilization and 1.7:1 they give a core of 2,075 x 1,221 um and a die of
-2,116 x 1,266 um with the flow's margins of 20.16 and 22.68 um. The frozen
+The routed a0 of signoff-2 had 870,848 um2 of cells and 395,908 um2 of
+macros. At 50% utilization and 1.7:1 they gave a core of 2,075 x 1,221 um
+and a die of 2,116 x 1,266 um with the flow's margins of 20.16 and 22.68 um. The frozen
 outline (core 2,084.64 x 1,228.50 um) lies within 1% of that, at 49.5%.
 
 The sign-off runs leave out the kit's extra DRC rules, as a release run does
@@ -63,18 +64,26 @@ a review or a failing test.
 Closed: the interface and design specifications, the review table, the
 reference model, the full RTL, the testbench with eleven runs and the long
 full-field run, the constraints of the func, shift and capture modes, the
-flow from RTL to GDS for both revisions with scan, clock tree, routing and
-the power grid, the project's own checks (floorplan and utilization, pin
-comparison, scan flush, four-state run), and CI.
+flow from RTL to GDS for both revisions with scan, clock tree, routing, the
+power grid and an antenna diode at each read input pin, the project's own
+checks (floorplan, utilization and port diodes, pin comparison, scan flush,
+four-state run), the hand-off views, and CI. The cases of the second design
+review are answered in the SFSCHED design review, section 3 (S1 to S3).
 
 Open:
 - The lane count stays at four although two lanes would come nearer the
   planned 31,000 cells, because the locked pick-interval goals of 300 cycles
-  hold only with four lanes (`runs/lanes.rst`). The placed count is 40,775,
-  31% over the plan's estimate.
-- Hold slack at the fast corner is 45 ps, at the SRAM data inputs; an ECO
-  that touches those nets has little room.
-- The kit's extra DRC rules and density rules have not been run.
+  hold only with four lanes (`runs/lanes.rst`). The placed count is 40,839,
+  32% over the plan's estimate.
+- Hold slack at the fast corner is 45 ps in a0 and 39 ps in b0, at the SRAM
+  inputs; an ECO that touches those nets has little room.
+- The kit's extra DRC rules and density rules have not been run to an end
+  on the signed-off layouts.
+- The floorplan check's rule on signal-wire layers has no fault case of its
+  own: its fault cases cover the macro rows, the scan chains and the port
+  diodes. Until signoff-3 that rule stopped with a Tcl error on every
+  routed layout, which the make target's output filter hid
+  (`runs/signoff-3.rst`).
 
 ## Building and testing
 
