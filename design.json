@@ -43,7 +43,8 @@
       "+test=both_resets",
       "+test=decay",
       "+test=reset_edges",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=test_clock"
     ]
   },
   "spec": "doc/interface.rst",

@@ -28,6 +28,9 @@ module sfsched_tb;
   localparam int ERROR_LIMIT     = 20;
   localparam int RATE_SLACK      = 2;
   localparam int RATE_DRAIN      = 6;
+  localparam int TEST_BUSY_WAIT  = 100;
+
+  localparam real CAPTURE_PERIOD = 40.0;
 
   // ==========================================================================
   // Ports and design
@@ -129,8 +132,9 @@ module sfsched_tb;
   // Clocks
   // ==========================================================================
 
-  longint core_cycle = 0;
-  longint ring_cycle = 0;
+  longint core_cycle      = 0;
+  longint ring_cycle      = 0;
+  bit     ring_clock_held = 1'b0;
 
   task automatic start_clocks();
     fork
@@ -142,7 +146,7 @@ module sfsched_tb;
         #(ring_offset);
         forever begin
           #(ring_period / 2.0);
-          ring_clk = ~ring_clk;
+          if (!ring_clock_held) ring_clk = ~ring_clk;
         end
       end
     join_none
@@ -1812,6 +1816,70 @@ module sfsched_tb;
     expect_phase(words_taken == SUBFIELDS + 1, "the full field did not give 1,025 words");
   endtask
 
+  // --------------------------------------------------------------------------
+  // Test clock
+  // --------------------------------------------------------------------------
+
+  // In scan capture the test clock mux puts the ring domain on core_clk, so the ring has to
+  // shift with ring_clk held still
+  task automatic run_test_clock();
+    logic [7:0] sent [$];
+    int         waited;
+    int         checked;
+
+    // Capture mode, ring_clk stopped
+    ring_clock_held = 1'b1;
+    test_mode       = 1'b1;
+    scan_en         = 1'b0;
+
+    // The reset synchronizers are bypassed in test mode, so both pins act directly and are
+    // released just after a core_clk edge, well clear of the next one
+    #0.5;
+    assert_core_reset();
+    assert_ring_reset();
+    core_wait(RESET_CORE_MIN);
+    #1.0;
+    release_core_reset();
+    ring_rst_n = 1'b1;
+    powered    = 1'b1;
+
+    // Busy has no stated bound after a reset, so this wait is a watchdog, not a timing check
+    waited = 0;
+    while (ring_busy !== 1'b0) begin
+      if (waited == TEST_BUSY_WAIT) begin
+        fail($sformatf("ring_busy still high %0d core_clk cycles after the resets", waited));
+        end_run();
+      end
+      @(negedge core_clk);
+      waited++;
+    end
+
+    // Two frames through the ring, each byte on ring_out 182 shifts after it went in
+    checked = 0;
+    for (int k = 0; k <= 2 * FRAME_BYTES; k++) begin
+      @(negedge core_clk);
+      if (k >= FRAME_BYTES) begin
+        checked++;
+        if (ring_out !== sent[k - FRAME_BYTES]) begin
+          fail($sformatf("ring_out is %02h after %0d shifts on core_clk, expected byte %0d (%02h)",
+                         ring_out, k, k - FRAME_BYTES, sent[k - FRAME_BYTES]));
+        end
+      end
+      if (k < 2 * FRAME_BYTES) begin
+        if (ring_busy !== 1'b0) fail("ring_busy rose without a commit or a ring reset");
+        ring_in    = 8'(random_word());
+        ring_shift = 1'b1;
+        sent.push_back(ring_in);
+      end
+    end
+    ring_shift = 1'b0;
+    $display("test clock: %0d shifts on core_clk, %0d bytes checked on ring_out", sent.size(),
+             checked);
+
+    // The closing wait for an idle ring counts ring_clk edges
+    ring_clock_held = 1'b0;
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1835,6 +1903,7 @@ module sfsched_tb;
     repeat (4) void'(random_word());
     ring_offset = real'(random_range(0, 399)) / 10.0;
     if (test_name == "full_field") time_limit = 6.0e6;
+    if (test_name == "test_clock") core_period = CAPTURE_PERIOD;
 
     $display("run %s, seed %0d, core_clk %0.3f ns, ring_clk %0.3f ns", test_name, seed, core_period,
              ring_period);
@@ -1859,6 +1928,7 @@ module sfsched_tb;
       "decay":        run_decay();
       "reset_edges":  run_reset_edges();
       "random":       run_random();
+      "test_clock":   run_test_clock();
       "full_field":   run_full_field();
       default: begin
         fail($sformatf("no run named %s", test_name));
