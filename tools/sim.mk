@@ -17,7 +17,7 @@ SIM_RTL_FILES   := $(shell $(SIM_DESIGN_LIST) 'd["files"]')
 SIM_BENCH_FILES := $(shell $(SIM_DESIGN_LIST) 'd["bench"]["files"]')
 SIM_TOP   := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 SIM_RUNS   = workload backpressure ties accumulate commit core_reset ring_reset both_resets \
-               decay reset_edges random
+               decay reset_edges random test_clock
 
 SIM_SOURCES  = $(SIM_CELL_MODELS) $(SIM_SRAM_MODELS) $(SIM_RTL_FILES) $(SIM_BENCH_FILES)
 
