@@ -21,3 +21,4 @@ signoff-3-a0,8b65290,signoff,0.629,0.000,0.045,0,0,870848
 signoff-3-b0,8b65290,signoff,0.702,0.000,0.043,0,0,868403
 signoff-4-a0,d1565ca,signoff,0.725,0.000,0.045,0,0,871378
 signoff-4-b0,d1565ca,signoff,0.700,0.000,0.039,0,0,868604
+mutants-2,3aefccc,bench and mutants,,,,,,

@@ -40,8 +40,8 @@ the runs are recorded in `runs/`.
 | Pick interval within a field | at most 300 cycles | 287 | | bench workload |
 | Field end to first pick | at most 300 cycles | 279 | | bench workload |
 | Full 1,024-subfield field | about 2.1 ms | 294,166 cycles, 2.043 ms | | bench full_field, signoff-4 |
-| Coverage, lines and branches | 90% | 98.6%, 97.1% | | signoff-4 |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | | signoff-4 |
+| Coverage, lines and branches | 90% | 98.6%, 97.7% | | mutants-2 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | | mutants-2 |
 | Scan | full scan, eight chains | 9,059 flops in 6 x 1,266 and 732 + 731, flushed on both routed netlists | | scan_shift |
 
 The routed a0 of signoff-2 had 870,848 um2 of cells and 395,908 um2 of
@@ -62,7 +62,7 @@ The RTL is frozen at commit `abbac22`, and the outline is frozen with it
 a review or a failing test.
 
 Closed: the interface and design specifications, the review table, the
-reference model, the full RTL, the testbench with eleven runs and the long
+reference model, the full RTL, the testbench with twelve runs and the long
 full-field run, the constraints of the func, shift and capture modes, the
 flow from RTL to GDS for both revisions with scan, clock tree, routing, the
 power grid and an antenna diode at each read input pin, the project's own
@@ -79,6 +79,8 @@ Open:
   inputs; an ECO that touches those nets has little room.
 - The kit's extra DRC rules and density rules have not been run to an end
   on the signed-off layouts.
+- Five mutants survive the testbench. Each is believed invisible at the
+  ports, but none was proved so (`runs/mutants.rst`).
 - The floorplan check's rule on signal-wire layers has no fault case of its
   own: its fault cases cover the macro rows, the scan chains and the port
   diodes. Until signoff-3 that rule stopped with a Tcl error on every
