@@ -150,6 +150,11 @@ its pin; the unread inputs ``chg_data[46:34]`` reach no gate. The gates that
 the block's outputs drive are the chip's, so their diodes are the chip's
 too.
 
+The layout holds no metal or active fill, so its density rules were not
+checked. The chip's fill step must cover the block's area on every layer,
+and the block's timing must then be checked again with the fill in its
+extraction, because the SPEF delivered here has none.
+
 Each timing model describes the functional mode. It is written with only its
 own corner's libraries loaded, because a model written with several corners
 loaded takes the slow corner's clock-to-output, and that would hide hold
