@@ -145,10 +145,10 @@ constraints change. The files are listed below.
 
 The abstract carries no antenna figures. To keep the chip's wires on the
 input pins within the kit's antenna ratio, each input whose net reaches a
-gate has an ``sg13g2_antennanp`` diode on that net inside the block, near
-its pin; the unread inputs ``chg_data[46:34]`` reach no gate. The gates that
-the block's outputs drive are the chip's, so their diodes are the chip's
-too.
+gate has an ``sg13g2_antennanp`` diode on that net, beside the gate nearest
+to its pin. The unread inputs ``chg_data[46:34]`` reach no gate and have
+none. The gates that the block's outputs drive are in the chip, and their
+diodes must be placed there.
 
 The layout holds no metal or active fill, so its density rules were not
 checked. The chip's fill step must cover the block's area on every layer,
