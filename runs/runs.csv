@@ -22,3 +22,5 @@ signoff-3-b0,8b65290,signoff,0.702,0.000,0.043,0,0,868403
 signoff-4-a0,d1565ca,signoff,0.725,0.000,0.045,0,0,871378
 signoff-4-b0,d1565ca,signoff,0.700,0.000,0.039,0,0,868604
 mutants-2,3aefccc,bench and mutants,,,,,,
+release-1-a0,02d8eb1,release sign-off,0.725,0.000,0.045,0,0,871378
+release-1-b0,02d8eb1,release sign-off,0.700,0.000,0.039,0,0,868604

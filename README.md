@@ -26,6 +26,7 @@ the runs are recorded in `runs/`.
 | Item | Target | a0 | b0 | Run |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS | PASS | signoff-4 |
+| Release sign-off (`--release`) | SIGNOFF PASS | PASS | PASS | release-1 |
 | Setup slack, every mode, slow corner, 5% OCV | 0 or more at 6.944 ns | +0.725 ns | +0.700 ns | signoff-4 |
 | Hold slack, every mode and corner | 0 or more | +0.045 ns | +0.039 ns | signoff-4 |
 | Clock skew, clock-pin slew | slew 150 ps | 0.150 ns, 54 ps | 0.161 ns, 59 ps | signoff-4 |
