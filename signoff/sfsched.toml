@@ -144,8 +144,9 @@ reason = "test_mode bypasses the reset synchronizers, and the tester drives both
 # Decks
 # ----------------------------------------------------------------------------
 
-# The kit's extra rules run on one core each and took over 25 minutes on a0
-# without finishing; they are left out, as a release run leaves them out
-# above 10,000 cells. The main rules run in full.
+# The kit's extra rules are left out, as a release run leaves them out above
+# 10,000 cells, because they take about two hours a revision, most of it in
+# the latch-up rules on one core. make drc-extra runs them on their own. The
+# main rules run in full.
 [decks]
 extra_rules = false
