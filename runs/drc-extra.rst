@@ -15,31 +15,34 @@ the sign-off command, from a copy of the configuration without its Decks
 section and with six times the time-out (``make drc-extra REV=a0``, with the
 copy as that target writes it). The rules run as six decks of one core each.
 
-On the final a0 layout of signoff-4 every deck ended without a marker, and
-the check passed::
+On the final layouts of signoff-4 every deck ended without a marker, and
+the check passed on both revisions (``make drc-extra REV=a0`` and
+``REV=b0``)::
 
-  PASS  drc          3 of 3 items passed, 7472 s
+  PASS  drc          3 of 3 items passed, 7472 s      (a0)
+  PASS  drc          3 of 3 items passed, 4473 s      (b0)
   Rule LU.c: 0 error(s)
   Rule LU.c1: 0 error(s)
   Number of DRC errors for maximum rule set: 0
 
-=======  ============  ==========  ===========
-Deck     Rules run     Markers     Run time
-=======  ============  ==========  ===========
-extra0   194           0           4,640 s
-extra1   1             0           676 s
-extra2   1             0           643 s
-extra3   1             0           638 s
-extra4   2 (latch-up)  0           7,347 s
-extra5   93            0           270 s
-=======  ============  ==========  ===========
+The decks and their run times are given below.
 
-The same run on the a0 layout of signoff-3, before the port diodes, also
-passed with no marker in 6,630 s.
+=======  ============  ==========  ===========  ===========
+Deck     Rules run     Markers     a0           b0
+=======  ============  ==========  ===========  ===========
+extra0   194           0           4,640 s      3,457 s
+extra1   1             0           676 s        427 s
+extra2   1             0           643 s        491 s
+extra3   1             0           638 s        494 s
+extra4   2 (latch-up)  0           7,347 s      4,361 s
+extra5   93            0           270 s        243 s
+=======  ============  ==========  ===========  ===========
+
+The b0 decks ran while fewer other jobs shared the machine, which explains
+part of their shorter times. The same run on the a0 layout of signoff-3,
+before the port diodes, also passed with no marker in 6,630 s.
 
 2. Not checked
 ==============
 
-The b0 run of the extra rules was started on the layout of signoff-4 but
-had not ended when this record was written. The density rules were not
-run, because the layout has no fill.
+The density rules were not run, because the layout has no fill.

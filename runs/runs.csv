@@ -25,3 +25,4 @@ mutants-2,3aefccc,bench and mutants,,,,,,
 release-1-a0,02d8eb1,release sign-off,0.725,0.000,0.045,0,0,871378
 release-1-b0,02d8eb1,release sign-off,0.700,0.000,0.039,0,0,868604
 drc-extra-a0,d1565ca,drc extra rules,,,,,0,
+drc-extra-b0,d1565ca,drc extra rules,,,,,0,

@@ -32,7 +32,7 @@ the runs are recorded in `runs/`.
 | Clock skew, clock-pin slew | slew 150 ps | 0.150 ns, 54 ps | 0.161 ns, 59 ps | signoff-4 |
 | Static IR drop, fed at the chip's strap crossings | 2% per rail | 0.11% | 0.08% | signoff-4 |
 | DRC (main rules), LVS, router violations, antennas | none | 0, clean, 0, 0 | 0, clean, 0, 0 | signoff-4 |
-| DRC, the kit's extra rules | none | 0 | not run to an end | drc-extra |
+| DRC, the kit's extra rules | none | 0 | 0 | drc-extra |
 | Antenna diode at each read input pin | one a pin | 61 of 61 | 61 of 61 | signoff-4, floorplan check |
 | Utilization (cells and macros over the core) | 50% a0, 55% b0 | 49.5% | 54.4% | signoff-4 |
 | Outline, die | about 1.7:1 | 2,124.96 x 1,273.86 um (core 1.697:1) | 2,124.96 x 1,160.46 um | signoff-4 |
@@ -54,7 +54,7 @@ outline (core 2,084.64 x 1,228.50 um) lies within 1% of that, at 49.5%.
 The sign-off runs leave out the kit's extra DRC rules, as a release run does
 above 10,000 cells (`signoff/sfsched.toml`, section Decks), because they
 take about two hours a revision. `make drc-extra REV=a0` runs them alone.
-On the final a0 layout they found no marker (`runs/drc-extra.rst`). The
+On the final a0 and b0 layouts they found no marker (`runs/drc-extra.rst`). The
 density rules were not run, because the layout has no metal fill. The IR
 drop assumes chip straps on TopMetal2 every 200 um per net
 (`scripts/power_sources.py`).
@@ -81,9 +81,9 @@ Open:
   32% over the plan's estimate.
 - Hold slack at the fast corner is 45 ps in a0 and 39 ps in b0, at the SRAM
   inputs; an ECO that touches those nets has little room.
-- The kit's extra DRC rules passed on a0 but have not been run to an end
-  on b0. The density rules have not been run, because the block has no
-  fill (integration notes, section 8).
+- The density rules have not been run, because the block has no fill
+  (integration notes, section 8). The kit's extra DRC rules passed on
+  both revisions in runs of their own, outside the whole sign-off.
 - Five mutants survive the testbench. Each is believed invisible at the
   ports, but none was proved so (`runs/mutants.rst`).
 - The floorplan check's rule on signal-wire layers has no fault case of its
