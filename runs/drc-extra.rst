@@ -38,8 +38,8 @@ extra4   2 (latch-up)  0           7,347 s      4,361 s
 extra5   93            0           270 s        243 s
 =======  ============  ==========  ===========  ===========
 
-The b0 decks ran while fewer other jobs shared the machine, which explains
-part of their shorter times. The same run on the a0 layout of signoff-3,
+The b0 core is 9% smaller than the a0 core, and fewer other jobs shared the
+machine during the b0 run. The same run on the a0 layout of signoff-3,
 before the port diodes, also passed with no marker in 6,630 s.
 
 2. Not checked
