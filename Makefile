@@ -76,14 +76,14 @@ signoff:
 
 # The sign-off runs leave the extra rules out, as a release of over 10,000
 # cells does. This target runs the drc check alone with them, from a copy of
-# the configuration without its Decks section and with six times the time-out
-# (about two hours on a0, most of it in the latch-up rules on one core)
+# the configuration without the extra_rules setting and with six times the
+# time-out (about two hours on a0, most of it in the latch-up rules on one
+# core)
 EXTRA_CONFIG = build/snap/sfsched_extra.toml
 
 .PHONY: drc-extra
 drc-extra:
 	mkdir -p $(dir $(EXTRA_CONFIG))
-	awk '/^\[decks\]/ { skip = 1; next } /^\[/ { skip = 0 } skip && /^extra_rules/ { next } { print } \
-	  /^name / && !named { print "patience = 6"; named = 1 }' signoff/sfsched.toml > $(EXTRA_CONFIG)
+	sed -e '/^extra_rules *=/d' -e '0,/^name /s/^name .*/&\npatience = 6/' signoff/sfsched.toml > $(EXTRA_CONFIG)
 	! grep -q '^extra_rules' $(EXTRA_CONFIG)
 	signoff run $(EXTRA_CONFIG) -D rev=$(REV) --only drc --out build/signoff/drc_extra_$(REV)

@@ -12,12 +12,13 @@ drc-extra: the kit's extra DRC rules
 The whole sign-off runs leave out the kit's extra DRC rules, as a release of
 over 10,000 cells does. They were run on their own with the drc check of
 the sign-off command, from a copy of the configuration without its Decks
-section and with six times the time-out (``make drc-extra REV=a0``, with the
-copy as that target writes it). The rules run as six decks of one core each.
+section and with six times the time-out. The rules run as six decks of one
+core each. ``make drc-extra`` now writes the copy with an empty Decks
+section instead, which leaves the same defaults. With that copy all six
+decks were seen to start on b0, and the run was then stopped.
 
 On the final layouts of signoff-4 every deck ended without a marker, and
-the check passed on both revisions (``make drc-extra REV=a0`` and
-``REV=b0``)::
+the check passed on both revisions, with the earlier copy::
 
   PASS  drc          3 of 3 items passed, 7472 s      (a0)
   PASS  drc          3 of 3 items passed, 4473 s      (b0)
