@@ -65,3 +65,10 @@ max = 300
 [[goal]]
 figure = "bench_first_pick"        # cycles from field end to the first pick
 max = 300
+
+# Outline, frozen with the RTL: 50% utilization at about 1.7:1 in a0;
+# b0 is the same width less the north strip
+
+[[goal]]
+figure = "die_area_um2"            # a0 die 2,124.96 x 1,273.86 um
+max = 2707000
