@@ -29,7 +29,14 @@ module reset_sync #(
     end
   end
 
-  // Scan drives the reset straight from the pin
-  assign rst_n_out = test_mode ? rst_n_in : stages[1];
+  // Scan drives the reset straight from the pin. The bypass is the kit's
+  // mux cell, so that synthesis can't merge it into logic that might glitch
+  // when the synchronized reset changes while test_mode is low.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stages[1]),
+    .A1 (rst_n_in),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule
