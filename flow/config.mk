@@ -70,7 +70,7 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SETTINGS)place_scan.tcl
-export POST_DETAIL_PLACE_TCL  = $(FLOW_SETTINGS)place_checks.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_SETTINGS)place_spares.tcl
 
 # The scan ports get their chains after global placement, and their buffers
 # with the other ports right after that
