@@ -24,7 +24,12 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set ring_port_clock ring_clk
 set ring_port_period $ring_period
 source $constraints_dir/interfaces.sdc
-source $constraints_dir/resets.sdc
+
+# The resets are timed as the tester drives them in the scan modes, on the
+# core_clk edge, so that hold into the synchronizers' first stages and removal
+# behind the bypass are repaired here. The functional mode cuts their hold
+# and bounds their wires instead (resets.sdc).
+source $constraints_dir/test_resets.sdc
 
 # ------------------------------------------------------------------------------
 # Scan enable
@@ -37,6 +42,17 @@ source $constraints_dir/resets.sdc
 set_input_delay {*}$core_arrival -max $core_scan_budget [get_ports scan_en]
 set_input_delay {*}$core_arrival -min 0.0 [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# SRAM input hold
+# ------------------------------------------------------------------------------
+
+# The SRAM inputs end routing with the least hold slack, and sign-off's
+# extraction reads them about 20 ps worse than the flow's. Their hold is
+# repaired against 50 ps more uncertainty than the other paths, in the flow
+# only.
+set sram_clock_pins [get_pins */A_CLK]
+set_clock_uncertainty -hold 0.1 $sram_clock_pins
 
 # ------------------------------------------------------------------------------
 # Crossings
