@@ -34,6 +34,9 @@ foreach name {MACRO_PLACE_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER PDN_TCL} {
   }
 }
 
+# The spare-cell scheme that the layout must carry
+source [file join [file dirname $::env(FLOW_CONFIG)] spares.tcl]
+
 proc um {value} {
   expr {double($value) / $::dbu}
 }
@@ -80,16 +83,23 @@ verdict outline [expr {[tcl::mathfunc::min {*}$margins] >= $least_margin}] \
 # Utilization
 # ------------------------------------------------------------------------------
 
+# Spare cells are left out of the planning figure and given apart
 set cell_area 0
 set macro_area 0
+set spare_area 0
 set macros {}
 set cells {}
+set spares {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
+  } elseif {[string match $spares::prefix* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    lappend spares $inst
+    lappend cells $inst
   } elseif {![$master isFiller] && ![string match *fill* [$master getName]] && ![string match *decap* [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
     lappend cells $inst
@@ -97,8 +107,8 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 verdict utilization [expr {$utilization >= $utilization_low && $utilization <= $utilization_high}] \
-  [format "%.1f%% (cells %.0f um2, macros %.0f um2; %s target %.0f%%, allowed %.0f to %.0f%% before the tree)" \
-    $utilization $cell_area $macro_area $::env(REV) $utilization_target $utilization_low $utilization_high]
+  [format "%.1f%% (cells %.0f um2, macros %.0f um2; %s target %.0f%%, allowed %.0f to %.0f%% before the tree; spares %.0f um2 apart)" \
+    $utilization $cell_area $macro_area $::env(REV) $utilization_target $utilization_low $utilization_high $spare_area]
 
 # ------------------------------------------------------------------------------
 # Macro rows
@@ -368,6 +378,7 @@ foreach register [all_registers -cells] {
   set inst [sta::sta_to_db_inst $register]
   set master [$inst getMaster]
   if {[$master isBlock] || [string match *lgcp* [$master getName]]} continue
+  if {[string match $spares::prefix* [$inst getName]]} continue
   if {[$master getName] eq $scan_master} {
     lappend flops $inst
   } else {
@@ -444,6 +455,112 @@ if {!$stitched} {
   verdict scan_chains [expr {![llength $chain_faults]}] \
     [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 5] {; }] : "8 chains, lengths [join $summary {, }]"}]
 }
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Every group of the scheme is complete, its inputs are on its own ties, its
+# outputs are open, its flop is clocked from core_clk, and every register has
+# a group within reach
+set spare_reach 320.0
+set spare_faults {}
+set groups {}
+foreach inst $spares {
+  if {![regexp "^${spares::prefix}(r\\d+c\\d+)_" [$inst getName] -> tag]} {
+    lappend spare_faults "[$inst getName] belongs to no group"
+    continue
+  }
+  dict lappend groups $tag $inst
+}
+set expected_groups [expr {$spares::columns * $spares::rows}]
+if {[dict size $groups] != $expected_groups} {
+  lappend spare_faults "[dict size $groups] groups, not $expected_groups"
+}
+set centres {}
+dict for {tag members} $groups {
+  set found {}
+  set x 0
+  set y 0
+  foreach inst $members {
+    set master [[$inst getMaster] getName]
+    dict incr found $master
+    lassign [$inst getLocation] inst_x inst_y
+    set x [expr {$x + $inst_x}]
+    set y [expr {$y + $inst_y}]
+    if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED}} {
+      lappend spare_faults "[$inst getName] is not placed"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isOutputSignal] && [string match sg13g2_tie* $master]} {
+        foreach load [$net getITerms] {
+          if {![string match $spares::prefix${tag}_* [[$load getInst] getName]]} {
+            lappend spare_faults "[$inst getName] ties [[$load getInst] getName]"
+          }
+        }
+        if {[llength [$net getITerms]] > $spares::tie_fanout + 1 || [llength [$net getBTerms]]} {
+          lappend spare_faults "[$inst getName] has too many loads"
+        }
+        continue
+      } elseif {[$iterm isOutputSignal]} {
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          lappend spare_faults "[$inst getName] drives [$net getName]"
+        }
+        continue
+      }
+      if {$net eq "NULL"} {
+        lappend spare_faults "[$inst getName]/$pin is open"
+      } elseif {$pin eq "CLK"} {
+        if {[clock_port $inst] ne "core_clk"} {
+          lappend spare_faults "[$inst getName] is clocked from [clock_port $inst]"
+        }
+      } else {
+        set tie [expr {$pin in $spares::tied_high ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+        set driver {}
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+        if {$driver eq {} || [[$driver getMaster] getName] ne $tie ||
+            ![string match $spares::prefix${tag}_* [$driver getName]]} {
+          lappend spare_faults "[$inst getName]/$pin is not on a $tie of its group"
+        }
+      }
+    }
+  }
+  dict for {master number} $spares::group {
+    set have [expr {[dict exists $found $master] ? [dict get $found $master] : 0}]
+    if {$have != $number} {
+      lappend spare_faults "group $tag has $have $master, not $number"
+    }
+  }
+  lappend centres [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+}
+set farthest 0.0
+foreach inst $flops {
+  lassign [$inst getLocation] inst_x inst_y
+  set nearest {}
+  foreach {x y} $centres {
+    set distance [expr {abs($x - $inst_x) + abs($y - $inst_y)}]
+    if {$nearest eq {} || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest ne {} && [um $nearest] > $farthest} {
+    set farthest [um $nearest]
+  }
+}
+if {$farthest > $spare_reach} {
+  lappend spare_faults [format "a register lies %.0f um from the nearest group" $farthest]
+}
+verdict spares [expr {![llength $spare_faults]}] \
+  [expr {[llength $spare_faults] ? [join [lrange $spare_faults 0 5] {; }] :
+    [format "%d groups, %d cells, %.0f um2, every register within %.0f um of a group" \
+      [dict size $groups] [llength $spares] $spare_area $farthest]}]
 
 # ------------------------------------------------------------------------------
 # Routing layers
