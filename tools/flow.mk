@@ -252,9 +252,21 @@ check-floorplan-fault: $(RESULTS)/3_place.def
 	else \
 	  echo "check_floorplan failed on the inverted chain, as it must"; \
 	fi
+	DEF_IN=$(RESULTS)/3_place.def DEF_OUT=$(RESULTS)/fault_spare_mux.def \
+	  openroad -exit tests/cases/floorplan_fault/drop_spare_mux.tcl > $(RESULTS)/fault_spare_mux.log 2>&1
+	if $(MAKE) --no-print-directory check-floorplan PLACED_DEF=$(RESULTS)/fault_spare_mux.def \
+	  > $(RESULTS)/fault_spare_mux.check; then \
+	  cat $(RESULTS)/fault_spare_mux.check; echo "check_floorplan passed a spare group without its mux"; exit 1; \
+	elif grep -q '^FAIL spares *group r1c3 has 0 sg13g2_mux2_1' $(RESULTS)/fault_spare_mux.check; then \
+	  grep '^FAIL' $(RESULTS)/fault_spare_mux.check; \
+	  echo "check_floorplan failed on the spare group without its mux, as it must"; \
+	else \
+	  cat $(RESULTS)/fault_spare_mux.check; echo "check_floorplan failed, but not on the spare group"; exit 1; \
+	fi
 
-# The port diodes come before global routing, so their fault case needs the
-# final layout, and the check must fail on that rule
+# The port diodes come before global routing and the wire layers need wires,
+# so their fault cases take the final layout, and the check must fail on
+# each case's own rule
 check-floorplan-routed-fault: $(RESULTS)/6_final.def
 	DEF_IN=$(RESULTS)/6_final.def DEF_OUT=$(RESULTS)/fault_port_diode.def \
 	  openroad -exit tests/cases/floorplan_fault/drop_port_diode.tcl > $(RESULTS)/fault_port_diode.log 2>&1
@@ -266,6 +278,17 @@ check-floorplan-routed-fault: $(RESULTS)/6_final.def
 	  echo "check_floorplan failed on the missing port diode, as it must"; \
 	else \
 	  cat $(RESULTS)/fault_port_diode.check; echo "check_floorplan failed, but not on the missing port diode"; exit 1; \
+	fi
+	DEF_IN=$(RESULTS)/6_final.def DEF_OUT=$(RESULTS)/fault_signal_wire.def \
+	  openroad -exit tests/cases/floorplan_fault/lift_signal_wire.tcl > $(RESULTS)/fault_signal_wire.log 2>&1
+	if $(MAKE) --no-print-directory check-floorplan PLACED_DEF=$(RESULTS)/fault_signal_wire.def \
+	  > $(RESULTS)/fault_signal_wire.check; then \
+	  cat $(RESULTS)/fault_signal_wire.check; echo "check_floorplan passed a signal wire on TopMetal1"; exit 1; \
+	elif grep -q '^FAIL routing_layers *chg_ready is routed on TopMetal1' $(RESULTS)/fault_signal_wire.check; then \
+	  grep '^FAIL' $(RESULTS)/fault_signal_wire.check; \
+	  echo "check_floorplan failed on the signal wire on TopMetal1, as it must"; \
+	else \
+	  cat $(RESULTS)/fault_signal_wire.check; echo "check_floorplan failed, but not on the lifted wire"; exit 1; \
 	fi
 
 # ------------------------------------------------------------------------------
@@ -328,6 +351,7 @@ ci-flow:
 	$(MAKE) --no-print-directory eqcheck
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan-fault
 	$(MAKE) --no-print-directory compare-pins
 
 congestion-report: $(RESULTS)/3_place.odb
