@@ -467,13 +467,13 @@ set spare_reach 320.0
 set spare_faults {}
 set groups {}
 foreach inst $spares {
-  if {![regexp "^${spares::prefix}(r\\d+c\\d+)_" [$inst getName] -> tag]} {
+  if {![regexp "^${spares::prefix}(r\\d+c\\d+|gap_\[ns\])_" [$inst getName] -> tag]} {
     lappend spare_faults "[$inst getName] belongs to no group"
     continue
   }
   dict lappend groups $tag $inst
 }
-set expected_groups [expr {$spares::columns * $spares::rows}]
+set expected_groups [expr {$spares::columns * $spares::rows + 2}]
 if {[dict size $groups] != $expected_groups} {
   lappend spare_faults "[dict size $groups] groups, not $expected_groups"
 }
@@ -541,6 +541,7 @@ dict for {tag members} $groups {
   lappend centres [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
 }
 set farthest 0.0
+set farthest_name {}
 foreach inst $flops {
   lassign [$inst getLocation] inst_x inst_y
   set nearest {}
@@ -552,10 +553,11 @@ foreach inst $flops {
   }
   if {$nearest ne {} && [um $nearest] > $farthest} {
     set farthest [um $nearest]
+    set farthest_name [$inst getName]
   }
 }
 if {$farthest > $spare_reach} {
-  lappend spare_faults [format "a register lies %.0f um from the nearest group" $farthest]
+  lappend spare_faults [format "%s lies %.0f um from the nearest group" $farthest_name $farthest]
 }
 verdict spares [expr {![llength $spare_faults]}] \
   [expr {[llength $spare_faults] ? [join [lrange $spare_faults 0 5] {; }] :
