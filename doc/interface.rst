@@ -260,6 +260,15 @@ The loader accepts one record per cycle while consecutive records go to
 different banks, and one every two cycles in a run of records into one bank.
 The bank of subfield (y, x) is {y[0], x[0]}.
 
+A burst is a run of records in which each record is presented on the cycle
+after the handshake of the one before. A burst of n records, p of which go
+to the same bank as the record before them, takes at most n - 1 + p cycles
+from the handshake of its first record to that of its last. The bound holds
+for a burst whose first record opens a field or is presented at least 6
+cycles after the previous handshake, because the loader is empty then. A
+short run into one bank often comes in faster, since the loader's queue
+takes it.
+
 6. Resets
 =========
 
@@ -315,6 +324,12 @@ While the logic behind a port is in reset, the port takes no transfer.
 after ``core_rst_n`` falls, when the synchronized reset takes effect, until
 the memory clear has ended. ``ring_busy`` is high from the fall of
 ``ring_rst_n`` until the ring is out of reset and the handshake is idle.
+It falls on the third rising edge of ``ring_clk`` after ``ring_rst_n``
+rises, because the ring's synchronizer releases on the second edge and the
+minimum reset length has left the handshake idle by then. Where the rise
+meets a ``ring_clk`` edge, that edge may count as the first. In scan test,
+with the synchronizers bypassed, ``ring_busy`` falls on the first rising
+edge of ``core_clk`` after the resets rise.
 
 7. Meeting cases
 ================
@@ -340,9 +355,16 @@ address or resource.
    pick_ready low                                up to four words wait; the loop then stalls;
                                                  no word is lost or reordered
    equal peaks                                   lower subfield index first
+   a field's first record during a commit's      the old or the new frame, whole; which one is
+   handshake                                     free (below)
    update write and scan read on one memory      never meet: each bank reads all neighbours of
                                                  an update before the first write returns
    core reset in any phase                       section 6
    ring reset in any phase, in each cycle of     section 6; a commit after the ring leaves
    the handshake                                 reset is taken normally
    ============================================= ==============================================
+
+Which frame a field takes when its first record is accepted during a
+commit's handshake is left open, because the core cycle of the copy depends
+on the request synchronizer, which the ports do not show. The field runs with
+one of the two frames throughout, and the next field with the new frame.

@@ -19,6 +19,7 @@ module sfsched_tb;
   localparam int CLEAR_MARGIN    = 6;
   localparam int PICK_LIMIT      = 300;
   localparam int BUSY_LIMIT      = 8;
+  localparam int RELEASE_EDGES   = 3;
   localparam int OUTPUT_WORDS    = 4;
   localparam int RESET_CORE_MIN  = 8;
   localparam int RESET_RING_MIN  = 4;
@@ -26,9 +27,7 @@ module sfsched_tb;
   localparam int FLAG_CLEAR      = 8;
   localparam int WATCHDOG_CYCLES = 40000;
   localparam int ERROR_LIMIT     = 20;
-  localparam int RATE_SLACK      = 2;
   localparam int RATE_DRAIN      = 6;
-  localparam int TEST_BUSY_WAIT  = 100;
 
   localparam real CAPTURE_PERIOD = 40.0;
 
@@ -733,6 +732,7 @@ module sfsched_tb;
   always @(negedge ring_rst_n) begin
     ring_fell_since_edge = 1'b1;
     inflight = 1'b0;
+    release_watch = 1'b0;
     #1;
     if (powered && !ring_rst_n && ring_busy !== 1'b1) begin
       fail("ring_busy is not high at once after the ring reset is asserted");
@@ -888,18 +888,19 @@ module sfsched_tb;
     field_log.delete();
   endtask
 
-  // One record a cycle across banks and one every two cycles within a bank, so a burst takes
-  // its records less one plus its same-bank pairs, and a little more for the loader's input stage.
-  // Only bursts that start with the loader empty are rated, since earlier records still drain.
+  // A burst may take its records less one plus its same-bank pairs, and no cycle more. Short
+  // same-bank runs often come in faster, because the loader's queue takes them. Only bursts that
+  // start with the loader empty are rated, since earlier records still drain.
   task automatic end_burst();
     int excess;
     if (burst_records >= 3 && burst_rated) begin
       excess = int'(last_record_cycle - burst_start) - (burst_records - 1) - burst_pairs;
       bursts_rated++;
       if (excess > worst_rate_excess) worst_rate_excess = excess;
-      if (excess > RATE_SLACK) begin
-        fail($sformatf("%0d records with %0d same-bank pairs took %0d cycles to load",
-                       burst_records, burst_pairs, last_record_cycle - burst_start));
+      if (excess > 0) begin
+        fail($sformatf("%0d records with %0d same-bank pairs took %0d cycles to load, over the %0d of the loading rate",
+                       burst_records, burst_pairs, last_record_cycle - burst_start,
+                       burst_records - 1 + burst_pairs));
       end
     end
     burst_records = 0;
@@ -1063,11 +1064,48 @@ module sfsched_tb;
   bit last_commit_take = 1'b0;
   bit last_busy        = 1'b1;
 
+  // Busy after a ring reset
+  bit  release_watch   = 1'b0;
+  bit  release_on_edge = 1'b0;
+  int  release_edges   = 0;
+  int  releases_timed  = 0;
+  real release_time    = 0.0;
+  real ring_edge_time  = -1.0;
+
+  // A release on a ring_clk edge may or may not count that edge, as the synchronizer's first
+  // stage may have taken it, so the fall is then allowed one edge early
+  always @(posedge ring_rst_n) begin
+    release_watch   = test_mode !== 1'b1;
+    release_edges   = 0;
+    release_time    = $realtime;
+    release_on_edge = ring_edge_time == $realtime;
+  end
+
   always @(posedge ring_clk) begin
     bit shift_take;
     bit commit_take;
     bit reset_touched;
     ring_cycle++;
+    ring_edge_time = $realtime;
+
+    if (release_watch && $realtime == release_time) begin
+      release_on_edge = 1'b1;
+    end else if (release_watch) begin
+      release_edges++;
+      if (ring_busy === 1'b0) begin
+        release_watch = 1'b0;
+        releases_timed++;
+        if (release_edges - 1 != RELEASE_EDGES
+            && !(release_on_edge && release_edges == RELEASE_EDGES)) begin
+          fail($sformatf("ring_busy fell on ring_clk edge %0d after ring_rst_n rose, expected edge %0d",
+                         release_edges - 1, RELEASE_EDGES));
+        end
+      end else if (release_edges > RELEASE_EDGES) begin
+        release_watch = 1'b0;
+        fail($sformatf("ring_busy still high after ring_clk edge %0d after ring_rst_n rose",
+                       RELEASE_EDGES));
+      end
+    end
 
     reset_touched = !ring_rst_n || ring_fell_since_edge;
     if (!core_rst_n || core_fell_since_ring) begin
@@ -1824,7 +1862,6 @@ module sfsched_tb;
   // shift with ring_clk held still
   task automatic run_test_clock();
     logic [7:0] sent [$];
-    int         waited;
     int         checked;
 
     // Capture mode, ring_clk stopped
@@ -1843,15 +1880,13 @@ module sfsched_tb;
     ring_rst_n = 1'b1;
     powered    = 1'b1;
 
-    // Busy has no stated bound after a reset, so this wait is a watchdog, not a timing check
-    waited = 0;
-    while (ring_busy !== 1'b0) begin
-      if (waited == TEST_BUSY_WAIT) begin
-        fail($sformatf("ring_busy still high %0d core_clk cycles after the resets", waited));
-        end_run();
-      end
-      @(negedge core_clk);
-      waited++;
+    // Busy falls on the first core_clk edge
+    if (ring_busy !== 1'b1) fail("ring_busy is low before the first core_clk edge after the resets");
+    @(posedge core_clk);
+    @(negedge core_clk);
+    if (ring_busy !== 1'b0) begin
+      fail("ring_busy is still high after the first core_clk edge after the resets");
+      end_run();
     end
 
     // Two frames through the ring, each byte on ring_out 182 shifts after it went in
@@ -1952,6 +1987,7 @@ module sfsched_tb;
              file_checked, model_only);
     $display("run %s: %0d record bursts rated, at most %0d cycles over the loading rate",
              test_name, bursts_rated, worst_rate_excess);
+    $display("run %s: %0d ring reset releases timed", test_name, releases_timed);
     end_run();
   end
 
