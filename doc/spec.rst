@@ -12,10 +12,10 @@ SFSCHED design specification
 SFSCHED is built as one flat level, ``sfsched``, for IHP SG13G2 at 144 MHz
 (6.944 ns) at the slow corner (1.08 V, 125 C, 5% OCV), with hold also met at
 the fast corner. It contains eight RM_IHPSG13_1P_256x32_c2_bm_bist SRAMs and
-about 31,000 placed cells (estimate), and one netlist is delivered in two
-outline revisions, a0 and b0. The ports, words, configuration frame and
-ordering rules are given in the SFSCHED interface specification and are not
-repeated here.
+40,839 placed cells in a0 (40,538 in b0, signoff-4), and one netlist is
+delivered in two outline revisions, a0 and b0. The ports, words,
+configuration frame and ordering rules are given in the SFSCHED interface
+specification and are not repeated here.
 
 The 1,024 subfields are held in four banks, interleaved 2 x 2 by the low bits
 of y and x. Each bank has a charge RAM and a thermal RAM behind its bank port,
@@ -27,36 +27,61 @@ output and to the kernel updater, which sends the picked subfield's
 neighbours back through the bank ports. The lanes then compute the heated
 temperatures and write them back.
 
-The units are listed below with their planned sizes. These are planning
-estimates and will be replaced by the figures of the first synthesis.
+The units are listed below with the planned flops and other cells beside
+those of the synthesis run units-1, which kept each unit as a module of its
+own at commit ``65a8061``. Figures are totals over the instances and leave
+the SRAM macros out. The top level holds the reset synchronizers, the test
+clock mux, the port buffers, the tie cells and the glue between the units.
 
-.. table:: Units and planned sizes
+.. table:: Units, planned and synthesized sizes
 
-   ========================  ================  =========  ========  ===========
-   Unit                      Module            Instances  Flops     Other cells
-   ========================  ================  =========  ========  ===========
-   Field loader              field_loader      1          200       500
-   Bank port                 bank_port         4          600       1,000
-   Predictor lane            predictor_lane    4          1,800     11,200
-   Decay table lookup        decay_lookup      1          64        1,400
-   Argmin unit               argmin_unit       1          120       400
-   Kernel updater            kernel_updater    1          150       600
-   Field sequencer           field_sequencer   1          60        200
-   Order output              order_output      1          150       100
-   Register ring             config_ring       1          1,456     100
-   Configuration copies      config_shadow     1          2,920     100
-   Total                                                  7,520     15,600
-   ========================  ================  =========  ========  ===========
+   ========================  ================  =========  =======  =========  ===========  ===========
+   Unit                      Module            Instances  Flops    Flops      Other cells  Other cells
+                                                          planned  units-1    planned      units-1
+   ========================  ================  =========  =======  =========  ===========  ===========
+   Field loader              field_loader      1          200      151        500          389
+   Bank port                 bank_port         4          600      1,520      1,000        3,178
+   Predictor lane            predictor_lane    4          1,800    2,444      11,200       15,326
+   Decay table lookup        decay_lookup      1          64       64         1,400        3,829
+   Argmin unit               argmin_unit       1          120      236        400          699
+   Kernel updater            kernel_updater    1          150      109        600          710
+   Field sequencer           field_sequencer   1          60       45         200          206
+   Order output              order_output      1          150      132        100          461
+   Register ring             config_ring       1          1,456    1,461      100          8
+   Configuration copies      config_shadow     1          2,920    2,891      100          9
+   Top level                 sfsched           1          (none)   6          (none)       459
+   Total                                                  7,520    9,059      15,600       25,274
+   ========================  ================  =========  =======  =========  ===========  ===========
 
-The clock tree, the scan enable tree, the hold cells at the SRAM inputs,
-repair buffers and tie cells add about 7,000 cells after synthesis. SRAMs,
-clock gates, the test clock mux and the synchronizers are instantiated only
-through the wrappers ``sram_256x32``, ``clock_gate``, ``clock_mux``,
-``sync_2ff`` and ``reset_sync``.
+With its units kept the netlist has 34,341 cells, macros included. The same
+run reports the mix of cell types of each unit.
 
-The lane count is the parameter ``LANES``, planned at 4. With 2 lanes, lane 0
-serves banks 0 and 2 and lane 1 serves banks 1 and 3, alternating cycle by
-cycle (section 3).
+Layout removes the synthesis buffers and adds the clock tree, the scan
+enable and reset trees, the hold cells, the other repair buffers, the port
+buffers, the tie cells and the port diodes. The placed a0 of signoff-4 holds
+6,740 cells more than its synthesized netlist of synth-2 (34,099 without
+macros), and section 12 counts its cells by kind. SRAMs, clock gates, the
+test clock mux and the synchronizers are instantiated only through the
+wrappers ``sram_256x32``, ``clock_gate``, ``clock_mux``, ``sync_2ff`` and
+``reset_sync``.
+
+The lane count is the parameter ``LANES``, which stays at 4, one lane for
+each bank as the function is described above. Four lanes hold both 300-cycle
+bounds of the SFSCHED interface specification (287 and 279 cycles in the
+workload run) and order a full field in 294,166 cycles, 2.04 ms. With 2
+lanes, lane 0 serves banks 0 and 2 and lane 1 serves banks 1 and 3,
+alternating cycle by cycle (section 3). The budget of section 3 then grows
+by 256 cycles for the scan and by 6 for the update reads (9 + 6 in place of
+9), to 552 cycles. The bank alternation adds one to five more (553 to 557,
+section 3), so both bounds become 560 cycles and a field of 1,024 picks
+takes about 4 ms.
+
+At the synthesis at ``abbac22`` (synth-2) the four-lane netlist had 34,107
+cells with its macros, against about 23,600 estimated for two lanes. By
+that count four lanes come nearer the first estimate of 31,000 placed cells.
+By the placed count two lanes would come nearer (26,700, also an estimate).
+The placed four-lane block has 40,839 cells, 32% over the estimate, and the
+planned size is the measured one from signoff-4 on.
 
 2. Pipeline
 ===========
@@ -577,7 +602,7 @@ the run named.
    ==============================  ======================  ========================  ===================================
    Figure                          Planned                 Basis                     Measured (a0, run)
    ==============================  ======================  ========================  ===================================
-   Placed cells                    31,000                  estimate                  40,839 (signoff-4)
+   Placed cells                    40,839 a0, 40,538 b0    signoff-4, section 1      40,839 (signoff-4)
    Flops                           7,520                   estimate                  9,059 (synth-2)
    Placed cell area                0.710 mm2               estimate                  0.871 mm2 (signoff-4)
    Core, a0                        1,939.2 x 1,141.6 um    estimate, section 8.1     2,084.64 x 1,228.50 um (place-1)
@@ -585,10 +610,40 @@ the run named.
    Pick interval                   290 cycles              section 3                 287 cycles (bench workload)
    Field end to first pick         about 275 cycles        section 3                 279 cycles (bench workload)
    SRAM read path margin           0.99 ns                 Liberty, section 10.1     0.725 ns, routed (signoff-4)
-   Hold cells at the SRAM inputs   about 350               Liberty, section 10.2     not counted apart
+   Hold cells at the SRAM inputs   about 350               Liberty, section 10.2     602 (repair-1)
    Clock buffers                   about 1,070             estimate                  1,752 (signoff-4)
    Power, typical corner           55 mW                   estimate                  64.8 mW (signoff-4)
    Static IR drop                  10.8 mV (0.9%)          estimate                  1.27 mV (0.11%) (signoff-4)
    Longest scan chain              about 1,010             estimate                  1,266 (place-1)
    Shift time per pattern          about 40 us             estimate                  50.6 us at 25 MHz
    ==============================  ======================  ========================  ===================================
+
+The planned size was 31,000 placed cells until signoff-4 (section 1). The
+placed cells of the signoff-4 layouts are counted by kind in the table
+below, from the final DEFs that signoff-4 judged, by
+``scripts/count_cells.tcl``. Sign-off's placed-cell figure is the sum of
+every row but the macros and the physical cells.
+
+.. table:: Placed cells by kind, signoff-4
+
+   ====================================  ==========  ==========
+   Kind                                  a0          b0
+   ====================================  ==========  ==========
+   Flip-flops                            9,059       9,059
+   Logic                                 23,027      23,030
+   Clock buffers and inverters           1,752       1,584
+   Clock gates and clock mux             4           4
+   Hold buffers                          814         731
+   Other repair buffers and inverters    5,201       5,162
+   Port buffers                          108         108
+   Tie cells                             813         799
+   Port diodes                           61          61
+   Antenna diodes from repair            0           0
+   Spare cells                           0           0
+   Placed cells                          40,839      40,538
+   SRAM macros                           8           8
+   Fill cells (physical only)            350,364     285,930
+   ====================================  ==========  ==========
+
+The repair buffers are counted by reason in the run record repair-1. Most of
+them build the fanout trees that the kit's limit of eight loads needs.

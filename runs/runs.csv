@@ -26,3 +26,6 @@ release-1-a0,02d8eb1,release sign-off,0.725,0.000,0.045,0,0,871378
 release-1-b0,02d8eb1,release sign-off,0.700,0.000,0.039,0,0,868604
 drc-extra-a0,d1565ca,drc extra rules,,,,,0,
 drc-extra-b0,d1565ca,drc extra rules,,,,,0,
+mutants-3,after 65a8061,bench and mutants,,,,,,
+units-1,65a8061,synthesis with units kept,-0.09,,,,,679695
+repair-1,d1565ca,repair trials on copies,,,,,,
