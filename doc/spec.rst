@@ -442,6 +442,53 @@ south pins of both layouts are identical.
             test_mode, scan_en, scan_in[7:0], scan_out[7:0]
    =======  ================================================  ======  ========
 
+8.6 Spare cells
+---------------
+
+The layout carries spare cells, so that a fix after tape-out can be made in
+the metal layers alone. A group holds the eleven cells below, with every
+input tied and every output open, and five tie cells (four sg13g2_tielo and
+one sg13g2_tiehi, at most eight loads each). The mix follows the logic that
+a late fix is most likely to touch, the field loader, the field sequencer,
+the argmin unit and the order output. Their 2,319 synthesized cells are 35%
+AOI and OAI gates, 24% flops, 17% inverters and 15% NAND and NOR gates, with
+no mux cell, because synthesis builds muxes from AOI22 gates (units-1). The
+mux and the buffer serve a fix that needs a select or a drive.
+
+.. table:: Spare-cell group
+
+   ====================  ======  =============================================
+   Cell                  Count   Use
+   ====================  ======  =============================================
+   sg13g2_inv_2          2       inversion, polarity of a fix
+   sg13g2_nand2_1        1       enable and decode terms
+   sg13g2_nor2_1         1       enable and decode terms
+   sg13g2_a21oi_1        1       AND-OR term
+   sg13g2_o21ai_1        1       OR-AND term
+   sg13g2_a22oi_1        1       two-way select, as synthesis builds it
+   sg13g2_mux2_1         1       select
+   sg13g2_buf_2          1       drive, or a delay on a hold path
+   sg13g2_sdfrbpq_1      2       state bit or pipeline register
+   ====================  ======  =============================================
+
+There are 26 groups, 286 cells and 130 ties, 416 cells of 6,463 um2 in all.
+The 286 cells are about 1.2% of the 23,027 logic cells of the placed a0
+(signoff-4, section 12). The utilization figure of section 8.1 leaves the
+spares out, and the floorplan check gives their area apart.
+
+The groups stand on a grid of 8 columns and 3 rows over the central band,
+which the placement script finds as the space between the two SRAM rows,
+and one group stands in the middle of each row's gap, where the ring and the
+reset and scan-port registers lie. The columns are 260.6 um apart, and the
+rows 330 um in a0 and 292 um in b0. Each group is placed along the row
+nearest its grid point and legalized with every other cell held in place,
+after detailed placement and before the clock tree
+(``flow/place_spares.tcl``), in the same way in a0 and b0. Every register
+then lies within 300 um of a group's centre (Manhattan distance), one short
+route on Metal2 to Metal5. The floorplan check holds each group to the
+scheme, its ties and open outputs, its flops' clock and this reach, with a
+bound of 320 um.
+
 9. Power grid
 =============
 
@@ -509,6 +556,12 @@ sinks. The core tree has about 6,000 sinks and the ring tree about 1,460,
 which gives about 1,070 clock buffers over five and four levels (estimate).
 ``scan_en`` gets a buffer tree of the same size.
 
+The 52 spare flops (section 8.6) take ``core_clk`` from the tree like any
+other register. A fix that uses one then rewires only its data pins, where a
+flop with a tied clock would need a new clock branch that can't be balanced
+in metal alone. They add 52 sinks to the 7,596 core-domain flops, under 0.7%
+of the tree's load and of its switching power.
+
 The SRAM clock pins hang on the register tree next to their capture
 registers rather than on a separate macro tree, and their arrival follows
 those registers. Useful skew may advance an SRAM's clock, which helps both its
@@ -571,7 +624,10 @@ after global placement the flops are stitched by location into eight chains,
 lockup latch is needed, and no chain ends on the first stage of a
 synchronizer. The clock gates are sg13g2_slgcp_1 with ``scan_en`` on the test
 enable, and the gated clocks run while the chains shift. Flops without a
-functional reset have RESET_B tied high.
+functional reset have RESET_B tied high. The spare flops are
+sg13g2_sdfrbpq_1 with SCE and SCD tied low and RESET_B tied high, and stay
+out of the chains, so the chain lengths don't depend on the spares. A fix
+that uses one leaves it unscanned.
 
 The chains are listed below. The ring domain holds about 1,460 flops and the
 core domain about 6,060 (estimate), so the core chains are longer than the
