@@ -98,7 +98,17 @@ dict for {chain entry} $chains {
     dict set listed $name $chain
   }
 }
-set unlisted [lmap name [dict keys $registers] { if {[dict exists $listed $name]} continue; set name }]
+# Spare flops stay out of the chains by design, so they are only counted
+set spares [lmap name [dict keys $registers] { if {![string match spare_* $name]} continue; set name }]
+set unlisted [lmap name [dict keys $registers] {
+  if {[dict exists $listed $name] || [string match spare_* $name]} continue
+  set name
+}]
+set scanned_spares [lmap name $spares { if {![dict exists $listed $name]} continue; set name }]
+if {[llength $scanned_spares] > 0} {
+  error "the spare flop [lindex $scanned_spares 0] is in chain [dict get $listed [lindex $scanned_spares 0]]"
+}
+puts "[llength $spares] spare flops left out of the chains"
 if {[llength $unlisted] > 0} {
   error "[llength $unlisted] scan registers are in no chain, the first [lindex $unlisted 0]"
 }
