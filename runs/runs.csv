@@ -29,3 +29,5 @@ drc-extra-b0,d1565ca,drc extra rules,,,,,0,
 mutants-3,after 65a8061,bench and mutants,,,,,,
 units-1,65a8061,synthesis with units kept,-0.09,,,,,679695
 repair-1,d1565ca,repair trials on copies,,,,,,
+views-1-a0,63df99d,views check,,,0.079,,,
+views-1-b0,63df99d,views check,,,0.095,,,

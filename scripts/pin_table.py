@@ -1,0 +1,137 @@
+# ==============================================================================
+# pin_table.py : pin table of the integration notes from the routed DEFs
+# ==============================================================================
+
+"""python3 scripts/pin_table.py A0.def B0.def [--check DOC]
+
+Prints the table in reStructuredText. With --check, the table between the
+'.. pin table begin' and '.. pin table end' comments of DOC must equal it.
+"""
+
+import re
+import sys
+from itertools import groupby
+
+SIDES = ("west", "east", "north", "south")
+
+
+def side_of(name):
+    if name.startswith("chg_"):
+        return "west"
+    if name.startswith("pick_"):
+        return "east"
+    if re.match(r"ring_(in|out|shift|commit|busy)", name):
+        return "north"
+    return "south"
+
+
+def read_pins(path):
+    """{name: (layer, x, y)} of the signal pins, centres in um."""
+    units = None
+    section = []
+    with open(path) as def_file:
+        for line in def_file:
+            match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                units = int(match.group(1))
+            if line.startswith("PINS "):
+                for line in def_file:
+                    if line.startswith("END PINS"):
+                        break
+                    section.append(line)
+                break
+    if units is None or not section:
+        sys.exit(f"pin_table: {path} has no UNITS or PINS section")
+
+    pins = {}
+    for entry in " ".join(section).split(";"):
+        if not entry.strip():
+            continue
+        name = re.match(r"\s*-\s+(\S+)", entry)
+        if not name:
+            sys.exit(f"pin_table: {path}: unparsed entry {entry[:60]!r}")
+        if re.search(r"\+\s+USE\s+(POWER|GROUND)", entry):
+            continue
+        shapes = re.findall(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        place = re.findall(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+N\b", entry)
+        if len(shapes) != 1 or len(place) != 1:
+            sys.exit(f"pin_table: {path}: pin {name.group(1)} has {len(shapes)} shapes and {len(place)} placements in N")
+        layer, x0, y0, x1, y1 = shapes[0]
+        x, y = map(int, place[0])
+        pins[name.group(1).replace("\\", "")] = (
+            layer, (x + (int(x0) + int(x1)) / 2) / units, (y + (int(y0) + int(y1)) / 2) / units)
+    return pins
+
+
+def bus_key(name):
+    match = re.match(r"(.+)\[(\d+)\]$", name)
+    return (match.group(1), int(match.group(2))) if match else (name, None)
+
+
+def rows(a0, b0):
+    if set(a0) != set(b0):
+        sys.exit(f"pin_table: the revisions differ in pins: {sorted(set(a0) ^ set(b0))}")
+    along = {"west": 2, "east": 2, "north": 1, "south": 1}
+    table = []
+    for side in SIDES:
+        names = [name for name in a0 if side_of(name) == side]
+        names.sort(key=lambda name: a0[name][along[side]])
+        for base, members in groupby(names, key=lambda name: bus_key(name)[0]):
+            members = sorted(members, key=lambda name: bus_key(name)[1] or 0)
+            layers = {a0[name][0] for name in members} | {b0[name][0] for name in members}
+            if len(layers) != 1:
+                sys.exit(f"pin_table: {base} lies on {sorted(layers)}")
+            for name in members:
+                same = a0[name] == b0[name] if side != "north" else a0[name][:2] == b0[name][:2]
+                if not same:
+                    sys.exit(f"pin_table: {name} ({side}) is at {a0[name]} in a0 and {b0[name]} in b0")
+            first, last = members[0], members[-1]
+            steps = {round(a0[after][along[side]] - a0[before][along[side]], 3)
+                     for before, after in zip(members, members[1:])}
+            if len(steps) > 1:
+                sys.exit(f"pin_table: {base} has pitches {sorted(steps)}")
+            label = f"{base}[{bus_key(last)[1]}:{bus_key(first)[1]}]" if len(members) > 1 else first
+            at = lambda name, pins: f"{pins[name][1]:.2f}, {pins[name][2]:.2f}"
+            table.append([
+                f"``{label}``", side, layers.pop(),
+                at(first, a0), at(last, a0) if len(members) > 1 else "",
+                f"{steps.pop():.2f}" if steps else "",
+                f"{b0[first][2]:.2f}" if side == "north" else "as a0",
+            ])
+    return table
+
+
+def render(table):
+    head = ["Pins", "Side", "Layer", "First bit, a0 (x, y)", "Last bit, a0 (x, y)", "Pitch", "y in b0"]
+    widths = [max(len(row[column]) for row in table + [head]) for column in range(len(head))]
+    rule = "   " + "  ".join("=" * width for width in widths)
+    line = lambda cells: ("   " + "  ".join(cell.ljust(width) for cell, width in zip(cells, widths))).rstrip()
+    return "\n".join([".. table:: Signal pins (centres in um from the lower left corner of the die)", "",
+                      rule, line(head), rule, *map(line, table), rule])
+
+
+def main():
+    arguments = sys.argv[1:]
+    check = None
+    if "--check" in arguments:
+        at = arguments.index("--check")
+        check = arguments[at + 1]
+        del arguments[at:at + 2]
+    if len(arguments) != 2:
+        sys.exit(__doc__)
+    text = render(rows(read_pins(arguments[0]), read_pins(arguments[1])))
+    if check is None:
+        print(text)
+        return
+    with open(check) as doc:
+        match = re.search(r"\.\. pin table begin\n\n(.*?)\n\n\.\. pin table end", doc.read(), re.S)
+    if not match:
+        sys.exit(f"pin_table: {check} has no pin table between its markers")
+    if match.group(1) != text:
+        print(text)
+        sys.exit(f"pin_table: the table in {check} differs from the DEFs")
+    print(f"pin_table: the table in {check} agrees with the DEFs")
+
+
+if __name__ == "__main__":
+    main()
