@@ -116,3 +116,166 @@ $(VIEWS_DIR)/sfsched.lef $(VIEWS_DIR)/sfsched.sdc &: $(VIEWS_DIR)/sfsched_slow.s
 	  || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
 	mv $(VIEWS_DIR)/sfsched.lef.tmp $(VIEWS_DIR)/sfsched.lef
 	mv $(VIEWS_DIR)/sfsched.sdc.tmp $(VIEWS_DIR)/sfsched.sdc
+
+# ==============================================================================
+# Checks of the views
+# ==============================================================================
+
+# openroad reads the abstract as a chip would, laypnr times the flat netlist
+# and the black box, and OpenSTA reads the constraints. Each check writes its
+# log beside the views, or into CHECK_DIR for the fault cases.
+CHECK_THREADS   = 2
+CHECK_DIR      ?= $(VIEWS_DIR)
+CHECK_LEF      ?= $(VIEWS_DIR)/sfsched.lef
+CHECK_LIB_DIR  ?= $(VIEWS_DIR)
+CHECK_SDC      ?= $(VIEWS_DIR)/sfsched.sdc
+CHECK_CORNERS  ?= $(VIEW_CORNERS)
+CHECK_MARGIN_PS = 20
+TECH_LEF        = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+STA            ?= sta
+OPENROAD       ?= openroad
+
+.PHONY: views-check views-check-lef views-check-timing views-check-sdc views-check-pins views-check-fault views-pin-table
+
+# Every check runs, and the target fails after them if any failed
+views-check:
+	@failed=; for check in lef pins timing sdc; do \
+	  $(MAKE) --no-print-directory views-check-$$check REV=$(REV) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "views-check $(REV): FAIL ($$failed )"; exit 1; fi; \
+	echo "views-check $(REV): PASS"
+
+# ------------------------------------------------------------------------------
+# Abstract
+# ------------------------------------------------------------------------------
+
+# The router reports its pin access only as counts on its own output; a pin
+# that it can't reach stops the script with DRT-0073
+views-check-lef:
+	@test -r $(CHECK_LEF) || { echo "views-check-lef: no abstract $(CHECK_LEF)"; exit 1; }
+	mkdir -p $(CHECK_DIR)
+	@TECH_LEF=$(TECH_LEF) VIEW_LEF=$(CHECK_LEF) VIEW_DEF=$(RESULTS)/6_final.def VIEW_TABLE=$(CHECK_DIR)/check_lef_pins.txt \
+	  $(OPENROAD) -threads $(CHECK_THREADS) -exit scripts/check_views_lef.tcl > $(CHECK_DIR)/check_lef.log 2>&1; status=$$?; \
+	  grep -E '^(check_views_lef|FAIL)|^#macro|ERROR|^Error' $(CHECK_DIR)/check_lef.log; \
+	  if [ $$status -ne 0 ]; then echo "views-check-lef $(REV): FAIL (see $(CHECK_DIR)/check_lef.log)"; exit 1; fi; \
+	  if ! grep -Eq '^#macroNoAp += 0$$' $(CHECK_DIR)/check_lef.log || \
+	     ! grep -Eq '^#macroValidPlanarAp += [1-9]' $(CHECK_DIR)/check_lef.log || \
+	     ! grep -qx 'check_views_lef: PASS' $(CHECK_DIR)/check_lef.log; then \
+	    echo "views-check-lef $(REV): FAIL, no pin access counts or no PASS line"; exit 1; \
+	  fi; \
+	  echo "views-check-lef $(REV): PASS"
+
+# b0 against a0: the a0 table comes from a passing a0 run of the same check
+VIEWS_A0_DIR = $(shell realpath -m build)/views/a0
+
+views-check-pins:
+	@if [ "$(REV)" = a0 ]; then echo "views-check-pins: a0 is the reference, b0 is compared with it"; exit 0; fi; \
+	  $(MAKE) --no-print-directory views-check-lef REV=a0 > /dev/null || { echo "views-check-pins: the a0 abstract fails its own check"; exit 1; }; \
+	  test -r $(CHECK_DIR)/check_lef_pins.txt || { echo "views-check-pins: no pin table of $(REV); run views-check-lef first"; exit 1; }; \
+	  tclsh scripts/compare_views_pins.tcl $(VIEWS_A0_DIR)/check_lef_pins.txt $(CHECK_DIR)/check_lef_pins.txt
+
+# ------------------------------------------------------------------------------
+# Timing models
+# ------------------------------------------------------------------------------
+
+# One session a corner for the flat netlist with its SPEF, one for the model
+# in a wrapper, both with the functional budgets the views were timed with
+views-check-timing:
+	@mkdir -p $(CHECK_DIR)
+	@failed=; for corner in $(CHECK_CORNERS); do \
+	  case $$corner in slow) libs='$(VIEW_LIBS_slow)';; typ) libs='$(VIEW_LIBS_typ)';; fast) libs='$(VIEW_LIBS_fast)';; \
+	    *) echo "views-check-timing: unknown corner $$corner"; exit 1;; esac; \
+	  test -r $(CHECK_LIB_DIR)/sfsched_$$corner.lib || { echo "views-check-timing: no $(CHECK_LIB_DIR)/sfsched_$$corner.lib"; exit 1; }; \
+	  for side in flat model; do \
+	    VIEW_SIDE=$$side VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_NETLIST=$(VIEWS_DIR)/sfsched.v \
+	      VIEW_SPEF=$(VIEWS_DIR)/sfsched_$$corner.spef VIEW_LIB=$(CHECK_LIB_DIR)/sfsched_$$corner.lib \
+	      VIEW_WORK=$(CHECK_DIR) VIEW_SDC=$(CURDIR)/constraints/views.sdc VIEW_TABLE=$(CHECK_DIR)/check_timing_$${corner}_$$side.txt \
+	      $(LAYPNR) -threads $(CHECK_THREADS) -exit scripts/check_views_timing.tcl \
+	      > $(CHECK_DIR)/check_timing_$${corner}_$$side.log 2>&1 \
+	      || { tail -5 $(CHECK_DIR)/check_timing_$${corner}_$$side.log; echo "views-check-timing $(REV) $$corner: $$side session failed"; exit 1; }; \
+	  done; \
+	  tclsh scripts/compare_views_timing.tcl $(CHECK_DIR)/check_timing_$${corner}_flat.txt $(CHECK_DIR)/check_timing_$${corner}_model.txt \
+	    $(CHECK_MARGIN_PS) "$(REV) $$corner" > $(CHECK_DIR)/check_timing_$$corner.rpt; status=$$?; \
+	  cat $(CHECK_DIR)/check_timing_$$corner.rpt; \
+	  test $$status -eq 0 || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "views-check-timing $(REV): FAIL ($$failed )"; exit 1; fi; \
+	echo "views-check-timing $(REV): PASS"
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# Any warning or error that the session prints fails the check
+views-check-sdc:
+	@test -r $(CHECK_SDC) || { echo "views-check-sdc: no constraints $(CHECK_SDC)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	@VIEW_LIBS='$(VIEW_LIBS_slow)' VIEW_NETLIST=$(VIEWS_DIR)/sfsched.v VIEW_SDC=$(CHECK_SDC) \
+	  VIEW_SETUP=$(CHECK_DIR)/check_sdc_setup.rpt \
+	  $(STA) -no_splash -threads $(CHECK_THREADS) -exit scripts/check_views_sdc.tcl > $(CHECK_DIR)/check_sdc.log 2>&1; status=$$?; \
+	  grep '^check_views_sdc' $(CHECK_DIR)/check_sdc.log; \
+	  if grep -Ein 'warning|error' $(CHECK_DIR)/check_sdc.log; then \
+	    echo "views-check-sdc $(REV): FAIL, $$(grep -Eic 'warning|error' $(CHECK_DIR)/check_sdc.log) warnings or errors"; exit 1; \
+	  fi; \
+	  if [ $$status -ne 0 ] || ! grep -q '^check_views_sdc: clocks' $(CHECK_DIR)/check_sdc.log; then \
+	    tail -5 $(CHECK_DIR)/check_sdc.log; echo "views-check-sdc $(REV): FAIL, the session did not finish"; exit 1; \
+	  fi; \
+	  echo "views-check-sdc $(REV): PASS (check_setup, for information:)"; grep '^Warning' $(CHECK_DIR)/check_sdc_setup.rpt || true
+
+# ------------------------------------------------------------------------------
+# Fault cases
+# ------------------------------------------------------------------------------
+
+# Each faulty copy must fail its check with the expected line
+FAULT_DIR = $(shell realpath -m build)/views_check/fault/$(REV)
+FAULT     = tclsh tests/cases/views_fault/make_fault.tcl
+
+# expect_failure case target expected-line variables...
+expect_failure = rm -rf $(FAULT_DIR)/$(1) && mkdir -p $(FAULT_DIR)/$(1) && $(3) && \
+  if $(MAKE) --no-print-directory $(2) REV=$(REV) CHECK_DIR=$(FAULT_DIR)/$(1) $(4) > $(FAULT_DIR)/$(1)/check.out 2>&1; then \
+    cat $(FAULT_DIR)/$(1)/check.out; echo "views-check-fault: $(1) passed"; exit 1; \
+  elif grep -Eq '$(5)' $(FAULT_DIR)/$(1)/check.out; then \
+    grep -E '$(5)' $(FAULT_DIR)/$(1)/check.out | head -3; echo "views-check-fault: $(1) failed, as it must"; \
+  else \
+    cat $(FAULT_DIR)/$(1)/check.out; echo "views-check-fault: $(1) failed, but not on its fault"; exit 1; \
+  fi
+
+views-check-fault:
+	@$(call expect_failure,pin_step,views-check-lef,\
+	  $(FAULT) pin_step $(VIEWS_DIR)/sfsched.lef $(FAULT_DIR)/pin_step/sfsched.lef,\
+	  CHECK_LEF=$(FAULT_DIR)/pin_step/sfsched.lef,^FAIL chg_data\[0\] shapes differ)
+	@$(call expect_failure,pin_buried,views-check-lef,\
+	  $(FAULT) pin_buried $(VIEWS_DIR)/sfsched.lef $(FAULT_DIR)/pin_buried/sfsched.lef,\
+	  CHECK_LEF=$(FAULT_DIR)/pin_buried/sfsched.lef,DRT-0073.*chg_data\[0\])
+	@$(call expect_failure,metal2_open,views-check-lef,\
+	  $(FAULT) metal2_open $(VIEWS_DIR)/sfsched.lef $(FAULT_DIR)/metal2_open/sfsched.lef,\
+	  CHECK_LEF=$(FAULT_DIR)/metal2_open/sfsched.lef,^FAIL the obstructions on Metal2)
+	@$(call expect_failure,arc_scaled,views-check-timing,\
+	  $(FAULT) arc_scaled $(VIEWS_DIR)/sfsched_fast.lib $(FAULT_DIR)/arc_scaled/sfsched_fast.lib,\
+	  CHECK_LIB_DIR=$(FAULT_DIR)/arc_scaled CHECK_CORNERS=fast,^FAIL pick_valid (setup|hold))
+	@$(call expect_failure,port_misspelled,views-check-sdc,\
+	  $(FAULT) port_misspelled $(VIEWS_DIR)/sfsched.sdc $(FAULT_DIR)/port_misspelled/sfsched.sdc,\
+	  CHECK_SDC=$(FAULT_DIR)/port_misspelled/sfsched.sdc,chg_dat\[0\].*not found)
+	@rm -rf $(FAULT_DIR)/north_kept && mkdir -p $(FAULT_DIR)/north_kept
+	@$(MAKE) --no-print-directory views-check-lef REV=b0 > /dev/null || { echo "views-check-fault: the b0 abstract fails its own check"; exit 1; }
+	@$(MAKE) --no-print-directory views-check-lef REV=a0 > /dev/null || { echo "views-check-fault: the a0 abstract fails its own check"; exit 1; }
+	@$(FAULT) north_kept $(shell realpath -m build)/views/b0/check_lef_pins.txt $(FAULT_DIR)/north_kept/check_lef_pins.txt
+	@if tclsh scripts/compare_views_pins.tcl $(VIEWS_A0_DIR)/check_lef_pins.txt $(FAULT_DIR)/north_kept/check_lef_pins.txt \
+	    > $(FAULT_DIR)/north_kept/check.out; then \
+	  cat $(FAULT_DIR)/north_kept/check.out; echo "views-check-fault: north_kept passed"; exit 1; \
+	elif grep -q '^FAIL ring_in\[0\] (north)' $(FAULT_DIR)/north_kept/check.out; then \
+	  grep '^FAIL' $(FAULT_DIR)/north_kept/check.out; echo "views-check-fault: north_kept failed, as it must"; \
+	else \
+	  cat $(FAULT_DIR)/north_kept/check.out; echo "views-check-fault: north_kept failed, but not on its fault"; exit 1; \
+	fi
+	@echo "views-check-fault $(REV): every fault case failed its check"
+
+# ------------------------------------------------------------------------------
+# Pin table of the integration notes
+# ------------------------------------------------------------------------------
+
+# Fails when the table in the notes no longer matches the routed DEFs, and
+# prints the table to paste
+views-pin-table:
+	python3 scripts/pin_table.py $(FLOW_BUILD)/results/ihp-sg13g2/sfsched/a0/6_final.def \
+	  $(FLOW_BUILD)/results/ihp-sg13g2/sfsched/b0/6_final.def --check doc/integration.rst
