@@ -38,14 +38,16 @@ frames through the ring on ``core_clk``, checking each byte on
 3. Survivors
 ============
 
-The five mutants below survive. For each, the reason it is believed to be
-invisible at the ports is given, worked out from the RTL around the mutated
-line and the unit's handshakes with its neighbours. None of them was proved,
-by an equivalence check or otherwise, so each remains a listed weakness of
-the testbench.
+The five mutants below survive the testbench. For 12 and 14 the reason each
+is believed to be invisible at the ports is worked out from the RTL around
+the mutated line and the unit's handshakes with its neighbours, and was not
+proved. Survivor 113 was proved equivalent to the RTL from reset (section 4),
+so it is no weakness of the testbench. Survivors 98 and 99 stayed undecided
+in every check of section 4 and remain listed weaknesses, with 12 and 14. No
+check found a difference for either.
 
 ====  =======================================  ==================================================
-No.   Mutant                                   Why no run sees it
+No.   Mutant                                   Why no run sees it, or the proof
 ====  =======================================  ==================================================
 12    First stage of the commit request        During a core reset the clock runs, so the stage
       synchronizer never reset                 reloads the request within one cycle. A request
@@ -57,18 +59,203 @@ No.   Mutant                                   Why no run sees it
       inverted                                 same cycle. The pending copy is held steady by the
                                                handshake around that edge, and nothing reads the
                                                active copy in that half cycle.
-98    Argmin pick registers load on every      After the last lane result of a scan the argmin
-      cycle, not only at ``take``              inputs stay unchanged until the pick has been used
-                                               by the kernel update, so reloading gives the same
-                                               value.
-99    Update elements marked as candidates     Candidate marks of update passes do not reach the
-                                               argmin, which takes its result only after the
-                                               drain of a scan pass.
-113   Stage-2 candidate flag of lane 1 never   The flag is written in the first cycle of every
-      reset                                    scan before any stage reads it.
+98    Argmin pick registers load on every      Undecided. The sequential check gave no answer in
+      cycle, not only at ``take``              1,061 s (mutant-proof-4), the induction left the
+                                               257 pick signals unproven (mutant-proof-5), and the
+                                               bounded search found no difference in 297 cycles
+                                               from reset, short of the end of the first scan
+                                               (mutant-proof-6).
+99    Update elements of lane 3 marked as      Undecided. The sequential check gave no answer in
+      candidates                               1,751 s (mutant-proof-7), the induction left lane
+                                               3's ``step_candidate`` unproven (mutant-proof-8),
+                                               and the bounded search found no difference in 298
+                                               cycles (mutant-proof-9).
+113   Stage-2 candidate flag of lane 1 never   Equivalent from reset (mutant-proof-11).
+      reset
 ====  =======================================  ==================================================
 
 Survivors 12 and 14 concern timing that the interface allows to vary, so a
-check that caught them would have to be tighter than the specification. For
-98, 99 and 113 a sequential equivalence check of each mutant against the RTL
-would settle the question. That check was not run.
+check that caught them would have to be tighter than the specification.
+
+For 98 the reasoning of the earlier list still stands. The pick registers
+are read only in the pick and update phases, and from the drain's last cycle
+to the next scan start the lane minima and the argmin tree do not change, so
+both designs hold the same pick there. In a scan the mutant's pick follows
+the tree, but the updater's neighbour registers reach an SRAM only with
+``neighbour_valid``, and a lane uses ``pick_charge`` only for update elements.
+
+For 99 the update elements of a pick can set lane 3's minimum during the
+update pass. The last of them reaches the minimum two cycles before the next
+``scan_start`` clears its valid bit, so no take sees it. The stale peak and
+index that remain behind an invalid lane reach the pick only when every lane
+is invalid, and such a pick ends the field with the pick count as its word.
+
+3.1 The draw at release 1.0
+---------------------------
+
+With the kit's mux cell in the reset synchronizer (``65a8061``) the mutant
+check drew and judged a few mutants differently. Run mutants-3, and the
+mutant check of signoff-5 and release-2, caught 27 of 30 mutants and 15 of
+20 in control logic (bars 26 and 14), with 98.6% of lines and 97.7% of
+branches covered. Mutant 113 was not drawn. Four survivors are new, listed
+below with the reason each is believed to be invisible at the ports. None of
+the four was proved here.
+
+====  =======================================  ==================================================
+No.   Mutant                                   Why no run sees it
+====  =======================================  ==================================================
+30    ``u_lane0.product_candidate`` never      Proved equivalent by the mutant check's own proof
+      reset                                    in mutants-2. The flag is written in the first
+                                               cycle of every scan before any stage reads it, as
+                                               for 113, which mutant-proof-11 proved for lane 1.
+106   ``u_lane0.result_candidate`` never       As 30 (equivalent in mutants-2).
+      reset
+109   ``u_lane0.partial_update`` never reset   As 30 (equivalent in mutants-2).
+105   Read enable of bank 2's charge RAM also  Set aside in mutants-2 as a read that no output
+      high during writes                       uses. ``charge_word`` captures the read data
+                                               every cycle, but only a read marked by the bank
+                                               port's side-band is used, and a write cycle is
+                                               never marked.
+====  =======================================  ==================================================
+
+The proofs of 30, 106 and 109 stopped at their limit in mutants-3, where
+mutants-2 had proved them. The likely cause is that the mutant check cuts
+instances out of its proofs, so that the core reset now comes from a cut-out
+mux cell. That was not checked.
+
+4. Equivalence proofs
+=====================
+
+4.1 Checks
+----------
+
+Each mutant is built as a copy of ``rtl/`` with one edit from
+``tests/mutant_proofs/NNN.FILE.sed``. Mutants 99 and 113 lie in one lane
+instance, so their edit tests the lane's ``BANK`` parameter and leaves the
+other three lanes as they are. Mutant 113 is a plain flip-flop without reset
+that also loads during the reset, as in the sign-off command's mutant. Three
+checks compare the RTL with each mutant, and ``make mutant-proofs`` reruns
+them from the table ``tests/mutant_proofs/jobs.csv``. It fails when a job
+gives an answer other than the one recorded there. It is not part of CI and
+takes about three hours, one job at a time.
+
+The checks and the environment that each assumes are listed below.
+
+==========  ========================================================================
+Check       Method and environment
+==========  ========================================================================
+sequential  The equivalence checker on the two netlists, each synthesized with
+            ``tools/synth.tcl``. Both designs start from a reset of ``core_rst_n``
+            and ``ring_rst_n`` held low for four cycles, with ``test_mode`` and
+            ``scan_en`` held at 0. Both clocks are listed and the glitch rule is
+            off, so clock pulses and crossings are not judged. The eight SRAMs are
+            compared at their pins, and their read data are free inputs common to
+            both designs. The budget is given in section 4.2.
+bounded     A miter of the two RTL designs (Yosys) searched frame by frame from
+            reset with ABC's ``bmc3``. Every output port and SRAM pin is
+            compared, and the read data are free and common as above.
+induction   Yosys's equivalence cells pair every register and wire by name. The
+            pairs must agree in the first 8 cycles from reset (ABC's ``bmc3`` on
+            the registers and ports) and must stay equal once they have been equal
+            for four cycles (``equiv_induct -seq 4``). With both it is a proof from
+            reset for any number of cycles.
+==========  ========================================================================
+
+The bounded and induction checks use a model with three assumptions beyond
+the sequential check's. ``ring_clk`` is ``core_clk``, both resets are held
+low for cycles 0 to 3 and high after, and every register powers up at 0.
+Inputs that are not held are free in every cycle. The three clock gates of
+the configuration registers are modelled as enables of the same flip-flops
+(``model.config_ring.sed``, ``model.config_shadow.sed``), which is how the
+gate acts with ``scan_en`` at 0. Registers without reset are set before they
+are read, except the ring bytes, which the free ``ring_in`` can fill. The
+flag of mutant 113 is cleared within three cycles of the reset, so starting it
+at 0 hides nothing.
+
+The first scan can start about 270 cycles after reset: four reset cycles,
+two synchronizer cycles, the 256-cycle clear and a load of one record. A
+commit of the configuration fits inside the clear. The scan then takes 256
+cycles, the drain 11 and the update 19, so a bounded search must reach about
+565 cycles to cover one scan pass and one update pass. Every bounded run was
+given 600 cycles.
+
+4.2 Runs
+--------
+
+The runs are listed in the following table. The sequential runs used two
+threads, the others one. Exit 0 is an equivalence, 1 a difference and 2 no
+answer.
+
+================  ======  ==========  ================  ====  ========  =====================================
+Run               Mutant  Check       Limit             Exit  Time      Result
+================  ======  ==========  ================  ====  ========  =====================================
+mutant-proof-1    1       sequential  300 s             1     6 s       difference at ``ring_busy``
+mutant-proof-2    1       bounded     100 cycles        1     92 s      difference in cycle 3
+mutant-proof-3    1       induction   8 cycles          1     114 s     registers differ in cycle 1
+mutant-proof-4    98      sequential  2,400 s           2     1,061 s   no answer
+mutant-proof-5    98      induction   8 cycles          2     431 s     257 pairs unproven
+mutant-proof-6    98      bounded     600 cycles        2     1,585 s   none in 297 cycles
+mutant-proof-7    99      sequential  2,400 s           2     1,751 s   no answer
+mutant-proof-8    99      induction   8 cycles          2     285 s     1 pair unproven
+mutant-proof-9    99      bounded     600 cycles        2     1,585 s   none in 298 cycles
+mutant-proof-10   113     sequential  1,800 s           2     1,061 s   no answer
+mutant-proof-11   113     induction   8 cycles          0     303 s     equivalent
+================  ======  ==========  ================  ====  ========  =====================================
+
+Mutant 1 (``u_ring_reset.stages`` never reset) is caught by the testbench
+and serves as the fault case: each check reports it. The sequential check
+names ``ring_busy``, which falls while ``ring_rst_n`` is still low because
+the ring reset synchronizer no longer holds.
+
+Mutant 113 was proved equivalent in mutant-proof-11. Its base case and step
+ended with these lines::
+
+  No output asserted in 8 frames.
+  Found 30319 $equiv cells in proof_top:
+    Of those cells 30319 are proven and 0 are unproven.
+    Equivalence successfully proven!
+
+The 30,319 pairs are the same count as in a run of the RTL against itself.
+The base case compares registers and ports only. The mutant changes no
+combinational logic, so equal registers and inputs give equal wires.
+
+The sequential check could not settle 98, 99 or 113. In each run it paired
+the registers by name, found that the mutated registers differ under that
+pairing and that no port showed it, and used up the share of its budget
+given to the search for another relation. mutant-proof-4 and mutant-proof-10
+ran with the checker's default share, which stops the search at about
+1,060 s whatever the budget. ``tools/mutant_proofs.mk`` now asks for the
+budget less 100 s. With that, mutant-proof-7 searched for 1,750 s of its
+2,400 s and still gave no answer. mutant-proof-10 was run from a
+job file with the same keys as the make target's but with a budget of
+1,800 s. An earlier run of 98 with a budget of 600 s also gave no answer,
+after 470 s.
+
+The induction cannot prove 98 or 99, because the mutated registers do differ
+from the RTL's for a while, and a proof by named pairs cannot express that
+the difference is masked. For 99 every other pair was proved on the
+assumption that lane 3's ``step_candidate`` agrees, and for 98 every pair
+outside the pick signals.
+
+The bounded searches of 98 and 99 slowed sharply once the first scan began,
+near cycle 275. From there the lanes compute on free SRAM data in both
+designs, and each further cycle took close to a minute. Both stopped at the
+search's limit of 1,500 s, about 25 cycles into the first scan, so no update
+pass was covered. The search logs ended with these lines::
+
+  No output asserted in 297 frames. Resource limit reached (timeout 1500 sec).
+  No output asserted in 298 frames. Resource limit reached (timeout 1500 sec).
+
+``bounded.sh`` was edited while these two runs were searching, and its
+closing lines then failed with a shell error. Their verdict was read from the
+search logs above, and the script as it stands gives exit 2 for such a log.
+
+4.3 Open
+--------
+
+Survivors 98 and 99 stay open. A proof for either needs an invariant that
+ties the mutant's pick or lane minimum to the RTL's by phase, given to the
+sequential check as a hint or proved by hand, or a bounded search that gets
+past the scan, for example on a model where the unchanged lanes are taken
+from one design. The testbench gained no run from this work, since no
+difference was found.
