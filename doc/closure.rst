@@ -1,0 +1,429 @@
+.. ============================================================================
+.. closure.rst : closure history of the a0 and b0 layouts
+.. ============================================================================
+
+==========================
+SFSCHED closure history
+==========================
+
+1. Design
+=========
+
+SFSCHED is laid out from one netlist (synth-2, RTL at ``abbac22``) in two
+outline revisions, a0 and b0, in IHP SG13G2 at 144 MHz. Closure ran from the
+first placement (place-1) through ties-1, cts-1 and route-1 to the whole
+sign-off runs signoff-1 to signoff-4, the release sign-off release-1 and the
+run of the kit's extra DRC rules (drc-extra). Every figure names its run.
+Figures from the flow logs of signoff-3 or signoff-4 come from the stage logs
+of the layouts that those runs signed off.
+
+2. Setup after placement
+========================
+
+Setup never failed after placement. Synthesis estimated the clock missed by
+0.09 ns (synth-1, synth-2) on the output path of ``ring_busy``, which met its
+budget by 20 ns once placed (place-a0-1). Before placement, the repair at the
+floorplan step times the unbuffered reset nets with wire-load models. The a0
+flow log of signoff-4 reads::
+
+  [INFO RSZ-0094] Found 4438 endpoints with setup violations.
+  0 |       0 |       0 |        0 |      0 |     0 |    +0.0% | -110.567 |  -490697.4 |   4438 | u_argmin.best\[0\]$_DFF_PP0_/RESET_B
+
+Buffering the reset tree in the same step left +0.906 ns by that estimate.
+After placement the worst path is the SRAM read path of the SFSCHED design
+specification, section 10.1, with the capture registers on average 24 um from
+the read-data pins (place-1). No setup fix of the project's own was needed.
+The worst setup slack at the slow corner is given below. TNS was 0 in every
+recorded run from placement on.
+
+.. table:: Setup slack, slow corner
+
+   ========================  ================================  ==========  ============
+   Run                       Timing                            a0          b0
+   ========================  ================================  ==========  ============
+   synth-2                   synthesis estimate, one netlist   -0.09 ns    -0.09 ns
+   place-a0-1, place-b0-1    placement wires, ideal clocks     +0.507 ns   +0.580 ns
+   cts-a0-4                  placement wires, built tree       +0.663 ns   not recorded
+   route-a0-1, route-b0-1    sign-off, routed                  +0.668 ns   +0.722 ns
+   route-a0-2 to signoff-3   sign-off, routed                  +0.629 ns   +0.702 ns
+   signoff-4, release-1      sign-off, routed                  +0.725 ns   +0.700 ns
+   ========================  ================================  ==========  ============
+
+The skew bound of section 5 costs setup (+1.168 ns unbounded in cts-a0-2).
+The a0 worst path moved to ``u_lane2.decay_step[4]`` in route-a0-2 and back
+to the SRAM read path in signoff-4, whose rise to +0.725 ns came from the
+placement changes of the port diodes.
+
+3. SRAM input hold
+==================
+
+The macro inputs need about 0.39 ns of hold at the fast corner, and the
+registers that drive them launch in about 0.17 ns (SFSCHED design
+specification, section 10.2). In capture mode the crossing paths take hold
+checks as well (SFSCHED design review, section 2, R5). At the tree stage the
+a0 flow log of signoff-4 reads::
+
+  [INFO RSZ-0046] Found 391 endpoints with hold violations.
+  0 |       0 |       0 |            0 |    +0.0% |  -0.552 | -47.533 | u_bank1.u_thermal_ram.u_macro/A_DIN[0]
+
+Hold is repaired in all three modes after the tree and again after global
+routing, each time to a margin of 0.1 ns (``HOLD_SLACK_MARGIN`` in
+``flow/config.mk``, ``flow/cts_repair.tcl``, ``ff77185``). The bounded tree
+also sets every SRAM clock 0.038 to 0.068 ns ahead of the register mean
+(cts-a0-4), which helps input hold. Routing and sign-off's minimum RC take
+about 55 ps of the margin (route-1). In signoff-4 the worst a0 hold path of
+every mode ends at ``u_bank1.u_thermal_ram.u_macro/A_ADDR[6]``, and that of
+b0 at ``u_bank2.u_charge_ram.u_macro/A_DIN[11]``. The worst hold slack at
+the fast corner and the hold buffers are given below.
+
+.. table:: Hold slack, fast corner
+
+   ===============================================  ==================  ==================
+   Run                                              a0                  b0
+   ===============================================  ==================  ==================
+   place-a0-1, place-b0-1, before repair            -0.207 ns           -0.209 ns
+   cts-a0-1 to cts-a0-5, flow estimate              +0.099 to +0.100    not recorded
+   route-a0-1, route-b0-1, sign-off                 +0.055 ns           +0.018 ns
+   route-a0-2 to signoff-3, sign-off                +0.045 ns           +0.043 ns
+   signoff-4, release-1, sign-off                   +0.045 ns           +0.039 ns
+   route-1, hold buffers at tree and global route   615 and 197         585 and 146
+   ===============================================  ==================  ==================
+
+The specification planned about 350 delay cells at the SRAM inputs. The hold
+buffers are not counted by endpoint, so that figure has no measured match.
+
+4. Ties and fanout
+==================
+
+Every flip-flop without a functional reset and every constant SRAM input is
+tied. The floorplan gives each load its own tie cell, 5,543 in all, and
+legalization merged ties that stood close, so place-a0-1 held 1,542 ties, 944
+of them with a single load. A first sharing was undone by the repair that
+follows placement (ties-1)::
+
+  [INFO RSZ-9912] Tie cells held too many pins or too much wire: added 704, moved 0, removed 0 buffers behind them.
+
+``flow/ties.tcl`` (``ff77185``) now runs right after global placement. It
+takes the ties of each kind in 40 um columns, moves each run of neighbours
+with up to eight loads within 80 um onto its middle tie, and marks the kept
+ties and their nets dont_touch. The tie and cell counts are given below
+(ties-1).
+
+.. table:: Tie cells and placed cells
+
+   ============================  ========  ============  ==============
+   Run                           Revision  Ties          Placed cells
+   ============================  ========  ============  ==============
+   place-a0-1                    a0        1,542         39,222
+   place-a0-2, first sharing     a0        1,512         39,192
+   place-a0-3, with dont_touch   a0        813           38,493
+   route-a0-2, route-b0-2        a0, b0    813, 799      40,775, 40,477
+   ============================  ========  ============  ==============
+
+Sharing saves 729 cells at placement. The router still reports 178 SRAM tie
+outputs as too long at each repair and leaves them. Sign-off's electrical
+check found no pin over the fanout limit of 8 in any mode or corner (route-1
+to signoff-4).
+
+5. Clock tree
+=============
+
+The first tree (cts-a0-1) was built with a cluster size of 8 and a buffer
+distance of 100 um, which the tree builder raised::
+
+  [WARNING CTS-0916] -distance_between_buffers is taken as 151.2 um. Less would only make the tree deep.
+  [INFO CTS-0901]  Latency 2076.9 - 2725.6 ps, skew 648.6 ps, largest slew at a register 82.7 ps, wire 213113 um
+
+Without a bound the tree builder spends up to a tenth of the period as skew
+on data paths. Such skew may delay an SRAM clock, which the SFSCHED design
+specification, section 10, rules out. The tree is now built with
+``-max_skew 0.15`` and buffers up to 300 um apart (``CTS_ARGS`` in the tool
+make include, ``d275d34``, and ``CTS_BUF_DISTANCE`` in ``flow/config.mk``,
+``ff77185``).
+The trials on a0 are given below (cts-1). cts-a0-1 ran on an earlier
+placement.
+
+.. table:: Clock tree trials, a0
+
+   ========  ==========  ========  ==========  ======  =============  ============  =========
+   Trial     Skew bound  Distance  Latency ns  Skew    Clock buffers  Hold buffers  Setup ns
+   ========  ==========  ========  ==========  ======  =============  ============  =========
+   cts-a0-1  none        151.2 um  2.08-2.73   649 ps  not recorded   not recorded  +1.122
+   cts-a0-2  none        300 um    1.40-2.12   713 ps  1,733          241           +1.168
+   cts-a0-3  0.15 ns     151.2 um  2.49-2.57   84 ps   2,506          861           +0.585
+   cts-a0-4  0.15 ns     300 um    2.00-2.10   101 ps  1,752          615           +0.663
+   cts-a0-5  0.15 ns     500 um    1.89-2.00   107 ps  1,426          653           +0.684
+   ========  ==========  ========  ==========  ======  =============  ============  =========
+
+At 151.2 um the bounded tree was 24 to 35 levels deep, and 300 um took 15
+levels and 0.5 ns of latency out of it. The signoff-4 flow logs give 19
+levels in a0 and 20 in b0, 1,752 and 1,584 clock buffers, and a skew of 101.3
+and 110.7 ps by the tree builder's own estimate. Sign-off's latency at the
+slow corner stayed at 1.96 ns in a0 and 1.78 ns in b0. The other routed
+figures of sign-off are given below.
+
+.. table:: Routed clock tree, sign-off
+
+   ======================  ========================  ========================
+   Figure                  route-a0-2 to signoff-3   signoff-4, release-1
+   ======================  ========================  ========================
+   Skew, a0 and b0         0.167, 0.174 ns           0.150, 0.161 ns
+   Clock-pin slew          54, 59 ps                 54, 59 ps
+   Port register skew      0.086, 0.087 ns           0.075, 0.087 ns
+   ======================  ========================  ========================
+
+The bound of 0.15 ns holds the tree builder's estimate. With routed wires the
+skew reads above it in b0 at signoff-4 and in both revisions before. Sign-off
+limits the clock-pin slew (150 ps) and the port register skew (0.5 ns for
+``core_clk`` in func mode), not the skew itself.
+
+6. Global-route overflow
+========================
+
+Global routing ended with no overflow in every recorded run. Its first pass
+does overflow, and the router's extra iterations clear it. The a0 flow log of
+signoff-4 reads::
+
+  [INFO GRT-9038] Overflow of the first routes: 342 tracks on 241 gcell edges, 9 edges short of tracks.
+  [INFO GRT-9038] Overflow: 1 tracks on 1 gcell edges, 0 edges short of tracks.
+  [INFO GRT-0102] Start extra iteration 3/30
+
+The layer reserves of ``flow/fastroute.tcl`` (Metal2 65%, Metal3 50%, Metal4
+and Metal5 15%) date from ``faaff92``, before place-1, and no run without them
+was recorded. The tightest gcells fill 101% (a0) and 103% (b0) of what
+detailed routing can take, and the records do not say where the first pass
+overflows. The figures are given below.
+
+.. table:: Global routing
+
+   ============================  ========  ========  ================  ========
+   Run                           Usage a0  Usage b0  First pass a0/b0  Overflow
+   ============================  ========  ========  ================  ========
+   place-1, trial route          16.9%     18.4%     not recorded      0
+   route-1, signoff-3 flow logs  17.6%     19.2%     342 / 502 tracks  0
+   signoff-4 flow logs           17.6%     19.2%     342 / 505 tracks  0
+   ============================  ========  ========  ================  ========
+
+Detailed routing started from 300 violations in a0 and 274 in b0 (signoff-3
+flow logs, 312 and 286 in signoff-4) and had none left after its 3rd
+optimization iteration. Sign-off found no router violation in any run.
+
+7. Antennas and port diodes
+===========================
+
+Detailed routing finds antenna nets on every build, and the router cures
+them with jumpers to a higher layer. The a0 flow log of signoff-4 reads::
+
+  [INFO GRT-0012] Found 100 antenna violations.
+  [INFO GRT-0302] Inserted 119 jumpers for 100 nets.
+
+The block's abstract carries no antenna figures, so the chip's router cannot
+see the gates behind an input pin. The port-diode rule of the floorplan
+check, written during signoff-3, failed on both layouts of that run
+(``chg_data[0] has 0 diodes; ...``). ``flow/route_port_diodes.tcl``
+(``6273d3a``) now puts one ``sg13g2_antennanp`` beside the gate nearest to
+each read input's pin and keeps those nets from later repair. It runs after
+the tree and its repair, because a first try after global placement let the
+tree move the ``core_clk`` diode to a leaf net and left the ``ring_rst_n``
+diode 104.8 um from its gate. In signoff-4 the rule passed with 61 read
+inputs, each with its diode within 30.0 um of its gate. The counts are given
+below. Those of signoff-3 equal route-1's.
+
+.. table:: Antennas
+
+   ================================  ============  ============  ============  ============
+   Figure                            signoff-3 a0  signoff-3 b0  signoff-4 a0  signoff-4 b0
+   ================================  ============  ============  ============  ============
+   Port diodes                       0             0             61            61
+   Antenna nets in detailed routing  96            101           100           104
+   Jumpers                           119           132           119           136
+   Diodes added by the repair        1             0             0             0
+   Nets over a rule at sign-off      0             0             0             0
+   ================================  ============  ============  ============  ============
+
+A fault case that deletes the ``chg_valid`` diode fails the rule, as it
+must (signoff-4).
+
+8. Routing layers
+=================
+
+Signals route on Metal2 to Metal5, the supply pins are the TopMetal1 straps,
+and TopMetal2 is left to the chip. No recorded run put a signal wire on
+Metal1 or above Metal5 (route-1 to signoff-4), and sign-off's routing check
+of signoff-4 reads ``0 nets above Metal5`` on both revisions. Metal3 carries
+the most wire (761,539 of 2,268,133 um in a0). The project's own rule on
+these layers stopped with a Tcl error until signoff-3 (section 11).
+
+9. IR feed points
+=================
+
+The flow's own drop analysis of route-1 fed each net over every TopMetal1
+strap, and sign-off had fed it over its whole TopMetal1 pins, with no figure
+recorded. Neither is the chip's feed, so neither was evidence on the
+specification's 2% limit. Since ``e41f2b9``, ``scripts/power_sources.py``
+writes feed points where chip TopMetal2 straps, every 200 um per net, cross
+the block's straps, and ``make signoff`` checks that file against the final
+DEFs. The signoff-4 report of a0 reads::
+
+  note: static, with ideal supplies: VDD at the 168 points of power.sources; VSS at the 140 points of power.sources
+  0.10542 % (at most 2), 1.27 mV at u_bank1.u_thermal_ram.u_macro (1469.76, 1189.61)
+
+The drop on each rail is given below.
+
+.. table:: Static IR drop
+
+   ==========================  ======================  ==================  ==================
+   Run                         Feeds                   a0 VDD, VSS         b0 VDD, VSS
+   ==========================  ======================  ==================  ==================
+   Specification, section 9.1  one end of a strap      0.9% (estimate)     (none)
+   route-1, flow analysis      every TopMetal1 strap   0.21%, 0.38%        0.24%, 0.30%
+   signoff-1 (a0), signoff-2   chip strap crossings    0.11% (worse rail)  0.08% (worse rail)
+   signoff-3, signoff-4        chip strap crossings    0.074%, 0.105%      0.076%, 0.077%
+   ==========================  ======================  ==================  ==================
+
+The flow's analysis, fed at every strap, reads two to four times the sign-off
+drop at fewer feeds. It runs at the slow corner with its own power figure
+(76.5 mW in the a0 flow log of signoff-4), and the records do not reconcile
+the two.
+
+10. DRC and LVS
+===============
+
+Sign-off's DRC of the route-1 a0 layout was stopped after 25 minutes, before
+the kit's extra rules had finished, so no DRC figure stands for route-1.
+These rules run on one core per deck for up to about two hours a revision.
+From ``e41f2b9`` the whole sign-off leaves them out (``extra_rules = false``
+in ``signoff/sfsched.toml``), as a release run does above 10,000 cells. The
+main deck of 590 rules runs in full, with the SRAMs as black boxes. The
+report of signoff-4 reads::
+
+  note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+  note: density was not checked
+
+``make drc-extra`` (``0a936a5``, ``6f7bcdf``) runs the drc check alone with
+the extra rules, and each of its six decks ended with no marker on the
+signoff-4 layouts. The results are given below.
+
+.. table:: DRC and LVS
+
+   ====================  ==============  ==========  =================================  ========
+   Run                   Main DRC a0/b0  LVS         Extra rules                        Density
+   ====================  ==============  ==========  =================================  ========
+   route-1               not judged      not judged  stopped after 25 min (a0)          not run
+   signoff-1             0 (a0 only)     clean       left out                           not run
+   signoff-2, signoff-3  0 / 0           clean       left out                           not run
+   signoff-4, release-1  0 / 0           clean       left out                           not run
+   drc-extra             (not run)       (not run)   0 markers, a0 7,472 s, b0 4,473 s  not run
+   ====================  ==============  ==========  =================================  ========
+
+The extra rules also found no marker on the a0 layout of signoff-3 (6,630 s).
+LVS of signoff-4 compared 391,211 instances, 41,110 nets and 127 ports in a0
+and 326,476 instances, 40,809 nets and 127 ports in b0.
+
+11. Floorplan check
+===================
+
+The floorplan check's own faults showed on routed layouts only, because CI
+runs it on placed ones. In signoff-2 the chain walk stopped at inverter pairs
+that timing repair after the tree had put on the nets from ``scan_in[1]`` to
+``scan_in[3]``::
+
+  FAIL scan_chains            chain 1 passes rebuffer12949; chain 1 does not start at scan_in[1]; ...
+
+The walk now passes inverters and delay cells and fails a chain on an odd
+count of inverters (``0768937``), with a fault case of an inverted chain
+(``f00cbc0``, ``2aeefbd``). In signoff-3 the make target stopped with exit
+status 2 at the routed-layer rule::
+
+  Error: check_floorplan.tcl, 420 Invalid method. Must be one of: ... getBBox getLength ...
+
+The rule called a wire method that the open tool's database binding does not
+have. A placed layout has no wires, so the branch never ran in CI, and the
+make target's output filter kept only PASS, FAIL and summary lines. The rule
+now reads each wire with the database's wire decoder (``6273d3a``), and the
+filter passes Error and N/A lines (``d1565ca``). The hand run of signoff-2
+printed seven PASS lines and no verdict for this rule, which fits the same
+error. In signoff-4 all nine rules passed on both layouts, the routed-layer
+rule with ``signals Metal2 to Metal5``.
+
+The flow's own supply check after placement also stopped once, on scan
+output gates added without supplies (``16 supply pins are not on their
+net``, route-1). The stitch now joins them to VDD and VSS (``4b17a39``).
+
+12. Open and unchecked
+======================
+
+The following items stand open or unchecked at release-1.
+
+- Hold slack at the fast corner is 45 ps in a0 and 39 ps in b0, at the SRAM
+  inputs (signoff-4). An ECO on those nets has little room.
+- The density rules were not run, because the block has no fill. The chip's
+  fill, and timing with the fill extracted, are needed (SFSCHED integration
+  notes, section 8).
+- The kit's extra DRC rules passed only in runs of their own, made with the
+  configuration copy from before ``6f7bcdf`` (drc-extra). The SRAMs are black
+  boxes in DRC and LVS.
+- The routed-layer rule of the floorplan check has no fault case of its own.
+- The tree builder warns that the paths to two registers differ by 23 cells
+  in a0 and 26 in b0 (signoff-4 flow logs). Sign-off times the tree with a
+  flat 5% derate, and the difference was not judged further.
+- The IR drop assumes chip straps every 200 um per net. The grid has Metal5
+  straps over the SRAMs only (``flow/pdn.tcl``), while the SFSCHED design
+  specification, section 9, lists them across the core as well.
+- Five mutants (12, 14, 98, 99 and 113) survive the testbench, none proved
+  invisible at the ports (mutants-2).
+- The 40,839 placed cells are 32% over the planned 31,000, because the lane
+  count stays at four (lanes record).
+
+13. Release 1.0
+===============
+
+Release 1.0 put 26 groups of spare cells into both layouts after detailed
+placement (SFSCHED design specification, section 8.6), and was signed off
+from a clean checkout of ``63df99d`` (signoff-5, then release-2). The spares
+brought out three faults, each mended before that run.
+
+The flow cut hold from both reset ports, so the scan modes' hold into the
+reset synchronizers' first stages was never repaired, and signoff-4 met it
+by chance. With the spares in, the flow's own mode report on b0 read::
+
+  Startpoint: core_rst_n (input port clocked by core_clk)
+  Endpoint: u_core_reset.stages[0]$_DFF_P_
+                                    -0.034   slack (VIOLATED)
+
+The flow now times the resets as the tester drives them (``431f01e``). In
+the same commit the SRAM inputs are repaired against 50 ps more hold
+uncertainty, in the flow only, because sign-off's extraction read their
+hold about 20 ps below the flow's. A global hold margin of 0.15 ns, tried
+first on a0, added 4,000 hold buffers for 29 ps and was not kept.
+
+The first grid of 24 groups left the reset synchronizer by the south pins
+401 um from a group, and the floorplan check's spares rule failed::
+
+  FAIL spares                 24 groups, not 26; u_core_reset.stages\[0\]$_DFF_P_ lies 401 um from the nearest group
+
+A group now stands in each SRAM row's gap (``740aae7``). The scan flush of
+the first clean-checkout run then stopped on the 52 spare flops, which stay
+out of the chains by design, and now counts them apart (``63df99d``). The
+figures of release 1.0 are given below beside those of signoff-4.
+
+.. table:: Release 1.0 against signoff-4
+
+   ==============================  ==================  ==================  ==================  ==================
+   Figure                          a0, signoff-4       a0, release-2       b0, signoff-4       b0, release-2
+   ==============================  ==================  ==================  ==================  ==================
+   Setup slack, slow corner        +0.725 ns           +0.782 ns           +0.700 ns           +0.699 ns
+   Hold slack, fast corner         +0.045 ns           +0.068 ns           +0.039 ns           +0.075 ns
+   Placed cells                    40,839              41,707              40,538              41,350
+   Spare cells                     0                   416                 0                   416
+   Hold buffers                    814                 902                 731                 962
+   ==============================  ==================  ==================  ==================  ==================
+
+The worst hold path no longer ends at an SRAM input. It now runs from a ring
+input port to its first register in the scan modes (release-2).
+
+With release 1.0 the open list of section 12 changes as follows. Hold at the
+SRAM inputs and the routed-layer rule's missing fault case are closed, and
+the Metal5 description of the design specification, section 9, is
+corrected. The mutant survivors are those of ``runs/mutants.rst``, and the
+kit's extra DRC rules were not run on the release 1.0 layouts.
