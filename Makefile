@@ -41,6 +41,15 @@ power-sources:
 	python3 scripts/power_sources.py $(call FINAL_DEF,a0) $(call FINAL_DEF,b0) > signoff/power_sources.toml
 
 # ------------------------------------------------------------------------------
+# Spare-group table of the integration notes
+# ------------------------------------------------------------------------------
+
+# Fails when the table in the notes no longer matches the routed DEFs
+.PHONY: spare-table
+spare-table:
+	python3 scripts/spare_table.py $(call FINAL_DEF,a0) $(call FINAL_DEF,b0) --check doc/integration.rst
+
+# ------------------------------------------------------------------------------
 # Whole sign-off
 # ------------------------------------------------------------------------------
 
