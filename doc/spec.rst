@@ -501,8 +501,6 @@ left to the chip.
    Layer       Direction    Use
    ==========  ===========  ========================================================
    Metal1      horizontal   followpins on the row rails (0.44 um)
-   Metal5      horizontal   straps 2.0 um wide, one VDD and one VSS every 75.6 um,
-                            across the core
    Metal5      horizontal   over each macro, straps 2.0 um wide, one VDD and one VSS
                             every 23.52 um
    TopMetal1   vertical     straps 2.2 um wide, one VDD and one VSS every 75.6 um,
@@ -510,7 +508,8 @@ left to the chip.
    ==========  ===========  ========================================================
 
 The Metal1 rails join the TopMetal1 straps through via stacks where they
-cross, and the Metal5 straps share current between the TopMetal1 straps. Each
+cross. The band has no Metal5 straps, so that Metal5 stays free for signals,
+and the rails share current between the TopMetal1 straps. Each
 macro has VDD! pins over the 38.8 um next to its pin edge, VDDARRAY! pins over
 the remaining 73.3 um and VSS! pins over its full height, all upright on
 Metal4. The macro straps, a fifth of the macro height apart, cross all three
@@ -675,31 +674,32 @@ the run named.
    ==============================  ======================  ========================  ===================================
 
 The planned size was 31,000 placed cells until signoff-4 (section 1). The
-placed cells of the signoff-4 layouts are counted by kind in the table
-below, from the final DEFs that signoff-4 judged, by
+placed cells of the signoff-4 layouts (s-4) and of release 1.0 (release-2,
+r-2, with the spare cells of section 8.6) are counted by kind in the table
+below, from the final DEFs that those runs judged, by
 ``scripts/count_cells.tcl``. Sign-off's placed-cell figure is the sum of
 every row but the macros and the physical cells.
 
-.. table:: Placed cells by kind, signoff-4
+.. table:: Placed cells by kind, signoff-4 and release-2
 
-   ====================================  ==========  ==========
-   Kind                                  a0          b0
-   ====================================  ==========  ==========
-   Flip-flops                            9,059       9,059
-   Logic                                 23,027      23,030
-   Clock buffers and inverters           1,752       1,584
-   Clock gates and clock mux             4           4
-   Hold buffers                          814         731
-   Other repair buffers and inverters    5,201       5,162
-   Port buffers                          108         108
-   Tie cells                             813         799
-   Port diodes                           61          61
-   Antenna diodes from repair            0           0
-   Spare cells                           0           0
-   Placed cells                          40,839      40,538
-   SRAM macros                           8           8
-   Fill cells (physical only)            350,364     285,930
-   ====================================  ==========  ==========
+   ====================================  ============  ============  ============  ============
+   Kind                                  a0, s-4       b0, s-4       a0, r-2       b0, r-2
+   ====================================  ============  ============  ============  ============
+   Flip-flops                            9,059         9,059         9,059         9,059
+   Logic                                 23,027        23,030        23,021        23,095
+   Clock buffers and inverters           1,752         1,584         1,593         1,770
+   Clock gates and clock mux             4             4             4             4
+   Hold buffers                          814           731           902           962
+   Other repair buffers and inverters    5,201         5,162         5,740         5,067
+   Port buffers                          108           108           109           109
+   Tie cells                             813           799           802           807
+   Port diodes                           61            61            61            61
+   Antenna diodes from repair            0             0             0             0
+   Spare cells                           0             0             416           416
+   Placed cells                          40,839        40,538        41,707        41,350
+   SRAM macros                           8             8             8             8
+   Fill cells (physical only)            350,364       285,930       347,972       283,344
+   ====================================  ============  ============  ============  ============
 
 The repair buffers are counted by reason in the run record repair-1. Most of
 them build the fanout trees that the kit's limit of eight loads needs.

@@ -31,3 +31,20 @@ units-1,65a8061,synthesis with units kept,-0.09,,,,,679695
 repair-1,d1565ca,repair trials on copies,,,,,,
 views-1-a0,63df99d,views check,,,0.079,,,
 views-1-b0,63df99d,views check,,,0.095,,,
+mutant-proof-1,db0c693,mutant proof,,,,,,
+mutant-proof-2,db0c693,mutant proof,,,,,,
+mutant-proof-3,db0c693,mutant proof,,,,,,
+mutant-proof-4,db0c693,mutant proof,,,,,,
+mutant-proof-5,db0c693,mutant proof,,,,,,
+mutant-proof-6,db0c693,mutant proof,,,,,,
+mutant-proof-7,db0c693,mutant proof,,,,,,
+mutant-proof-8,db0c693,mutant proof,,,,,,
+mutant-proof-9,db0c693,mutant proof,,,,,,
+mutant-proof-10,db0c693,mutant proof,,,,,,
+mutant-proof-11,db0c693,mutant proof,,,,,,
+signoff-5-a0,63df99d,signoff,0.782,0.000,0.068,0,0,880069
+signoff-5-b0,63df99d,signoff,0.699,0.000,0.075,0,0,878226
+release-2-a0,63df99d,release sign-off,0.782,0.000,0.068,0,0,880069
+release-2-b0,63df99d,release sign-off,0.699,0.000,0.075,0,0,878226
+views-2-a0,63df99d,views check,,,0.080,,,
+views-2-b0,63df99d,views check,,,0.089,,,

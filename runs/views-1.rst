@@ -110,7 +110,32 @@ obstruction left out, the first clock-to-output rise table of ``pick_valid``
 scaled by 1.05 at the fast corner, one misspelled port in the SDC, and a b0
 ring pin left at its a0 y in the pin table.
 
-5. Not checked
+5. Release 1.0 layouts (views-2)
+================================
+
+The views of the release 1.0 layouts (signoff-5, at ``63df99d``) were built
+and checked again in the same clean checkout, with the check scripts of
+``db0c693``: ``make views-handoff``, ``make views-check`` for a0 and b0 and
+``make views-check-fault REV=a0``, each with exit status 0. Every check
+passed::
+
+  compare_views_timing: a0 fast PASS, every compared slack within 20 ps
+  views-check a0: PASS
+  views-check b0: PASS
+  views-check-fault a0: every fault case failed its check
+
+The figures that changed with the spare cells are given below.
+
+=====================================  ==========  ==========  ==========  ==========
+Figure                                 a0 (v-1)    a0 (v-2)    b0 (v-1)    b0 (v-2)
+=====================================  ==========  ==========  ==========  ==========
+Largest model-to-flat difference       2.6 ps      2.5 ps      2.6 ps      2.9 ps
+Worst port hold slack, fast corner     0.079 ns    0.080 ns    0.095 ns    0.089 ns
+=====================================  ==========  ==========  ==========  ==========
+
+The integration notes, section 8, give the views-2 figures.
+
+6. Not checked
 ==============
 
 - The abstract was not placed and routed in a real top, so only pin access

@@ -16,81 +16,82 @@ The picture shows the routed a0 layout: the eight SRAMs in two rows with
 their pins facing the central band of logic, the TopMetal1 straps, and the
 west, east, north and south pins. `doc/layout_b0.png` shows b0.
 
+## Status: release 1.0
+
+Release 1.0 is commit `63df99d`, tagged `v1.0`. From a clean checkout of it,
+with an empty `build/`, `make signoff SIGNOFF_FLAGS=--record` (run
+signoff-5) built both revisions from the RTL and signed each off, and
+`signoff run --release` (run release-2) gave SIGNOFF PASS on a0 and on b0,
+30 checks passed each (`runs/release-2.rst`). Both layouts carry 26 groups
+of spare cells for metal-only fixes. What is open is listed at the end of
+the next section.
+
 ## Targets and results
 
 The specification's targets and the measured figures are listed below. The
-layout figures come from the whole sign-off run signoff-4 (`make signoff
-SIGNOFF_FLAGS=--record`) at commit `d1565ca`, the others from the runs named;
-the runs are recorded in `runs/`.
+layout figures come from release-2, on the layouts that signoff-5 built,
+and the others from the runs named; the runs are recorded in `runs/`.
 
 | Item | Target | a0 | b0 | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | PASS | signoff-4 |
-| Release sign-off (`--release`) | SIGNOFF PASS | PASS | PASS | release-1 |
-| Setup slack, every mode, slow corner, 5% OCV | 0 or more at 6.944 ns | +0.725 ns | +0.700 ns | signoff-4 |
-| Hold slack, every mode and corner | 0 or more | +0.045 ns | +0.039 ns | signoff-4 |
-| Clock skew, clock-pin slew | slew 150 ps | 0.150 ns, 54 ps | 0.161 ns, 59 ps | signoff-4 |
-| Static IR drop, fed at the chip's strap crossings | 2% per rail | 0.11% | 0.08% | signoff-4 |
-| DRC (main rules), LVS, router violations, antennas | none | 0, clean, 0, 0 | 0, clean, 0, 0 | signoff-4 |
-| DRC, the kit's extra rules | none | 0 | 0 | drc-extra |
-| Antenna diode at each read input pin | one a pin | 61 of 61 | 61 of 61 | signoff-4, floorplan check |
-| Utilization (cells and macros over the core) | 50% a0, 55% b0 | 49.5% | 54.4% | signoff-4 |
-| Outline, die | about 1.7:1 | 2,124.96 x 1,273.86 um (core 1.697:1) | 2,124.96 x 1,160.46 um | signoff-4 |
-| West, east and south pins | equal in a0 and b0 | 125 pins agree, routed | | compare_pins |
-| Placed cells | about 31,000, at most 62,000 | 40,839 | 40,538 | signoff-4 |
-| Power, workload run | | 64.8 mW | 64.7 mW | signoff-4 |
-| Pick interval within a field | at most 300 cycles | 287 | | bench workload |
-| Field end to first pick | at most 300 cycles | 279 | | bench workload |
-| Full 1,024-subfield field | about 2.1 ms | 294,166 cycles, 2.043 ms | | bench full_field, signoff-4 |
-| Coverage, lines and branches | 90% | 98.6%, 97.7% | | mutants-2 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | | mutants-2 |
-| Scan | full scan, eight chains | 9,059 flops in 6 x 1,266 and 732 + 731, flushed on both routed netlists | | scan_shift |
+| Sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | release-2 |
+| Setup slack, every mode, slow corner, 5% OCV | 0 or more at 6.944 ns | +0.782 ns | +0.699 ns | release-2 |
+| Hold slack, every mode and corner | 0 or more | +0.068 ns | +0.075 ns | release-2 |
+| Clock skew, clock-pin slew | slew 150 ps | 0.136 ns, 58 ps | 0.122 ns, 62 ps | release-2 |
+| Static IR drop, fed at the chip's strap crossings | 2% per rail | 0.10% | 0.08% | release-2 |
+| DRC (main rules), LVS, router violations, antennas | none | 0, clean, 0, 0 | 0, clean, 0, 0 | release-2 |
+| DRC, the kit's extra rules | none | 0 | 0 | drc-extra, on the signoff-4 layouts |
+| Antenna diode at each read input pin | one a pin | 61 of 61 | 61 of 61 | signoff-5, floorplan check |
+| Spare cells | about 1% of the logic cells | 26 groups, 416 cells, every register within 297 um | 26 groups, within 273 um | signoff-5, floorplan check |
+| Utilization (cells and macros over the core, spares left out) | 50% a0, 55% b0 | 49.6% | 54.5% | signoff-5, floorplan check |
+| Outline, die | about 1.7:1, a0 die at most 2,707,000 um2 | 2,124.96 x 1,273.86 um (core 1.697:1) | 2,124.96 x 1,160.46 um | release-2 |
+| West, east and south pins | equal in a0 and b0 | 125 pins agree, routed | | compare_pins, signoff-5 |
+| Placed cells | 40,839 a0 and 40,538 b0 (the measured plan of signoff-4), at most 62,000 | 41,707 with 416 spares | 41,350 with 416 spares | release-2 |
+| Power, workload run | | 64.8 mW | 65.3 mW | release-2 |
+| Pick interval within a field | at most 300 cycles | 287 | | bench workload, release-2 |
+| Field end to first pick | at most 300 cycles | 279 | | bench workload, release-2 |
+| Full 1,024-subfield field | about 2.1 ms | 294,166 cycles, 2.043 ms | | bench full_field, signoff-5 |
+| Coverage, lines and branches | 90% | 98.6%, 97.7% | | release-2 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | | release-2 |
+| Scan | full scan, eight chains | 9,059 flops in 6 x 1,266 and 732 + 731, flushed on both routed netlists; 52 spare flops outside | | signoff-5 |
+| Hand-off views | usable by the chip | LEF, Liberty at three corners and SDC checked against the layout | | views-2 |
 
-The routed a0 of signoff-2 had 870,848 um2 of cells and 395,908 um2 of
-macros. At 50% utilization and 1.7:1 they gave a core of 2,075 x 1,221 um
-and a die of 2,116 x 1,266 um with the flow's margins of 20.16 and 22.68 um. The frozen
-outline (core 2,084.64 x 1,228.50 um) lies within 1% of that, at 49.5%.
+The size is settled at four lanes. The plan's 31,000 placed cells were an
+estimate, and the specification's planned size is now the measured one of
+signoff-4, 40,839 cells in a0 and 40,538 in b0, with the spares counted
+apart. Four lanes, one for each bank, are what the function describes and
+what holds the 300-cycle bounds. Two lanes would take up to 560 cycles a
+pick and about 4 ms a field (`runs/lanes.rst`, SFSCHED design
+specification, sections 1 and 12). Most of the repair buffers and inverters
+build the fanout trees that the kit's limit of eight loads needs
+(`runs/repair-1.rst`). The closure history of both revisions is in
+`doc/closure.rst`.
 
 The sign-off runs leave out the kit's extra DRC rules, as a release run does
 above 10,000 cells (`signoff/sfsched.toml`, section Decks), because they
 take about two hours a revision. `make drc-extra REV=a0` runs them alone.
-On the final a0 and b0 layouts they found no marker (`runs/drc-extra.rst`). The
-density rules were not run, because the layout has no metal fill. The IR
-drop assumes chip straps on TopMetal2 every 200 um per net
-(`scripts/power_sources.py`).
+On the signoff-4 layouts they found no marker (`runs/drc-extra.rst`). They
+were not run on the release 1.0 layouts. The density rules were not run,
+because the layout has no metal fill. The IR drop assumes chip straps on
+TopMetal2 every 200 um per net (`scripts/power_sources.py`).
 
-## Status
-
-The RTL is frozen at commit `abbac22`, and the outline is frozen with it
-(`flow/outline.tcl`). From here an RTL change needs a reason from a report,
-a review or a failing test.
-
-Closed: the interface and design specifications, the review table, the
-reference model, the full RTL, the testbench with twelve runs and the long
-full-field run, the constraints of the func, shift and capture modes, the
-flow from RTL to GDS for both revisions with scan, clock tree, routing, the
-power grid and an antenna diode at each read input pin, the project's own
-checks (floorplan, utilization and port diodes, pin comparison, scan flush,
-four-state run), the hand-off views, and CI. The cases of the second design
-review are answered in the SFSCHED design review, section 3 (S1 to S3).
+The RTL was frozen at commit `abbac22` and has changed once since, at
+`65a8061`, where the reset synchronizer's test bypass became the kit's mux
+cell, so that synthesis can't rebuild it into logic that glitches. The
+outline is frozen in `flow/outline.tcl`.
 
 Open:
-- The lane count stays at four although two lanes would come nearer the
-  planned 31,000 cells, because the locked pick-interval goals of 300 cycles
-  hold only with four lanes (`runs/lanes.rst`). The placed count is 40,839,
-  32% over the plan's estimate.
-- Hold slack at the fast corner is 45 ps in a0 and 39 ps in b0, at the SRAM
-  inputs; an ECO that touches those nets has little room.
-- The density rules have not been run, because the block has no fill
-  (integration notes, section 8). The kit's extra DRC rules passed on
-  both revisions in runs of their own, outside the whole sign-off.
-- Five mutants survive the testbench. Each is believed invisible at the
-  ports, but none was proved so (`runs/mutants.rst`).
-- The floorplan check's rule on signal-wire layers has no fault case of its
-  own: its fault cases cover the macro rows, the scan chains and the port
-  diodes. Until signoff-3 that rule stopped with a Tcl error on every
-  routed layout, which the make target's output filter hid
-  (`runs/signoff-3.rst`).
+- Mutants 98 and 99 survive the testbench and stayed undecided in a
+  sequential equivalence check, an induction and a bounded search that
+  reached about 300 cycles, short of one scan and update pass. Mutant 113
+  was proved equivalent. Survivors 12 and 14 concern timing that the
+  interface leaves free, and 30, 105, 106 and 109 are new in the draw of
+  release 1.0, with reasons but no proofs (`runs/mutants.rst`).
+- The kit's extra DRC rules were not run on the release 1.0 layouts, and
+  the density rules were never run (integration notes, section 8).
+- The spare cells were not exercised by a trial fix.
+- The hand-off SPEF at the slow and fast corners is the nominal extraction
+  with scaled capacitance, an estimate (integration notes, section 8).
 
 ## Building and testing
 
@@ -98,7 +99,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench, coverage and mutant checks, then the flow
 from RTL through placement for a0 and b0 with its constraint checks, the
 equivalence check, the early sign-off run, the floorplan check and the pin
-comparison, and closes with a count of passed and failed steps.
+comparison, the placed fault cases of the floorplan check, and closes with
+a count of passed and failed steps.
 
 | Target | What it does |
 |---|---|
@@ -110,6 +112,11 @@ comparison, and closes with a count of passed and failed steps.
 | `make cases-check` | the case files against the reference model |
 | `make power-sources` | renews the sign-off feed points from the final DEFs |
 | `make views-handoff REV=a0` | hand-off views of a revision in `build/views/REV`: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC |
+| `make views-check REV=a0` | the hand-off LEF, Liberty and SDC of a revision against its routed layout |
+| `make spare-table` | the integration notes' spare-group table against the final DEFs |
+| `make count-cells REV=a0` | placed cells of the final layout by kind |
+| `make drc-extra REV=a0` | the kit's extra DRC rules alone, about two hours |
+| `make mutant-proofs` | the equivalence and bounded proofs of the mutant survivors, about three hours |
 
 The tools that run each step, and their versions, are given in
 `tools/README.rst`. The sign-off command `signoff` (configured in
