@@ -217,8 +217,11 @@ them with jumpers to a higher layer. The a0 flow log of signoff-4 reads::
   [INFO GRT-0012] Found 100 antenna violations.
   [INFO GRT-0302] Inserted 119 jumpers for 100 nets.
 
-The block's abstract carries no antenna figures, so the chip's router cannot
-see the gates behind an input pin. The port-diode rule of the floorplan
+A long wire of the chip's that ends on an input pin can charge the gates
+behind it beyond the kit's ratio. The records until views-1 held that the
+block's abstract carries no antenna figures; views-1 found that it does,
+diodes included, so the diodes protect the inputs whatever the chip's check
+makes of those figures. The port-diode rule of the floorplan
 check, written during signoff-3, failed on both layouts of that run
 (``chg_data[0] has 0 diodes; ...``). ``flow/route_port_diodes.tcl``
 (``6273d3a``) now puts one ``sg13g2_antennanp`` beside the gate nearest to

@@ -2,11 +2,12 @@
 # route_port_diodes.tcl : an antenna diode on the net of each read input port
 # ==============================================================================
 
-# Sourced before global routing. The block's abstract carries no antenna
-# figures, so the chip's router can not see the gates behind an input pin,
-# and a long wire of the chip's that ends on the pin can charge them beyond
-# the kit's ratio. Each input port whose net reaches a gate therefore gets one
-# sg13g2_antennanp beside the gate nearest to the pin.
+# Sourced before global routing. A long wire of the chip's that ends on an
+# input pin can charge the gates behind it beyond the kit's ratio, and the
+# chip's check sees those gates only through the abstract's figures. Each
+# input port whose net reaches a gate therefore gets one sg13g2_antennanp
+# beside the gate nearest to the pin, which the abstract's diffusion area
+# then includes.
 #
 # This runs after the clock tree and its repair, which would otherwise take a
 # diode on a clock port for a sink and move it to a leaf, and would split a

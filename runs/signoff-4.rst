@@ -9,8 +9,10 @@ signoff-4: whole sign-off of a0 and b0 with diodes at the input ports
 1. Change
 =========
 
-The block's abstract carries no antenna figures, so the chip's router can
-not see the gates behind an input pin. ``flow/route_port_diodes.tcl``, run
+The block's abstract was taken to carry no antenna figures, so that the
+chip's router could not see the gates behind an input pin. (The view check
+views-1 later found that the abstract does carry them, the diodes' area
+included.) ``flow/route_port_diodes.tcl``, run
 before global routing, puts one ``sg13g2_antennanp`` beside the gate nearest
 to each read input's pin (61 of the 74 inputs; the 13 reserved
 ``chg_data`` bits reach no gate) and keeps those nets from later repair.
