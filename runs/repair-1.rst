@@ -156,6 +156,15 @@ at the SRAM inputs. The repair after global routing, which added 199 hold
 cells in a0 at signoff-4, was not tried. The change is expected to save
 about 100 to 300 placed cells in a0, well under 1% of them.
 
+The change was not made for release 1.0. The flip-flop and port ends lose
+hold between the flow's repair and sign-off too, because sign-off's
+extraction reads hold about 20 ps below the flow's, and a margin of 0.03 ns
+has left nothing at sign-off on this kit before. With a margin of 0 those
+ends would aim at a slack that sign-off reads below zero, for a saving under
+1% of the cells. The worst hold path of release-2 is already a port-to-flop
+path in the scan modes (+0.068 ns in a0), not an SRAM input. The setting
+stays at 0.1, as a margin that the extraction difference needs.
+
 5. Not checked
 ==============
 
