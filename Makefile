@@ -56,8 +56,8 @@ spare-table:
 # Both revisions from the RTL to GDS, the sign-off command on each, then the
 # project's own checks of what it does not measure: routed pin comparison,
 # floorplan and utilization rules with the fault case of the port diodes,
-# scan flush and four-state run on the routed netlists, and the full-field
-# ordering time
+# scan flush and four-state run on the routed netlists, the full-field
+# ordering time, and the hand-off views with their checks
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
@@ -78,6 +78,9 @@ signoff:
 	$(MAKE) bench-long
 	$(MAKE) views-handoff REV=a0
 	$(MAKE) views-handoff REV=b0
+	$(MAKE) views-check REV=a0
+	$(MAKE) views-check REV=b0
+	$(MAKE) spare-table
 
 # ------------------------------------------------------------------------------
 # The kit's extra DRC rules
