@@ -131,3 +131,29 @@ The cases of the second review are listed below.
          that feeds ``chg_ready`` and the                    edges. The reset lengths include that
          clock-gate enable of the active copy.               delay.
    ====  ========================================  ========  ========================================  ==========================
+
+4. Closure record
+=================
+
+A reading of the signed-off layouts and their record before hand-off, and
+the spare cells added for release 1.0, gave the cases below.
+
+.. table:: Cases of the closure record
+
+   ====  ========================================  ========  ========================================  ==========================
+   No.   Failing case                              Severity  Fix in the design                         Covered by
+   ====  ========================================  ========  ========================================  ==========================
+   C1    The reset synchronizer's test bypass      medium    The bypass is the kit's                   equiv and rtl checks, the
+         was a ``?:`` that synthesis mapped                  ``sg13g2_mux2_1``, instantiated in        both_resets and
+         freely. Nothing kept it from a form that            ``reset_sync`` as the test clock mux      reset_edges runs
+         glitches when the synchronized reset                is.
+         changes with ``test_mode`` low.
+   C2    The flow cut hold from both reset ports,  serious   The flow times the resets as the tester   timing, shift and capture
+         so hold into the synchronizers' first               drives them, and repairs their hold.      modes at the fast corner
+         stages in the scan modes was never                                                            (release-2)
+         repaired. With the spare cells in, b0
+         missed it by 34 ps.
+   C3    A spare-cell grid over the band alone     minor     A spare group stands in each SRAM row's   floorplan check, spares
+         left the reset synchronizer by the south            gap as well.                              rule
+         pins 401 um from a group.
+   ====  ========================================  ========  ========================================  ==========================
