@@ -428,5 +428,5 @@ input port to its first register in the scan modes (release-2).
 With release 1.0 the open list of section 12 changes as follows. Hold at the
 SRAM inputs and the routed-layer rule's missing fault case are closed, and
 the Metal5 description of the design specification, section 9, is
-corrected. The mutant survivors are those of ``runs/mutants.rst``, and the
-kit's extra DRC rules were not run on the release 1.0 layouts.
+corrected. The mutant survivors are those of ``runs/mutants.rst``. The kit's
+extra DRC rules found no marker on the release 1.0 layouts (drc-extra-2).

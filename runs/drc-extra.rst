@@ -43,7 +43,37 @@ The b0 core is 9% smaller than the a0 core, and fewer other jobs shared the
 machine during the b0 run. The same run on the a0 layout of signoff-3,
 before the port diodes, also passed with no marker in 6,630 s.
 
-2. Not checked
+2. Release 1.0 layouts (drc-extra-2)
+====================================
+
+``make drc-extra REV=a0`` and ``REV=b0`` ran side by side on the release 1.0
+layouts (signoff-5, at ``63df99d``), in the clean checkout of that run, with
+the current configuration copy (empty Decks section). Every deck ended
+without a marker, and the check passed on both revisions::
+
+  PASS  drc          3 of 3 items passed, 7759 s      (a0)
+  PASS  drc          3 of 3 items passed, 5697 s      (b0)
+  Rule LU.c: 0 error(s)
+  Rule LU.c1: 0 error(s)
+  Number of DRC errors for maximum rule set: 0
+
+The decks' run times are given below. They are longer than those of
+section 1, because the two revisions shared the machine.
+
+=======  ==========  ===========  ===========
+Deck     Markers     a0           b0
+=======  ==========  ===========  ===========
+extra0   0           4,768 s      3,997 s
+extra1   0           554 s        493 s
+extra2   0           598 s        573 s
+extra3   0           600 s        561 s
+extra4   0           7,631 s      5,581 s
+extra5   0           291 s        269 s
+=======  ==========  ===========  ===========
+
+The SRAMs are black boxes to the decks and were not checked inside.
+
+3. Not checked
 ==============
 
 The density rules were not run, because the layout has no fill.

@@ -103,5 +103,5 @@ fill::
   note: the kit's extra rules were not run: this is a release of over 10,000 cells
   note: density was not checked
 
-The extra rules were last run on the signoff-4 layouts (drc-extra), not on
-these. The spare cells were not exercised by a trial fix.
+The extra rules were run on these layouts in runs of their own afterwards,
+and found no marker (drc-extra-2). The spare cells were not exercised by a trial fix.

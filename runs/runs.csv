@@ -48,3 +48,5 @@ release-2-a0,63df99d,release sign-off,0.782,0.000,0.068,0,0,880069
 release-2-b0,63df99d,release sign-off,0.699,0.000,0.075,0,0,878226
 views-2-a0,63df99d,views check,,,0.080,,,
 views-2-b0,63df99d,views check,,,0.089,,,
+drc-extra-2-a0,63df99d,drc extra rules,,,,,0,
+drc-extra-2-b0,63df99d,drc extra rules,,,,,0,

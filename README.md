@@ -40,7 +40,7 @@ and the others from the runs named; the runs are recorded in `runs/`.
 | Clock skew, clock-pin slew | slew 150 ps | 0.136 ns, 58 ps | 0.122 ns, 62 ps | release-2 |
 | Static IR drop, fed at the chip's strap crossings | 2% per rail | 0.10% | 0.08% | release-2 |
 | DRC (main rules), LVS, router violations, antennas | none | 0, clean, 0, 0 | 0, clean, 0, 0 | release-2 |
-| DRC, the kit's extra rules | none | 0 | 0 | drc-extra, on the signoff-4 layouts |
+| DRC, the kit's extra rules | none | 0 | 0 | drc-extra-2 |
 | Antenna diode at each read input pin | one a pin | 61 of 61 | 61 of 61 | signoff-5, floorplan check |
 | Spare cells | about 1% of the logic cells | 26 groups, 416 cells, every register within 297 um | 26 groups, within 273 um | signoff-5, floorplan check |
 | Utilization (cells and macros over the core, spares left out) | 50% a0, 55% b0 | 49.6% | 54.5% | signoff-5, floorplan check |
@@ -70,8 +70,8 @@ build the fanout trees that the kit's limit of eight loads needs
 The sign-off runs leave out the kit's extra DRC rules, as a release run does
 above 10,000 cells (`signoff/sfsched.toml`, section Decks), because they
 take about two hours a revision. `make drc-extra REV=a0` runs them alone.
-On the signoff-4 layouts they found no marker (`runs/drc-extra.rst`). They
-were not run on the release 1.0 layouts. The density rules were not run,
+On the release 1.0 layouts they found no marker (drc-extra-2,
+`runs/drc-extra.rst`). The density rules were not run,
 because the layout has no metal fill. The IR drop assumes chip straps on
 TopMetal2 every 200 um per net (`scripts/power_sources.py`).
 
@@ -87,8 +87,8 @@ Open:
   was proved equivalent. Survivors 12 and 14 concern timing that the
   interface leaves free, and 30, 105, 106 and 109 are new in the draw of
   release 1.0, with reasons but no proofs (`runs/mutants.rst`).
-- The kit's extra DRC rules were not run on the release 1.0 layouts, and
-  the density rules were never run (integration notes, section 8).
+- The density rules were never run, because the block has no fill
+  (integration notes, section 8).
 - The spare cells were not exercised by a trial fix.
 - The hand-off SPEF at the slow and fast corners is the nominal extraction
   with scaled capacitance, an estimate (integration notes, section 8).
