@@ -192,14 +192,7 @@ verdict keepouts [expr {![llength $intruders]}] \
 # Pins
 # ------------------------------------------------------------------------------
 
-proc side_of {name} {
-  switch -regexp -- $name {
-    {^chg_} { return west }
-    {^pick_} { return east }
-    {^ring_(in|out|shift|commit|busy)} { return north }
-    default { return south }
-  }
-}
+source [file join [file dirname [info script]] pin_sides.tcl]
 
 set pin_faults {}
 set pin_count 0

@@ -223,14 +223,7 @@ puts "check_views_lef: obstructed layers [lsort [dict keys $blocked]]"
 
 # Each signal pin must lie on its own side of the outline, on a layer whose
 # tracks run across that edge, so that a chip wire meets it straight on
-proc side_of {name} {
-  switch -regexp -- $name {
-    {^chg_} { return west }
-    {^pick_} { return east }
-    {^ring_(in|out|shift|commit|busy)} { return north }
-    default { return south }
-  }
-}
+source [file join [file dirname [info script]] pin_sides.tcl]
 
 foreach name [lsort -dictionary [dict keys $abstract]] {
   lassign [dict get $abstract $name] direction use shapes

@@ -29,14 +29,7 @@ proc pins_of {path} {
   return $pins
 }
 
-proc side_of {name} {
-  switch -regexp -- $name {
-    {^chg_} { return west }
-    {^pick_} { return east }
-    {^ring_(in|out|shift|commit|busy)} { return north }
-    default { return south }
-  }
-}
+source [file join [file dirname [info script]] pin_sides.tcl]
 
 lassign $argv a0_def b0_def
 set a0 [pins_of $a0_def]

@@ -15,30 +15,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 "$here/model.sh" "$mutant" "$out" || exit 3
 
 # Miter, reset sequence and one clock
-cat > "$out/proof.ys" <<YOSYS
-script $out/gold.ys
-design -stash gold_design
-script $out/mutant.ys
-design -copy-from gold_design -as gold gold
-miter -equiv -flatten -make_assert gold mutant miter
-hierarchy -top miter
-read_verilog -formal -sv $here/proof_top.sv
-hierarchy -top proof_top
-proc
-flatten
-setundef -undriven -anyseq
-opt_clean
-async2sync
-setundef -init -zero
-techmap
-opt -fast
-dffunmap
-abc -g AND
-opt_clean
-stat
-write_aiger -zinit $out/proof.aig
-YOSYS
-yosys -q -l "$out/proof.log" -s "$out/proof.ys" > /dev/null || exit 3
+"$here/miter.sh" "$out/gold.ys" "$out/mutant.ys" "$out/proof.aig" "$out/proof.log" || exit 3
 
 # Merge the equal registers of both designs, then search every frame
 yosys-abc -c "read_aiger $out/proof.aig; print_stats; &get; &scl; &lcorr; &scorr; &put; print_stats; bmc3 -F $frames -T $seconds -v" \

@@ -37,29 +37,7 @@ YOSYS
 for side in gold mutant; do
   sed "s/^rename /expose -dff\nrename /" "$out/$side.ys" > "$out/${side}_registers.ys"
 done
-cat > "$out/base.ys" <<YOSYS
-script $out/gold_registers.ys
-design -stash gold_design
-script $out/mutant_registers.ys
-design -copy-from gold_design -as gold gold
-miter -equiv -flatten -make_assert gold mutant miter
-hierarchy -top miter
-read_verilog -formal -sv $here/proof_top.sv
-hierarchy -top proof_top
-proc
-flatten
-setundef -undriven -anyseq
-opt_clean
-async2sync
-setundef -init -zero
-techmap
-opt -fast
-dffunmap
-abc -g AND
-opt_clean
-write_aiger -zinit $out/base.aig
-YOSYS
-yosys -q -l "$out/base.log" -s "$out/base.ys" > /dev/null || exit 3
+"$here/miter.sh" "$out/gold_registers.ys" "$out/mutant_registers.ys" "$out/base.aig" "$out/base.log" || exit 3
 yosys-abc -c "read_aiger $out/base.aig; print_stats; bmc3 -F $base_frames" > "$out/base_bmc.log" 2>&1 || exit 3
 grep -E 'asserted|No output' "$out/base_bmc.log"
 if grep -q 'was asserted in frame' "$out/base_bmc.log"; then
