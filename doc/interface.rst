@@ -96,29 +96,59 @@ The charge record has the fields below. Reserved bits are ignored.
 The record that carries ``field_end`` is summed like every other record.
 Records to one subfield add up. The sums saturate at 1,048,575 (20 bits) for
 charge and 4,095 (12 bits) for shots, so at least 16 records fit in one
-subfield before either sum saturates. A field that ends with no subfield of
+subfield before either sum saturates. A record clips when the exact sum of
+the stored value and the record's charge exceeds 1,048,575, or the exact sum
+with its shot count exceeds 4,095. A sum that reaches its maximum exactly
+does not clip. From release 1.1 on, the end word reports whether any record
+of its field clipped (section 3.2). A field that ends with no subfield of
 non-zero shot count is empty.
 
 3.2 Pick word
 -------------
 
-A pick word carries one picked subfield. The last word of every field is an
-end word, which carries the number of pick words that went before it in the
-same field.
+A pick word carries one picked subfield, with the fields below. The last
+word of every field is an end word, which carries the number of pick words
+that went before it in the same field.
 
 .. table:: Pick word (pick_data)
 
    ========= =========== ===================================================
    Bits      Field       Meaning
    ========= =========== ===================================================
-   [31]      end         0 in a pick word, 1 in the end word
+   [31]      end         0
    [30:26]   reserved    0
-   [25:10]   peak        predicted peak temperature (pick word), else 0
-   [9:0]     index       picked subfield {y, x} (pick word), else 0
+   [25:10]   peak        predicted peak temperature
+   [9:0]     index       picked subfield {y, x}
    ========= =========== ===================================================
 
-In the end word, bits [30:11] are 0 and bits [10:0] hold the pick count of
-the field (0 to 1,024). An empty field sends the end word alone, with count 0.
+The end word has the fields below.
+
+.. table:: End word (pick_data), release 1.1
+
+   ========= =========== ===================================================
+   Bits      Field       Meaning
+   ========= =========== ===================================================
+   [31]      end         1
+   [30:26]   reserved    0
+   [25]      clipped     1 if a record of this field clipped (section 3.1)
+   [24:11]   reserved    0
+   [10:0]    count       pick words sent before it in this field (0 to 1,024)
+   ========= =========== ===================================================
+
+An empty field sends the end word alone, with count 0. Its ``clipped`` bit
+is set as for any other field, so a field whose records clipped only the
+charge of subfields with no shots still reports the clip.
+
+The ``clipped`` bit belongs to the field whose end word carries it. Every
+record of that field counts, the one that carries ``field_end`` included,
+and no record of an earlier or a later field does. An end word that waits
+in the order output with ``pick_ready`` low keeps its bit while the next
+field loads, whatever that field's records do. A core reset clears the
+record of clips along with the field, and a ring reset alone leaves it as
+it is (section 6).
+
+Release 1.0 of the block sends 0 in bit [25] of the end word. Pick words
+are the same in both releases.
 
 4. Configuration
 ================
@@ -301,7 +331,8 @@ power-up both resets are asserted with both clocks running.
    Reset          Effect
    ============== ============================================================
    core_rst_n     Clears the loader, sequencer, lanes, argmin, updater and
-                  order output. Words not yet taken are lost. After release
+                  order output, and the record of clips of the field under
+                  way. Words not yet taken are lost. After release
                   all eight memories are cleared (256 cycles) before
                   ``chg_ready`` can rise. The pending and active copies and
                   the configured flag are kept, so the first record after the
@@ -313,7 +344,8 @@ power-up both resets are asserted with both clocks running.
                   configured flag and any pending frame not yet active,
                   within four ``core_clk`` edges of the fall of
                   ``ring_rst_n``. The
-                  ring bytes and the active copy are kept. A field whose
+                  ring bytes, the active copy and the record of clips are
+                  kept. A field whose
                   first record was accepted is loaded and ordered to its end
                   with the active configuration; the next field waits for a
                   commit.
@@ -355,6 +387,8 @@ address or resource.
    pick_ready low                                up to four words wait; the loop then stalls;
                                                  no word is lost or reordered
    equal peaks                                   lower subfield index first
+   a clip in a field whose previous end word     the waiting end word keeps its own clipped
+   waits with pick_ready low                     bit; the clip goes to the new field's end word
    a field's first record during a commit's      the old or the new frame, whole; which one is
    handshake                                     free (below)
    update write and scan read on one memory      never meet: each bank reads all neighbours of

@@ -703,3 +703,126 @@ every row but the macros and the physical cells.
 
 The repair buffers are counted by reason in the run record repair-1. Most of
 them build the fanout trees that the kit's limit of eight loads needs.
+
+13. Release 1.1 change in the metal layers
+==========================================
+
+Release 1.1 adds the ``clipped`` bit to the end word (SFSCHED interface
+specification, sections 3.1 and 3.2). It is built as a change in the metal
+layers alone on the routed release 1.0 layouts, with the spare cells of
+section 8.6. The layouts of release 1.1 are a1, made from a0, and b1, made
+from b0. No cell is added, removed, moved or resized, and the base layers
+(diffusion, poly, implants and contacts) stay as they are, so that the
+base-layer masks of a0 remain valid.
+
+13.1 Function
+-------------
+
+Each bank port gets a clip flag. It is set in the cycle where a record's
+sum is formed (``record_stage_valid[2]``) if the charge adder or the shot
+adder carries out of its top bit, which is the condition that the
+saturation already uses. A sum that reaches its maximum exactly gives no
+carry. The flag is cleared during the memory clear (``clear_valid``),
+which follows every end word and every core reset, and by the core reset
+itself. The ring reset does not reach it.
+
+The field sequencer builds the end word. Bit [25] of the word, which
+carries peak bit 15 in a pick word, takes the OR of the four flags when
+``pick_valid`` from the argmin unit is low. The order output stores the
+whole word, so an end word that waits with ``pick_ready`` low keeps its bit
+while the flags are cleared and the next field loads. The first scan of a
+field starts only once every bank's record pipeline is idle, so every
+record of the field, the last one included, has reached its flag before
+the scan, and the end word comes at least one scan of 256 cycles later.
+
+Bits 11 to 25 of the end word are all 0 in release 1.0 and are all
+written by output-buffer flops that exist for the peak. In both outlines
+each of them is formed by one AND gate of ``pick_valid`` and the peak bit,
+whose output feeds the four buffer entries. Bit 25 was chosen because its
+gate lies 69 um from the nearest spare group in a0 and in b0, within 6 um
+of the nearest of the fifteen, and because the top bit of the peak field
+keeps the flag apart from the count in bits [10:0].
+
+13.2 Netlist change
+-------------------
+
+The RTL change is a patch of ``bank_port``, ``field_sequencer`` and
+``sfsched``. The netlist change follows it gate for gate, so that each
+patched register has one spare flop.
+
+.. table:: Spare cells of the change, for each bank
+
+   =================  ===================================  ==========================================
+   Cell               Inputs                               Output
+   =================  ===================================  ==========================================
+   sg13g2_o21ai_1     charge carry, shot carry,            not (record clips in this cycle)
+                      record_stage_valid[2]
+   sg13g2_inv_2       flag                                 not flag
+   sg13g2_a21oi_1     not flag, not clip, clear_valid      next flag
+   sg13g2_sdfrbpq_1   next flag on D, core reset on        flag
+                      RESET_B, SCD and SCE tied low
+   =================  ===================================  ==========================================
+
+The four flags are combined near the order output. The west banks (0 and 2)
+are joined first by a NOR gate in the middle row and sent east through a
+spare buffer, because that route is about 800 um long.
+
+.. table:: Spare cells of the change, shared
+
+   ==================  =============  ==========================================
+   Cell                Group          Function
+   ==================  =============  ==========================================
+   sg13g2_nor2_1       r1c1           not (flag 0 or flag 2)
+   sg13g2_buf_2        r1c1           drives that term to the east
+   sg13g2_nor2_1       r1c4           not (flag 1 or flag 3)
+   sg13g2_nand2_1      r1c4           any flag
+   sg13g2_mux2_1       r1c4           bit 25 of the word, the peak AND gate
+                                      when pick_valid is high, else any flag
+   ==================  =============  ==========================================
+
+Banks 0, 1, 2 and 3 use the groups r2c1, r2c4, r0c1 and r0c4, the groups
+nearest the adders of each bank in both outlines, so a1 and b1 use the same
+21 spare cells and keep one netlist. Each cell's inputs are freed from their
+tie cells, and the tie cells that are left with no load stay in place. The
+flop's clock pin is already on the clock tree.
+
+13.3 Taps and timing
+--------------------
+
+Each bank's adders sit beside its SRAM row, where the read data meets the
+stored sum, and the carries are among the nets of the block's worst setup
+paths. The carry taps were chosen among the nets that carry the carry (or
+its buffered copies) by their slack and their distance from the group. At
+the routed a0, before the change, the chosen charge carries have 0.95 to
+1.14 ns of setup slack and the shot carries 1.0 to 2.0 ns, against a block
+worst of 0.78 ns. The extra load is one gate input and a route of 70 to
+200 um, and the change takes the condition into a flop at once, so nothing
+new is added behind the carry but one gate. ``record_stage_valid[2]``,
+``clear_valid``, the core reset and ``pick_valid`` are taken from the
+copies nearest each group that drive fewer than eight loads, so that no
+net passes the kit's fanout limit of eight. The flags are stable during
+ordering, but the paths from them to the output buffer are timed as single
+cycle paths like every other path.
+
+13.4 Scan
+---------
+
+The four flag flops stay out of the scan chains. Joining a chain by metal
+would cut one chain link for each flop and change the chain lengths that
+the tester's patterns of release 1.0 assume, in a1 and b1 alike. What this
+leaves untested by scan is the flag logic of the change: four flops and 17
+gates, whose faults the functional tests of the end word cover instead.
+The scan flush of a1 and b1 shows that the chains are those of release 1.0.
+
+13.5 Build and sign-off
+-----------------------
+
+The change is a scripted stage on each revision's routed release 1.0
+database. It connects the spare cells, removes the wires of every net
+whose pins changed, routes those nets again incrementally, and writes the
+database, DEF, GDS and netlist of a1 or b1. The RTL, testbench and model
+changes are patches applied to a copy, and release 1.0 is built and signed
+off unchanged. a1 and b1 have their own sign-off configuration with the
+same limits, which compares each with its release 1.0 start: the base
+layers, the clock tree, the pins and the outline must be unchanged, and no
+cell may be added, removed, moved or resized.
