@@ -23,11 +23,11 @@ of the layouts that those runs signed off.
 Setup never failed after placement. Synthesis estimated the clock missed by
 0.09 ns (synth-1, synth-2) on the output path of ``ring_busy``, which met its
 budget by 20 ns once placed (place-a0-1). Before placement, the repair at the
-floorplan step times the unbuffered reset nets with wire-load models. The a0
-flow log of signoff-4 reads::
-
-  [INFO RSZ-0094] Found 4438 endpoints with setup violations.
-  0 |       0 |       0 |        0 |      0 |     0 |    +0.0% | -110.567 |  -490697.4 |   4438 | u_argmin.best\[0\]$_DFF_PP0_/RESET_B
+floorplan step times the unbuffered reset nets with wire-load models. In the
+a0 flow log of signoff-4 that repair started from 4,438 endpoints with setup
+violations, a worst slack of -110.567 ns at the RESET_B pin of
+``u_argmin.best[0]`` and a total of -490,697.4 ns (SFSCHED log excerpts,
+section 8).
 
 Buffering the reset tree in the same step left +0.906 ns by that estimate.
 After placement the worst path is the SRAM read path of the SFSCHED design
@@ -61,10 +61,10 @@ The macro inputs need about 0.39 ns of hold at the fast corner, and the
 registers that drive them launch in about 0.17 ns (SFSCHED design
 specification, section 10.2). In capture mode the crossing paths take hold
 checks as well (SFSCHED design review, section 2, R5). At the tree stage the
-a0 flow log of signoff-4 reads::
-
-  [INFO RSZ-0046] Found 391 endpoints with hold violations.
-  0 |       0 |       0 |            0 |    +0.0% |  -0.552 | -47.533 | u_bank1.u_thermal_ram.u_macro/A_DIN[0]
+hold repair in the a0 flow log of signoff-4 started from 391 endpoints with
+hold violations, a worst slack of -0.552 ns at
+``u_bank1.u_thermal_ram.u_macro/A_DIN[0]`` and a total of -47.533 ns
+(SFSCHED log excerpts, section 8).
 
 Hold is repaired in all three modes after the tree and again after global
 routing, each time to a margin of 0.1 ns (``HOLD_SLACK_MARGIN`` in
@@ -99,9 +99,8 @@ Every flip-flop without a functional reset and every constant SRAM input is
 tied. The floorplan gives each load its own tie cell, 5,543 in all, and
 legalization merged ties that stood close, so place-a0-1 held 1,542 ties, 944
 of them with a single load. A first sharing was undone by the repair that
-follows placement (ties-1)::
-
-  [INFO RSZ-9912] Tie cells held too many pins or too much wire: added 704, moved 0, removed 0 buffers behind them.
+follows placement, which found the shared ties overloaded by pins or wire
+and put 704 buffers behind them (ties-1, SFSCHED log excerpts, section 6).
 
 ``flow/ties.tcl`` (``ff77185``) now runs right after global placement. It
 takes the ties of each kind in 40 um columns, moves each run of neighbours
@@ -129,10 +128,10 @@ to signoff-4).
 =============
 
 The first tree (cts-a0-1) was built with a cluster size of 8 and a buffer
-distance of 100 um, which the tree builder raised::
-
-  [WARNING CTS-0916] -distance_between_buffers is taken as 151.2 um. Less would only make the tree deep.
-  [INFO CTS-0901]  Latency 2076.9 - 2725.6 ps, skew 648.6 ps, largest slew at a register 82.7 ps, wire 213113 um
+distance of 100 um, which the tree builder raised to 151.2 um because a
+shorter distance would only deepen the tree. It reported a latency of 2076.9
+to 2725.6 ps, a skew of 648.6 ps, a largest register slew of 82.7 ps and
+213,113 um of wire (SFSCHED log excerpts, section 7).
 
 Without a bound the tree builder spends up to a tenth of the period as skew
 on data paths. Such skew may delay an SRAM clock, which the SFSCHED design
@@ -181,12 +180,11 @@ limits the clock-pin slew (150 ps) and the port register skew (0.5 ns for
 ========================
 
 Global routing ended with no overflow in every recorded run. Its first pass
-does overflow, and the router's extra iterations clear it. The a0 flow log of
-signoff-4 reads::
-
-  [INFO GRT-9038] Overflow of the first routes: 342 tracks on 241 gcell edges, 9 edges short of tracks.
-  [INFO GRT-9038] Overflow: 1 tracks on 1 gcell edges, 0 edges short of tracks.
-  [INFO GRT-0102] Start extra iteration 3/30
+does overflow, and the router's extra iterations clear it. In the a0 flow log
+of signoff-4 the first routes overflow by 342 tracks on 241 gcell edges, 9 of
+them short of tracks, and the overflow is down to 1 track on 1 edge, with no
+edge short, when the third of up to 30 extra iterations starts (SFSCHED log
+excerpts, section 8).
 
 The layer reserves of ``flow/fastroute.tcl`` (Metal2 65%, Metal3 50%, Metal4
 and Metal5 15%) date from ``faaff92``, before place-1, and no run without them
@@ -212,10 +210,9 @@ optimization iteration. Sign-off found no router violation in any run.
 ===========================
 
 Detailed routing finds antenna nets on every build, and the router cures
-them with jumpers to a higher layer. The a0 flow log of signoff-4 reads::
-
-  [INFO GRT-0012] Found 100 antenna violations.
-  [INFO GRT-0302] Inserted 119 jumpers for 100 nets.
+them with jumpers to a higher layer. In the a0 flow log of signoff-4 it
+found 100 antenna violations and put 119 jumpers on those 100 nets (SFSCHED
+log excerpts, section 8).
 
 A long wire of the chip's that ends on an input pin can charge the gates
 behind it beyond the kit's ratio. The records until views-1 held that the
@@ -388,11 +385,9 @@ brought out three faults, each mended before that run.
 
 The flow cut hold from both reset ports, so the scan modes' hold into the
 reset synchronizers' first stages was never repaired, and signoff-4 met it
-by chance. With the spares in, the flow's own mode report on b0 read::
-
-  Startpoint: core_rst_n (input port clocked by core_clk)
-  Endpoint: u_core_reset.stages[0]$_DFF_P_
-                                    -0.034   slack (VIOLATED)
+by chance. With the spares in, the flow's own mode report on b0 gave the
+path from ``core_rst_n`` to ``u_core_reset.stages[0]`` a slack of -0.034 ns
+(SFSCHED log excerpts, section 11).
 
 The flow now times the resets as the tester drives them (``431f01e``). In
 the same commit the SRAM inputs are repaired against 50 ps more hold

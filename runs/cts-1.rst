@@ -7,10 +7,10 @@ cts-1: skew bound and buffer distance of the tree
 
 The first clock tree on a0 (cts-a0-1, on a placement made before the scan
 output gates and on 8 threads) was built with the cluster size of 8 and a
-buffer distance of 100 um, which the tree builder raised to its least::
-
-  [WARNING CTS-0916] -distance_between_buffers is taken as 151.2 um. Less would only make the tree deep.
-  [INFO CTS-0901]  Latency 2076.9 - 2725.6 ps, skew 648.6 ps, largest slew at a register 82.7 ps, wire 213113 um
+buffer distance of 100 um, which the tree builder raised to its least,
+151.2 um. The tree came out with a latency of 2076.9 to 2725.6 ps, a skew of
+648.6 ps, a largest register slew of 82.7 ps and 213,113 um of wire (SFSCHED
+log excerpts, section 7).
 
 The router's tree builder spends up to a tenth of the period as skew on data
 paths unless a skew bound is given. Skew on purpose may delay an SRAM clock,

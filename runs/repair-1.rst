@@ -12,26 +12,21 @@ repair-1: repair buffers and inverters by reason
 The routed layouts of signoff-4 hold 6,015 repair buffers and inverters in
 a0 and 5,893 in b0, beside 108 port buffers, while setup ends with +0.725
 and +0.700 ns of slack. Setup is not what placed most of them. The setup
-repair behind the clock tree found no violation and took out more buffers
-than it put in. The a0 log shows (b0 took out 978 and put in 463)::
-
-  repair_timing -setup_margin 0 -hold_margin 0.1 -repair_tns 100 -match_cell_footprint -verbose
-  [INFO RSZ-0098] No setup violations found
-  [INFO RSZ-0059] Removed 1243 buffers.
-  [INFO RSZ-0040] Inserted 641 buffers.
+repair behind the clock tree, called with a setup margin of 0 and a hold
+margin of 0.1 ns, found no violation and took out more buffers than it put
+in, 1,243 against 641 in a0 and 978 against 463 in b0 (SFSCHED log excerpts,
+section 9).
 
 Most of the cells build fanout trees. The kit's Liberty sets
 ``default_max_fanout : 8``, and sign-off's electrical check holds every net
 of an IHP layout to it. Synthesis built the trees with 1,697 buffers, but
 none of them reaches the layout. The floorplan's setup repair, timed on the
 Liberty's wire-load model, takes out 1,233 buffers and puts in 1,481, and
-global placement removes every buffer left (``[INFO RSZ-0026] Removed 1237
-buffers.``). The trees are then rebuilt by the timing-driven passes of
-global placement, the repair after placement and the repair after global
-routing, which report in a0::
-
-  [INFO RSZ-0038] Inserted 607 buffers in 587 nets.
-  [INFO RSZ-0038] Inserted 299 buffers in 299 nets.
+global placement removes every buffer left, 1,237 in the a0 log. The trees
+are then rebuilt by the timing-driven passes of global placement, the repair
+after placement and the repair after global routing. Their a0 logs report
+607 buffers put into 587 nets and 299 into 299 nets (SFSCHED log excerpts,
+section 9).
 
 Two nets dominate. ``scan_en`` reaches 9,070 pins (the SCE pins of 9,059
 flip-flops and three clock gates, and eight scan-out gates), and the core

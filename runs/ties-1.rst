@@ -32,13 +32,11 @@ place-a0-2                  ties of one kind in 40 um columns, runs of up to eig
 place-a0-3                  as above, with the kept ties and nets marked dont_touch    813       38,493
 ==========================  =========================================================  ========  ============
 
-The router's answer to the floorplan call was::
-
-  [INFO LPN-0012] repair_tie_fanout -max_fanout changes nothing. Always so: each load gets its own tie cell.
-
-and to the split after the first sharing::
-
-  [INFO RSZ-9912] Tie cells held too many pins or too much wire: added 704, moved 0, removed 0 buffers behind them.
+The router answered the floorplan call with a note that ``-max_fanout`` has
+no effect, because it always gives each load its own tie cell. After the
+first sharing its repair found the shared ties overloaded by pins or wire
+and put 704 buffers behind them, moving and removing none (SFSCHED log
+excerpts, section 6).
 
 3. Fix
 ======
@@ -49,10 +47,10 @@ each kind in 40 um columns in serpentine order and moves every run of
 neighbours with up to eight loads in all onto the middle tie of the run. A
 run ends after 80 um along the column. The kept ties and their nets are
 marked dont_touch, because repair_design would otherwise give every SRAM
-input its own tie again. The router then notes, at each later repair::
-
-  [WARNING RSZ-9918] 178 constant output(s), such as u_bank0.u_charge_ram.u_macro_9/L_LO, hold too many pins
-  or too much wire and were left so.
+input its own tie again. At each later repair the router then warns that
+178 constant outputs, such as ``u_bank0.u_charge_ram.u_macro_9/L_LO``, are
+overloaded by pins or wire, and leaves them as they are (SFSCHED log
+excerpts, section 6).
 
 These are the ties of the SRAM inputs. Sign-off's electrical check passed on
 the routed a0 and b0 of route-1, with a fanout of at most 8 on every net.

@@ -95,10 +95,11 @@ difference seen was 2.6 ps.
 
 ``make views-check-fault REV=a0`` made six faulty copies in
 ``build/views_check/fault/a0`` and ended with exit code 0, each check having
-failed on its own fault::
+failed on its own fault. The pin pulled under the obstruction stopped the
+router's pin access with an error, no access point for ``chg_data[0]``
+(SFSCHED log excerpts, section 10). The other five faults gave these lines::
 
   FAIL chg_data[0] shapes differ: DEF only {Metal3 0 456440 720 456640}, LEF only {Metal3 0 456445 720 456645}
-  [ERROR DRT-0073] No access point for u_block/chg_data[0] (sfsched).
   FAIL the obstructions on Metal2 leave part of the outline open
   FAIL pick_valid setup: flat 2.868, model 2.815, difference -53.4 ps
   2:Warning 366: sfsched.sdc line 18, port 'chg_dat[0]' not found.
