@@ -1,0 +1,153 @@
+# ==============================================================================
+# release_eco.mk : release 1.1 sources, synthesis and metal-only stage
+# ==============================================================================
+
+# The patches of eco/ are applied to a copy of the release 1.0 sources in
+# build/eco/src, whose design description names the copies by their path
+# from the project root. Release 1.0's own files are never touched.
+ECO_BUILD    := build/eco
+ECO_SRC      := $(ECO_BUILD)/src
+ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO_COPIED   := rtl tb model tests/cases design.json
+ECO_STAMP    := $(ECO_BUILD)/src.sha
+
+.PHONY: eco-src
+
+$(ECO_STAMP): FORCE
+	mkdir -p $(ECO_BUILD)
+	{ find $(ECO_COPIED) -type f | sort | xargs cat; cat $(ECO_PATCHES); } | sha256sum > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_BUILD)/design.json: $(ECO_STAMP)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $@
+
+eco-src: $(ECO_BUILD)/design.json
+
+# ------------------------------------------------------------------------------
+# Synthesis of the patched RTL, the netlist that equivalence compares
+# ------------------------------------------------------------------------------
+
+ECO_SYNTH := $(abspath $(ECO_BUILD))/synth
+
+eco-synth: $(ECO_SYNTH)/sfsched.v
+
+$(ECO_SYNTH)/sfsched.v: $(ECO_BUILD)/design.json tools/synth.tcl $(CONSTRAINTS)
+	mkdir -p $(ECO_SYNTH)
+	python3 -c 'import json; print("\n".join(json.load(open("$<"))["files"]))' \
+	  | sed 's|^|$(CURDIR)/|' > $(ECO_SYNTH)/files.txt
+	rm -rf $(ECO_SYNTH)/stages $@
+	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) \
+	  $(GATESYN) tools/synth.tcl $@.tmp $(ECO_SYNTH)/stages $(ECO_SYNTH) \
+	  $(CURDIR)/constraints/flow.sdc $(ECO_SYNTH)/files.txt > $(ECO_SYNTH)/synth.log 2>&1 \
+	  || (tail -20 $(ECO_SYNTH)/synth.log; false)
+	mv $@.tmp $@
+
+# ------------------------------------------------------------------------------
+# Metal-only stage on the routed release 1.0 database
+# ------------------------------------------------------------------------------
+
+# ECO_REV a1 is made from a0, b1 from b0. The stage writes 6_1_fill.odb of
+# its own flow variant, and the flow's last steps write the final views and
+# the GDS from it, with the base revision's settings and outline.
+ECO_REV      ?= a1
+ECO_BASE      = $(ECO_REV:1=0)
+ECO_FLOW      = $(abspath $(ECO_BUILD))/flow
+ECO_RESULTS   = $(ECO_FLOW)/results/ihp-sg13g2/sfsched/$(ECO_REV)
+ECO_REPORTS   = $(ECO_FLOW)/reports/ihp-sg13g2/sfsched/$(ECO_REV)
+ECO_LOGS      = $(ECO_FLOW)/logs/ihp-sg13g2/sfsched/$(ECO_REV)
+BASE_RESULTS  = $(FLOW_BUILD)/results/ihp-sg13g2/sfsched/$(ECO_BASE)
+ECO_SCRIPTS   = eco/clip_flag.tcl eco/taps_$(ECO_BASE).tcl flow/fastroute.tcl
+
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk REV=$(ECO_BASE) FLOW_VARIANT=$(ECO_REV) \
+  WORK_HOME=$(ECO_FLOW) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) SKIP_REPORT_METRICS=1 \
+  SYNTH_NETLIST_FILES=$(SYNTH_DIR)/sfsched.v OUTLINE_FILE=$(FLOW_BUILD)/outline_$(ECO_BASE).mk
+
+.PHONY: eco-synth eco-layout eco-timing eco-eqcheck
+
+$(STAMPS)/eco_$(ECO_REV).sha: $(BASE_RESULTS)/6_final.odb FORCE
+	$(call stamp,$(BASE_RESULTS)/6_final.odb $(ECO_SCRIPTS),$(THREADS) $(ECO_REV))
+
+$(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_$(ECO_REV).sha
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	cp $(BASE_RESULTS)/5_route.sdc $(BASE_RESULTS)/6_1_fill.sdc $(BASE_RESULTS)/3_3_scan_chains.txt $(ECO_RESULTS)/
+	BASE_ODB=$(BASE_RESULTS)/6_final.odb TAPS=eco/taps_$(ECO_BASE).tcl OUT_ODB=$@.tmp \
+	  REPORT=$(ECO_REPORTS)/eco_connections.rpt DRC_REPORT=$(ECO_REPORTS)/eco_route_drc.rpt \
+	  FASTROUTE_TCL=flow/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 THREADS=$(THREADS) \
+	  $(LAYPNR) -threads $(THREADS) -exit eco/clip_flag.tcl > $(ECO_LOGS)/eco.log 2>&1 \
+	  || (tail -20 $(ECO_LOGS)/eco.log; false)
+	mv $@.tmp $@
+
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_final.sdc do-6_report
+
+$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/6_final.def
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	$(ECO_ORFS) do-gds
+
+eco-layout: eco-src $(ECO_RESULTS)/6_final.gds
+
+# Each mode's timing at both corners, and the slack through the change's nets
+eco-timing: $(ECO_RESULTS)/6_final.def
+	for mode in func shift capture; do \
+	  ODB=$(ECO_RESULTS)/6_final.odb SDC=constraints/$$mode.sdc MODE=$$mode WIRES=$(ECO_RESULTS)/6_final.spef \
+	    REPORT=$(ECO_REPORTS)/6_final_$${mode}_timing.rpt $(LAYPNR) -threads $(THREADS) -exit flow/report_modes.tcl \
+	    > $(ECO_REPORTS)/6_final_$${mode}_timing.log 2>&1 || { tail -20 $(ECO_REPORTS)/6_final_$${mode}_timing.log; exit 1; }; \
+	  head -4 $(ECO_REPORTS)/6_final_$${mode}_timing.rpt; \
+	done
+	for layout in $(BASE_RESULTS) $(ECO_RESULTS); do \
+	  ODB=$$layout/6_final.odb SPEF=$$layout/6_final.spef SDC=constraints/func.sdc TAPS=eco/taps_$(ECO_BASE).tcl \
+	    REPORT=$(ECO_REPORTS)/eco_nets_$$(basename $$layout).rpt $(LAYPNR) -threads $(THREADS) -exit eco/report_eco.tcl \
+	    > $(ECO_REPORTS)/eco_nets_$$(basename $$layout).log 2>&1 || { tail -20 $(ECO_REPORTS)/eco_nets_$$(basename $$layout).log; exit 1; }; \
+	done
+	sed -n '1,/^$$/p' $(ECO_REPORTS)/eco_nets_$(ECO_REV).rpt
+
+# The project's own checks and the hand-off views take a1 and b1 from here
+ifneq ($(filter a1 b1,$(REV)),)
+RESULTS       = $(ECO_FLOW)/results/ihp-sg13g2/sfsched/$(REV)
+CHECK_RESULTS = $(RESULTS)
+endif
+
+# ------------------------------------------------------------------------------
+# Equivalence of the changed layout with the patched RTL
+# ------------------------------------------------------------------------------
+
+# As the placed netlist's check, on the final netlist of a1 or b1. The hints
+# are those of the release 1.0 synthesis, from which that netlist comes.
+ECO_EQ_DIR = $(shell realpath -m $(ECO_BUILD))/eqcheck_$(ECO_REV)
+
+eco-eqcheck: $(ECO_RESULTS)/6_final.def $(ECO_BUILD)/design.json
+	rm -rf $(ECO_EQ_DIR) && mkdir -p $(ECO_EQ_DIR)/in
+	$(GATESYN) ref --top sfsched $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	  --findings $(ECO_EQ_DIR)/in/ref.found -o $(ECO_EQ_DIR)/in/ref.v \
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_BUILD)/design.json"))["files"]))') \
+	  > $(ECO_EQ_DIR)/ref.log 2>&1 || (tail -20 $(ECO_EQ_DIR)/ref.log; false)
+	tclsh tools/strip_outputs.tcl $(ECO_RESULTS)/6_final.v $(ECO_EQ_DIR)/in/net.v scan_out
+	cp -r $(SYNTH_DIR)/stages $(ECO_EQ_DIR)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'sfsched'" \
+	  "verilog_design2_top: 'sfsched'" \
+	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['core_clk', 'ring_clk']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: $(EQ_BUDGET)" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'eqcheck.log'" > $(ECO_EQ_DIR)/job.yaml
+	cd $(ECO_EQ_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; grep -E 'Verdict|error' run.log; exit $$status
