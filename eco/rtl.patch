@@ -61,25 +61,37 @@
  endmodule
 --- a/rtl/sfsched.sv
 +++ b/rtl/sfsched.sv
-@@ -160,6 +160,7 @@
+@@ -160,6 +160,8 @@
    logic        update_start;
    logic        push;
    logic [31:0] word;
 +  logic [3:0]  bank_clipped;
++  logic        clipped;
    logic        full;
  
    logic        pick_found;
-@@ -188,7 +189,8 @@
+@@ -168,6 +170,10 @@
+   logic [19:0] pick_charge;
+   logic [11:0] pick_shots;
+ 
++  // The clip flags are not scanned, so in scan test bit 25 of the end word
++  // is held at 0 and captures as it did before the flags
++  assign clipped = |bank_clipped && !test_mode;
++
+   field_sequencer u_sequencer (
+     .clk           (core_clk),
+     .rst_n         (core_reset_n),
+@@ -188,7 +194,8 @@
      .update_start  (update_start),
      .push          (push),
      .word          (word),
 -    .full          (full)
 +    .full          (full),
-+    .clipped       (|bank_clipped)
++    .clipped       (clipped)
    );
  
    // ==========================================================================
-@@ -237,7 +239,8 @@
+@@ -237,7 +244,8 @@
      .element_weight    (element_weight[0]),
      .element_centre    (element_centre[0]),
      .charge_word       (charge_word[0]),
@@ -89,7 +101,7 @@
    );
  
    bank_port u_bank1 (
-@@ -265,7 +268,8 @@
+@@ -265,7 +273,8 @@
      .element_weight    (element_weight[1]),
      .element_centre    (element_centre[1]),
      .charge_word       (charge_word[1]),
@@ -99,7 +111,7 @@
    );
  
    bank_port u_bank2 (
-@@ -293,7 +297,8 @@
+@@ -293,7 +302,8 @@
      .element_weight    (element_weight[2]),
      .element_centre    (element_centre[2]),
      .charge_word       (charge_word[2]),
@@ -109,7 +121,7 @@
    );
  
    bank_port u_bank3 (
-@@ -321,7 +326,8 @@
+@@ -321,7 +331,8 @@
      .element_weight    (element_weight[3]),
      .element_centre    (element_centre[3]),
      .charge_word       (charge_word[3]),
