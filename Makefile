@@ -21,6 +21,7 @@ help:
 	@echo "make ci                            every check run at a landing"
 	@echo "make signoff                       both revisions to GDS, sign-off and own checks"
 	@echo "make views-handoff REV=a0          GDS, LEF, Liberty, netlist, SPEF and SDC of a revision"
+	@echo "make signoff-eco                   release 1.1 (a1, b1) from the release 1.0 layouts"
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -81,6 +82,51 @@ signoff:
 	$(MAKE) views-check REV=a0
 	$(MAKE) views-check REV=b0
 	$(MAKE) spare-table
+	$(MAKE) signoff-eco
+
+# ------------------------------------------------------------------------------
+# Release 1.1, the metal-only change on the release 1.0 layouts
+# ------------------------------------------------------------------------------
+
+# a1 from a0 and b1 from b0, each proved equal to the patched RTL and signed
+# off against its release 1.0 start, then the project's own checks: pins
+# identical to the base and west, east and south pins equal in a1 and b1,
+# the floorplan rules with the used spares, the scan flush and four-state
+# run on the changed netlists, the full-field run on the patched RTL, and
+# the views
+ECO_DEF = build/eco/flow/results/ihp-sg13g2/sfsched/$(1)/6_final.def
+PINS_OF = sed -n '/^PINS /,/^END PINS/p' $(1)
+
+.PHONY: signoff-eco eco-pins
+signoff-eco:
+	$(MAKE) eco-src eco-synth
+	$(MAKE) eco-layout ECO_REV=a1
+	$(MAKE) eco-layout ECO_REV=b1
+	$(MAKE) eco-eqcheck ECO_REV=a1
+	$(MAKE) eco-eqcheck ECO_REV=b1
+	signoff run signoff/sfsched_eco.toml -D rev=a1 -D base=a0 --out build/signoff/sfsched_a1 $(SIGNOFF_FLAGS)
+	signoff run signoff/sfsched_eco.toml -D rev=b1 -D base=b0 --out build/signoff/sfsched_b1 $(SIGNOFF_FLAGS)
+	$(MAKE) eco-pins
+	$(MAKE) check-floorplan REV=a1 PLACED_DEF=$(abspath $(call ECO_DEF,a1))
+	$(MAKE) check-floorplan REV=b1 PLACED_DEF=$(abspath $(call ECO_DEF,b1))
+	$(MAKE) scan-shift REV=a1 NETLIST_STAGE=6_final
+	$(MAKE) scan-shift REV=b1 NETLIST_STAGE=6_final
+	$(MAKE) four-state REV=a1 NETLIST_STAGE=6_final
+	$(MAKE) four-state-netlist REV=b1 NETLIST_STAGE=6_final
+	$(MAKE) bench-long-eco
+	$(MAKE) views-handoff REV=a1
+	$(MAKE) views-handoff REV=b1
+	$(MAKE) views-check REV=a1
+	$(MAKE) views-check REV=b1
+
+# Every pin of a1 and b1 is that of its base, and a1 and b1 keep the west,
+# east and south pins equal. The pin sections of a1 and b0 must differ, as a
+# case that the comparison can fail.
+eco-pins:
+	cmp <($(call PINS_OF,$(call FINAL_DEF,a0))) <($(call PINS_OF,$(call ECO_DEF,a1)))
+	cmp <($(call PINS_OF,$(call FINAL_DEF,b0))) <($(call PINS_OF,$(call ECO_DEF,b1)))
+	! cmp -s <($(call PINS_OF,$(call FINAL_DEF,b0))) <($(call PINS_OF,$(call ECO_DEF,a1)))
+	tclsh scripts/compare_pins.tcl $(call ECO_DEF,a1) $(call ECO_DEF,b1)
 
 # ------------------------------------------------------------------------------
 # The kit's extra DRC rules

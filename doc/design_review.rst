@@ -157,3 +157,48 @@ the spare cells added for release 1.0, gave the cases below.
          left the reset synchronizer by the south            gap as well.                              rule
          pins 401 um from a group.
    ====  ========================================  ========  ========================================  ==========================
+
+5. Release 1.1 review
+=====================
+
+The clipped bit of release 1.1 changes the function, so its specification
+and its plan (SFSCHED design specification, section 13) were reviewed
+against the requirements before any layout work, as the plan was. The
+cases worked through were a clip in each bank and pipeline stage,
+forwarding between records to one subfield, the field-end record, empty
+fields, the waiting end word, both resets in each phase, the clear meeting
+the end word, the timing of the taps, the spare-cell counts and scan. The
+logic of the plan was found to compute the specified bit. The findings are
+listed below.
+
+.. table:: Findings of the release 1.1 review
+
+   ====  ========================================  ========  ========================================  ==========================
+   No.   Failing case                              Severity  Fix in the design                         Covered by
+   ====  ========================================  ========  ========================================  ==========================
+   E1    The flag flops are not scanned but are    serious   ``test_mode`` holds the OR of the flags   equiv and rtl checks of
+         clocked while the chains shift, so they             at 0, in the RTL patch and in the         sfsched-a1 and -b1, which
+         end a shift in a data-dependent state.              netlist (the r1c4 AOI gate), so bit 25    leave ``test_mode`` free
+         A release 1.0 pattern that captures bit             captures as in release 1.0.
+         25 of the order output with
+         ``pick_valid`` low expects 0 and would
+         get the flags.
+   E2    The plan gave no tap distances for        medium    The taps and their slack before and       eco-1
+         b0, and a distant group could eat the               after the change are recorded for both
+         carry's slack.                                      outlines.
+   E3    The flag logic has no tester pattern.     medium    Accepted and stated, with a functional    none (listed)
+                                                             pattern that covers it at the tester.
+   E4    The tap rule bounded the fanout of the    minor     The rule holds for the carries too:       fanout check of
+         other taps but not of the carries.                  seven loads at most before the change.    sign-off
+   E5    "One netlist" overstated what a1 and b1   minor     One logical netlist on the same spare     frozen and equiv checks
+         share, since their repair buffers                   instances, with the tap names of each
+         already differ.                                     outline in its own table.
+   E6    The plan counted one gate behind the      minor     Two gates, the OAI and the AOI, as        eco-1
+         carry, not two, and gave no slack for               corrected, with the paths' slack.
+         the new paths.
+   E7    ``pick_valid`` could be read as the       minor     The plan names the argmin unit's          equiv check, the clip run
+         port, which is high while earlier words             registered ``pick_valid``.
+         wait, and would drop the bit.
+   E8    The baseline slack figures named no run.  minor     The figures name their runs.              eco-1
+   ====  ========================================  ========  ========================================  ==========================
+

@@ -721,19 +721,24 @@ base-layer masks of a0 remain valid.
 Each bank port gets a clip flag. It is set in the cycle where a record's
 sum is formed (``record_stage_valid[2]``) if the charge adder or the shot
 adder carries out of its top bit, which is the condition that the
-saturation already uses. A sum that reaches its maximum exactly gives no
-carry. The flag is cleared during the memory clear (``clear_valid``),
-which follows every end word and every core reset, and by the core reset
-itself. The ring reset does not reach it.
+saturation already uses. The carry is taken behind the forwarding mux, so
+it belongs to the sum that is written. A sum that reaches its maximum
+exactly gives no carry. The flag is cleared during the memory clear
+(``clear_valid``), which follows every end word and every core reset, and
+by the core reset itself. The ring reset does not reach it.
 
 The field sequencer builds the end word. Bit [25] of the word, which
-carries peak bit 15 in a pick word, takes the OR of the four flags when
-``pick_valid`` from the argmin unit is low. The order output stores the
-whole word, so an end word that waits with ``pick_ready`` low keeps its bit
-while the flags are cleared and the next field loads. The first scan of a
-field starts only once every bank's record pipeline is idle, so every
-record of the field, the last one included, has reached its flag before
-the scan, and the end word comes at least one scan of 256 cycles later.
+carries peak bit 15 in a pick word, takes the OR of the four flags when the
+argmin unit's registered ``pick_valid`` (``u_argmin.pick_valid``, not the
+port of that name) is low. The order output stores the whole word, so an
+end word that waits with ``pick_ready`` low keeps its bit while the flags
+are cleared and the next field loads. The first scan of a field starts only
+once every bank's record pipeline is idle, so every record of the field,
+the last one included, has reached its flag before the scan, and the end
+word comes at least one scan of 256 cycles later.
+
+The flags are not scanned (section 13.4), so ``test_mode`` holds their OR
+at 0. In scan test bit 25 of the end word is then 0, as in release 1.0.
 
 Bits 11 to 25 of the end word are all 0 in release 1.0 and are all
 written by output-buffer flops that exist for the peak. In both outlines
@@ -748,7 +753,8 @@ keeps the flag apart from the count in bits [10:0].
 
 The RTL change is a patch of ``bank_port``, ``field_sequencer`` and
 ``sfsched``. The netlist change follows it gate for gate, so that each
-patched register has one spare flop.
+patched register has one spare flop. The cells of each bank are listed
+below.
 
 .. table:: Spare cells of the change, for each bank
 
@@ -761,11 +767,17 @@ patched register has one spare flop.
    sg13g2_a21oi_1     not flag, not clip, clear_valid      next flag
    sg13g2_sdfrbpq_1   next flag on D, core reset on        flag
                       RESET_B, SCD and SCE tied low
+   sg13g2_inv_2       inverted carry (banks 1 and 3)       charge carry (bank 1), shot carry (bank 3)
    =================  ===================================  ==========================================
+
+In banks 1 and 3 every net that carries the carry true and is near the
+group already drives eight loads, so the change taps the complement and
+inverts it with the group's second inverter.
 
 The four flags are combined near the order output. The west banks (0 and 2)
 are joined first by a NOR gate in the middle row and sent east through a
-spare buffer, because that route is about 800 um long.
+spare buffer, because that route is about 800 um long. The shared cells are
+listed below.
 
 .. table:: Spare cells of the change, shared
 
@@ -775,54 +787,74 @@ spare buffer, because that route is about 800 um long.
    sg13g2_nor2_1       r1c1           not (flag 0 or flag 2)
    sg13g2_buf_2        r1c1           drives that term to the east
    sg13g2_nor2_1       r1c4           not (flag 1 or flag 3)
-   sg13g2_nand2_1      r1c4           any flag
+   sg13g2_a21oi_1      r1c4           any flag, and test_mode low
    sg13g2_mux2_1       r1c4           bit 25 of the word, the peak AND gate
                                       when pick_valid is high, else any flag
    ==================  =============  ==========================================
 
 Banks 0, 1, 2 and 3 use the groups r2c1, r2c4, r0c1 and r0c4, the groups
-nearest the adders of each bank in both outlines, so a1 and b1 use the same
-21 spare cells and keep one netlist. Each cell's inputs are freed from their
-tie cells, and the tie cells that are left with no load stay in place. The
-flop's clock pin is already on the clock tree.
+nearest the adders of each bank in both outlines. The change uses 23 spare
+cells (4 flops and 19 gates), the same instances in a1 and b1, so the two
+keep one logical netlist. Their routed netlists already differed in
+release 1.0 by their repair buffers, and some of the nets tapped differ in
+name for that reason (``eco/taps_a0.tcl`` and ``eco/taps_b0.tcl``). Each
+cell's inputs are freed from their tie cells, and the tie cells stay in
+place. The flop's clock pin is already on the clock tree.
 
 13.3 Taps and timing
 --------------------
 
-Each bank's adders sit beside its SRAM row, where the read data meets the
-stored sum, and the carries are among the nets of the block's worst setup
-paths. The carry taps were chosen among the nets that carry the carry (or
-its buffered copies) by their slack and their distance from the group. At
-the routed a0, before the change, the chosen charge carries have 0.95 to
-1.14 ns of setup slack and the shot carries 1.0 to 2.0 ns, against a block
-worst of 0.78 ns. The extra load is one gate input and a route of 70 to
-200 um, and the change takes the condition into a flop at once, so nothing
-new is added behind the carry but one gate. ``record_stage_valid[2]``,
-``clear_valid``, the core reset and ``pick_valid`` are taken from the
-copies nearest each group that drive fewer than eight loads, so that no
-net passes the kit's fanout limit of eight. The flags are stable during
-ordering, but the paths from them to the output buffer are timed as single
-cycle paths like every other path.
+Each bank's adders sit beside its SRAM row, where the captured read data
+meets the stored sum, and the carries lie on some of the block's worst
+setup paths. A tap is a net that carries the adder's carry or its
+complement, drives at most seven loads before the change, so that no net
+passes the kit's fanout limit of eight, and lies nearest its group. The
+candidates were found by evaluating the cone of each net in the routed
+netlist against the sum, and the whole change is proved equal to the
+patched RTL (section 13.5). ``record_stage_valid[2]``, ``clear_valid``, the
+core reset, ``pick_valid`` and ``test_mode`` are taken from copies near each
+group under the same fanout rule.
+
+A new path from a carry passes through two gates, the OAI and the AOI, into
+the flag's flop, and the extra load on the carry is one gate input and a
+route of 70 to 200 um. The flags are stable during ordering, but the paths
+from them to the output buffer are timed as single-cycle paths like every
+other path. The slack through each tap and the worst path through the new
+logic are recorded in the run eco-1.
 
 13.4 Scan
 ---------
 
 The four flag flops stay out of the scan chains. Joining a chain by metal
 would cut one chain link for each flop and change the chain lengths that
-the tester's patterns of release 1.0 assume, in a1 and b1 alike. What this
-leaves untested by scan is the flag logic of the change: four flops and 17
-gates, whose faults the functional tests of the end word cover instead.
-The scan flush of a1 and b1 shows that the chains are those of release 1.0.
+the tester's patterns of release 1.0 assume, in a1 and b1 alike. The flops
+are still clocked while the chains shift, so they end a shift in a state
+that depends on the data shifted. ``test_mode`` therefore holds their OR off
+bit 25, and every release 1.0 pattern captures the same values in a1 and
+b1. The scan flush of a1 and b1 shows that the chains are those of
+release 1.0.
+
+What this leaves untested by scan is the flag logic of the change: four
+flops and 18 gates ahead of the mux, whose faults the functional tests of
+the end word cover in simulation but no tester pattern covers. A
+functional test at the tester can cover them: 17 records of charge 65,535
+to one subfield give an end word with bit 25 set, and 16 records give it
+clear.
 
 13.5 Build and sign-off
 -----------------------
 
 The change is a scripted stage on each revision's routed release 1.0
-database. It connects the spare cells, removes the wires of every net
-whose pins changed, routes those nets again incrementally, and writes the
+database (``eco/clip_flag.tcl``). It checks that every tap is still driven
+by the instance recorded for it, connects the spare cells, removes the
+wires of every net whose pins changed (67 nets), routes those nets again
+incrementally, and stops if any net then breaks the antenna rule, because
+a diode would be a new cell. The flow's last steps then write the
 database, DEF, GDS and netlist of a1 or b1. The RTL, testbench and model
 changes are patches applied to a copy, and release 1.0 is built and signed
 off unchanged. a1 and b1 have their own sign-off configuration with the
 same limits, which compares each with its release 1.0 start: the base
-layers, the clock tree, the pins and the outline must be unchanged, and no
-cell may be added, removed, moved or resized.
+layers, the placement, the clock tree, the ports, the pins and the outline
+must be unchanged, and no cell may be added, removed, moved or resized. The
+final netlist of each is also proved equal to the patched RTL by the
+equivalence checker before sign-off.

@@ -172,12 +172,16 @@ connect [spare_pin $east mux2_1 0 A0] $clipped
 connect [spare_pin $east mux2_1 0 A1] $word
 connect [spare_pin $east mux2_1 0 X] $word_bit
 
+# The list of used spares goes beside the layout for the floorplan check
 puts $report "\nSpare cells used ([dict size $spares_used])"
+set used [open $::env(USED_SPARES_OUT) w]
 foreach name [lsort [dict keys $spares_used]] {
   set inst [dict get $spares_used $name]
   $inst setDoNotTouch 1
   puts $report [format "  %-28s %s" $name [[$inst getMaster] getName]]
+  puts $used $name
 }
+close $used
 
 # ------------------------------------------------------------------------------
 # Routing of the touched nets

@@ -40,7 +40,7 @@ foreach net [get_nets -quiet eco_*] {
 
 proc format_slack {slack} {
   if {$slack eq "nan"} {
-    return "no path"
+    return "none"
   }
   return [format %.3f $slack]
 }
@@ -72,6 +72,9 @@ foreach name $nets {
 puts $out ""
 close $out
 
+if {[get_nets -quiet eco_word_bit25] eq ""} {
+  return
+}
 report_checks -through [get_nets eco_word_bit25] -path_delay max -corner slow -fields {fanout capacitance slew} \
   -digits 3 >> $::env(REPORT)
 report_checks -to [get_pins spare_*_sdfrbpq_1_0/D] -group_path_count 4 -path_delay max -corner slow \

@@ -54,7 +54,7 @@ proc verdict {rule passed text} {
 
 # Utilization targets of the two outlines, with the band in which a placed
 # layout may lie before the clock tree and hold buffers are in
-set utilization_target [dict get {a0 50.0 b0 55.0} $::env(REV)]
+set utilization_target [dict get {a0 50.0 b0 55.0 a1 50.0 b1 55.0} $::env(REV)]
 set utilization_low [expr {$utilization_target - 10.0}]
 set utilization_high [expr {$utilization_target + 2.0}]
 set least_central_gap 80.0
@@ -456,9 +456,23 @@ if {!$stitched} {
 # Every group of the scheme is complete, its inputs are on its own ties, its
 # outputs are open, its flop is clocked from core_clk, and every register has
 # a group within reach
+# A layout with a metal-only change names the spares that it connected in
+# USED_SPARES. Those must drive loads and have no open input, and may keep
+# ties on the inputs that the change leaves alone.
 set spare_reach 320.0
 set spare_faults {}
 set groups {}
+set used_spares {}
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+  set file [open $::env(USED_SPARES)]
+  set used_spares [split [string trim [read $file]] \n]
+  close $file
+  foreach name $used_spares {
+    if {[$block findInst $name] eq "NULL"} {
+      lappend spare_faults "used spare $name is not in the layout"
+    }
+  }
+}
 foreach inst $spares {
   if {![regexp "^${spares::prefix}(r\\d+c\\d+|gap_\[ns\])_" [$inst getName] -> tag]} {
     lappend spare_faults "[$inst getName] belongs to no group"
@@ -498,6 +512,11 @@ dict for {tag members} $groups {
           lappend spare_faults "[$inst getName] has too many loads"
         }
         continue
+      } elseif {[$iterm isOutputSignal] && [$inst getName] in $used_spares} {
+        if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+          lappend spare_faults "used spare [$inst getName] drives nothing"
+        }
+        continue
       } elseif {[$iterm isOutputSignal]} {
         if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
           lappend spare_faults "[$inst getName] drives [$net getName]"
@@ -506,6 +525,8 @@ dict for {tag members} $groups {
       }
       if {$net eq "NULL"} {
         lappend spare_faults "[$inst getName]/$pin is open"
+      } elseif {[$inst getName] in $used_spares && $pin ne "CLK"} {
+        continue
       } elseif {$pin eq "CLK"} {
         if {[clock_port $inst] ne "core_clk"} {
           lappend spare_faults "[$inst getName] is clocked from [clock_port $inst]"
