@@ -69,7 +69,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(ECO_FLOW) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) SKIP_REPORT_METRICS=1 \
   SYNTH_NETLIST_FILES=$(SYNTH_DIR)/sfsched.v OUTLINE_FILE=$(FLOW_BUILD)/outline_$(ECO_BASE).mk
 
-.PHONY: eco-synth eco-layout eco-timing eco-eqcheck
+.PHONY: eco-synth eco-layout eco-timing eco-eqcheck bench-long-eco eco-picture check-floorplan-eco-fault
 
 $(STAMPS)/eco_$(ECO_REV).sha: $(BASE_RESULTS)/6_final.odb FORCE
 	$(call stamp,$(BASE_RESULTS)/6_final.odb $(ECO_SCRIPTS),$(THREADS) $(ECO_REV))
@@ -80,6 +80,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_$(ECO_REV).sha
 	cp $(BASE_RESULTS)/5_route.sdc $(BASE_RESULTS)/6_1_fill.sdc $(BASE_RESULTS)/3_3_scan_chains.txt $(ECO_RESULTS)/
 	BASE_ODB=$(BASE_RESULTS)/6_final.odb TAPS=eco/taps_$(ECO_BASE).tcl OUT_ODB=$@.tmp \
 	  REPORT=$(ECO_REPORTS)/eco_connections.rpt DRC_REPORT=$(ECO_REPORTS)/eco_route_drc.rpt \
+	  USED_SPARES_OUT=$(ECO_RESULTS)/eco_spares.txt \
 	  FASTROUTE_TCL=flow/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 THREADS=$(THREADS) \
 	  $(LAYPNR) -threads $(THREADS) -exit eco/clip_flag.tcl > $(ECO_LOGS)/eco.log 2>&1 \
 	  || (tail -20 $(ECO_LOGS)/eco.log; false)
@@ -111,10 +112,33 @@ eco-timing: $(ECO_RESULTS)/6_final.def
 	sed -n '1,/^$$/p' $(ECO_REPORTS)/eco_nets_$(ECO_REV).rpt
 
 # The project's own checks and the hand-off views take a1 and b1 from here
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_BUILD)/design.json"))["files"]))' 2>/dev/null)
+
 ifneq ($(filter a1 b1,$(REV)),)
-RESULTS       = $(ECO_FLOW)/results/ihp-sg13g2/sfsched/$(REV)
-CHECK_RESULTS = $(RESULTS)
+RESULTS        = $(ECO_FLOW)/results/ihp-sg13g2/sfsched/$(REV)
+CHECK_RESULTS  = $(RESULTS)
+FOUR_STATE_RTL = $(abspath $(ECO_RTL_FILES))
+FOUR_STATE_DIR = $(CHECKS_BUILD)/four_state_eco
+export USED_SPARES = $(RESULTS)/eco_spares.txt
 endif
+
+# ------------------------------------------------------------------------------
+# Full-field run on the patched RTL
+# ------------------------------------------------------------------------------
+
+# The bench reads its case files from tests/cases, so it runs in the patched
+# copy, whose cases follow the patched model
+ECO_SIM_BUILD = $(abspath $(ECO_BUILD))/sim
+
+bench-long-eco: $(ECO_BUILD)/design.json
+	mkdir -p $(ECO_SIM_BUILD)
+	python3 -c 'import json; d = json.load(open("$<")); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	  | sed 's|^|$(CURDIR)/|' > $(ECO_SIM_BUILD)/sources.txt
+	printf '%s\n' --timescale 1ns/1ps +define+FUNCTIONAL $(abspath $(SIM_CELL_MODELS)) $(SIM_SRAM_MODELS) \
+	  $$(cat $(ECO_SIM_BUILD)/sources.txt) > $(ECO_SIM_BUILD)/bench.f
+	cd $(ECO_SRC) && $(POPPY) sim -f $(ECO_SIM_BUILD)/bench.f --top $(SIM_TOP) --threads 1 --seed $(SIM_SEED) \
+	  +test=full_field +period_ns=$(CORE_PERIOD) | tee $(ECO_SIM_BUILD)/full_field.log
+	test "$$(tail -n 1 $(ECO_SIM_BUILD)/full_field.log)" = "BENCH PASS"
 
 # ------------------------------------------------------------------------------
 # Equivalence of the changed layout with the patched RTL
@@ -151,3 +175,23 @@ eco-eqcheck: $(ECO_RESULTS)/6_final.def $(ECO_BUILD)/design.json
 	  "report_json: 'report.json'" \
 	  "log_file: 'eqcheck.log'" > $(ECO_EQ_DIR)/job.yaml
 	cd $(ECO_EQ_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; grep -E 'Verdict|error' run.log; exit $$status
+
+# Placed picture of the change for the run record
+eco-picture: $(ECO_RESULTS)/6_final.def
+	python3 eco/spare_picture.py $< $(ECO_RESULTS)/eco_spares.txt eco/taps_$(ECO_BASE).tcl doc/eco_spares_$(ECO_REV).png
+
+# The floorplan check must fail when the list names a spare that the change
+# left open, and when the change's spares are not listed at all
+check-floorplan-eco-fault: $(ECO_RESULTS)/6_final.def
+	{ cat $(ECO_RESULTS)/eco_spares.txt; echo spare_r0c0_mux2_1_0; } > $(ECO_RESULTS)/fault_spares.txt
+	if $(MAKE) --no-print-directory check-floorplan REV=$(ECO_REV) PLACED_DEF=$< \
+	    USED_SPARES=$(ECO_RESULTS)/fault_spares.txt > $(ECO_RESULTS)/fault_spares.check; then \
+	  echo "check_floorplan passed an open spare listed as used"; exit 1; \
+	fi
+	grep '^FAIL spares *used spare spare_r0c0_mux2_1_0 drives nothing' $(ECO_RESULTS)/fault_spares.check
+	if $(MAKE) --no-print-directory check-floorplan REV=$(ECO_REV) PLACED_DEF=$< USED_SPARES= \
+	    > $(ECO_RESULTS)/fault_unlisted.check; then \
+	  echo "check_floorplan passed used spares that were not listed"; exit 1; \
+	fi
+	grep '^FAIL spares' $(ECO_RESULTS)/fault_unlisted.check
+	@echo "check_floorplan failed on both lists, as it must"
