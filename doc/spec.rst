@@ -213,6 +213,36 @@ to each of the 256 addresses. The register ring and the two configuration
 copies are flip-flops, because a commit copies the whole frame in one cycle
 and the four lanes read the decay table and the kernel in parallel.
 
+5.1 Macro port rules
+--------------------
+
+The port rules of RM_IHPSG13_1P_256x32_c2_bm_bist are given by the operation
+table of its datasheet in the IHP SG13G2 PDK (section Operation Tables).
+With A_BIST_EN at 0 the functional port acts as listed below.
+
+.. table:: Macro operations with A_BIST_EN at 0
+
+   =====  =====  =====  ===================================================
+   A_MEN  A_REN  A_WEN  Operation at the rising edge of A_CLK
+   =====  =====  =====  ===================================================
+   0      any    any    none
+   1      0      0      none
+   1      1      0      read
+   1      0      1      write
+   1      1      1      write-through, the word is written and also
+                        appears on A_DOUT
+   =====  =====  =====  ===================================================
+
+Every combination of the enables is defined, so a read enable that is high
+during a write breaks no rule of the macro and gives a write-through, whose
+output the datasheet's timing diagrams show as the written word (section
+Timing Diagrams). Besides the tie of A_DLY to 1 (section Introduction), the
+datasheet forbids any read, write or write-through in the cycle before and
+the cycle after a change of A_BIST_EN, where A_MEN and A_BIST_MEN must be 0
+(section Operation Tables). The wrapper holds A_BIST_EN at 0
+and drives A_REN as the inverse of A_WEN, so each macro only reads, writes
+or idles.
+
 6. Clocks and modes
 ===================
 
