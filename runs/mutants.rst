@@ -115,7 +115,11 @@ No.   Mutant                                   Why no run sees it
       high during writes                       uses. ``charge_word`` captures the read data
                                                every cycle, but only a read marked by the bank
                                                port's side-band is used, and a write cycle is
-                                               never marked.
+                                               never marked. Both enables high is the macro's
+                                               defined write-through (SFSCHED design
+                                               specification, section 5.1), so no port rule of
+                                               the macro is broken and no assertion can catch
+                                               it. It stays listed.
 ====  =======================================  ==================================================
 
 The proofs of 30, 106 and 109 stopped at their limit in mutants-3, where
