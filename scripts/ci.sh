@@ -29,6 +29,10 @@ step function signoff run signoff/sfsched.toml --only lock,design,bench,coverage
 # Layout through placement with its own checks, equivalence and the early sign-off run
 step flow make ci-flow
 
+# Release 1.1: the patched copy of the sources, its locked limits, design and bench
+step eco-sources make eco-src
+step eco-function signoff run signoff/sfsched_eco.toml --only lock,design,bench --out build/ci/eco_function
+
 [ -n "$failures" ] && echo "failed steps:$failures"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

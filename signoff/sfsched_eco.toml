@@ -50,6 +50,13 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# Sign-off gives no figure for the spares used. The change is seen as the
+# rerouted nets here, and the floorplan check holds the used spares to the
+# list that the stage wrote.
+[[goal]]
+figure = "nets_rerouted"
+min = 1
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
