@@ -425,3 +425,29 @@ SRAM inputs and the routed-layer rule's missing fault case are closed, and
 the Metal5 description of the design specification, section 9, is
 corrected. The mutant survivors are those of ``runs/mutants.rst``. The kit's
 extra DRC rules found no marker on the release 1.0 layouts (drc-extra-2).
+
+14. Release 1.1
+===============
+
+Release 1.1 adds the ``clipped`` bit of the end word as a change in the
+metal layers alone, on 23 spare cells of the release 1.0 layouts (SFSCHED
+design specification, section 13). Its closure took three steps, recorded
+in eco-1.
+
+- The carry taps were first chosen by their agreement with the adder's
+  carry on random vectors. Two of them were partial terms of the carry, and
+  the gate-level runs of sign-off and the equivalence checker both rejected
+  that first a1. The taps were chosen again on vectors aimed at each
+  maximum, and the equivalence checker now proves each changed netlist
+  equal to the patched RTL before sign-off.
+- The review of the change found that the unscanned flags would alter the
+  capture of bit 25 under the scan patterns of release 1.0. The flags now
+  reach the word through an AOI gate with ``test_mode``.
+- The tap on bank 3's inverted shot carry costs 0.45 ns of slack in a1,
+  because its driver is a nand2b_1 with 28 fF more wire. The block's worst
+  setup slack moves from +0.782 to the figure of a1 given in eco-1, and no
+  repair was needed.
+
+No cell was added, removed, moved or resized, and sign-off's frozen check
+holds the base layers, the placement, the clock tree, the ports, the pins
+and the outline to those of release 1.0.

@@ -72,12 +72,12 @@ foreach name $nets {
 puts $out ""
 close $out
 
-if {[get_nets -quiet eco_word_bit25] eq ""} {
-  return
+# The changed layout's worst paths through the word bit and into the flags
+if {[get_nets -quiet eco_word_bit25] ne ""} {
+  report_checks -through [get_nets eco_word_bit25] -path_delay max -corner slow -fields {fanout capacitance slew} \
+    -digits 3 >> $::env(REPORT)
+  report_checks -to [get_pins spare_*_sdfrbpq_1_0/D] -group_path_count 4 -path_delay max -corner slow \
+    -fields {fanout capacitance slew} -digits 3 >> $::env(REPORT)
+  report_checks -to [get_pins spare_*_sdfrbpq_1_0/D] -group_path_count 4 -path_delay min -corner fast \
+    -digits 3 >> $::env(REPORT)
 }
-report_checks -through [get_nets eco_word_bit25] -path_delay max -corner slow -fields {fanout capacitance slew} \
-  -digits 3 >> $::env(REPORT)
-report_checks -to [get_pins spare_*_sdfrbpq_1_0/D] -group_path_count 4 -path_delay max -corner slow \
-  -fields {fanout capacitance slew} -digits 3 >> $::env(REPORT)
-report_checks -to [get_pins spare_*_sdfrbpq_1_0/D] -group_path_count 4 -path_delay min -corner fast \
-  -digits 3 >> $::env(REPORT)

@@ -1,0 +1,117 @@
+.. ============================================================================
+.. eco-1.rst : release 1.1, the clip flag as a metal-only change
+.. ============================================================================
+
+=====================================================================
+eco-1: release 1.1 of a1 and b1 on the spare cells
+=====================================================================
+
+1. Change
+=========
+
+Release 1.1 adds the ``clipped`` bit of the end word (SFSCHED interface
+specification, section 3.2) to the routed release 1.0 layouts, in the metal
+layers alone (SFSCHED design specification, section 13). The stage
+``eco/clip_flag.tcl`` reads the routed database of a0 or b0, connects 23
+spare cells, removes the wires of the 67 nets whose pins changed, routes
+them again incrementally and writes a1 or b1. The RTL change is
+``eco/rtl.patch``, and the model and bench changes are ``eco/model.patch``
+and ``eco/tb.patch``, applied to a copy in ``build/eco/src``.
+
+The spares used are listed below by group and cell. They are the same
+instances in a1 and b1.
+
+=============  ==========================================================  =========================
+Group          Cells used                                                  Function
+=============  ==========================================================  =========================
+``r2c1``       o21ai_1_0, inv_2_0, a21oi_1_0, sdfrbpq_1_0                  bank 0 flag
+``r2c4``       o21ai_1_0, inv_2_0, inv_2_1, a21oi_1_0, sdfrbpq_1_0         bank 1 flag, charge carry
+                                                                           inverted
+``r0c1``       o21ai_1_0, inv_2_0, a21oi_1_0, sdfrbpq_1_0                  bank 2 flag
+``r0c4``       o21ai_1_0, inv_2_0, inv_2_1, a21oi_1_0, sdfrbpq_1_0         bank 3 flag, shot carry
+                                                                           inverted
+``r1c1``       nor2_1_0, buf_2_0                                           flags 0 and 2, sent east
+``r1c4``       nor2_1_0, a21oi_1_0, mux2_1_0                               flags 1 and 3, test_mode,
+                                                                           bit 25 of the word
+=============  ==========================================================  =========================
+
+The placed picture below marks the used spares in red over a1's cells, the
+drivers of the tapped nets in yellow and the other spare groups in blue
+(``make eco-picture ECO_REV=a1``). ``doc/eco_spares_b1.png`` shows b1.
+
+.. image:: ../doc/eco_spares_a1.png
+
+The 67 nets rerouted are the 23 new nets, the 23 existing nets that were
+tapped or lost loads (eight carries, four ``record_stage_valid[2]``, four
+copies each of ``clear_valid`` and the core reset, one copy each of
+``pick_valid`` and ``test_mode``, and the output of bit 25's AND gate), and
+the 21 tie nets whose loads changed. Sign-off's frozen check counts 68
+rerouted nets in each layout, one more than the stage, which was not traced
+further. The full list is in the stage's report ``eco_connections.rpt``.
+
+2. What failed on the way
+=========================
+
+The first tap table took each carry from the nets that matched the adder's
+carry out on 60 random vectors of the sum's inputs. Two of them, the charge
+carries of banks 2 and 3, were partial terms of the carry that agreed with
+it on those vectors. The first a1 reported a clip in fields of the decay
+and random runs at gate level where the RTL reported none, and the
+equivalence checker gave no verdict on that netlist after 553 s (exit 2),
+which counts as a failure. The taps were then checked on 1,500 vectors
+aimed at the sums around each maximum, two taps were replaced, and the
+changed netlists of a1 and b1 were proved equal to the patched RTL by the
+equivalence checker before sign-off (``make eco-eqcheck``).
+
+The review of the change found that the flags, which are not scanned but
+are clocked while the chains shift, would change what bit 25 captures
+under release 1.0's scan patterns (SFSCHED design review, section 5, E1).
+The OR of the flags now goes through the r1c4 AOI gate with ``test_mode``,
+in the RTL patch and in the netlist, in place of the NAND gate of the
+first plan.
+
+A rebuild of the stage started with a different thread count rewrote a1
+while a sign-off run was reading it, and that run was stopped and made
+again. The stage's content stamp holds the thread count on purpose, since
+the router repeats exactly only at a fixed count.
+
+3. Timing
+=========
+
+The taps are listed below with their loads, wire capacitance and the worst
+slack through them at the slow corner (setup) and the fast corner (hold),
+in the functional mode, from the flow's timing with the routed parasitics
+(``make eco-timing``), before the change (a0) and after it (a1).
+
+===============================  ========  ===========  ==========  =========  ========  ===========  ==========  =========
+Net                              Loads a0  Wire a0 fF   Setup a0    Hold a0    Loads a1  Wire a1 fF   Setup a1    Hold a1
+===============================  ========  ===========  ==========  =========  ========  ===========  ==========  =========
+``_21236_`` bank 0 charge        6         8.6          1.125       0.491      7         28.6         0.922       0.517
+``_21092_`` bank 0 shots         5         5.3          1.965       0.491      6         37.0         1.727       0.560
+``_22154_`` bank 1 charge (inv)  2         1.4          1.102       0.496      3         20.1         0.833       0.549
+``_21974_`` bank 1 shots         6         10.2         1.603       0.497      7         33.6         1.499       0.531
+``_22442_`` bank 2 charge        4         6.2          1.269       0.487      5         17.8         1.074       0.518
+``_22369_`` bank 2 shots         3         1.8          1.920       0.496      4         24.3         1.723       0.558
+``net13172`` bank 3 charge       6         12.2         1.026       0.494      7         32.2         0.902       0.519
+``_22650_`` bank 3 shots (inv)   3         3.2          1.116       0.467      4         31.4         0.667       0.514
+===============================  ========  ===========  ==========  =========  ========  ===========  ==========  =========
+
+The largest cost is 0.45 ns on bank 3's inverted shot carry, a
+sg13g2_nand2b_1 that now drives 28 fF more wire to its group. In b1 the
+same tap loses 0.33 ns (1.548 to 1.222 ns) and no tap ends below 1.14 ns.
+The worst paths through the new logic are listed below.
+
+================================================  ========================================  ===========  ===========
+Path                                              End                                       a1 (ns)      b1 (ns)
+================================================  ========================================  ===========  ===========
+charge word through a carry and the OAI and AOI   a flag flop's D, setup                    +0.902       +1.173
+``record_stage_valid[2]`` to the flag             bank 2's flag flop, hold                  +0.295       +0.325
+flag to itself                                    a flag flop, hold                         +0.320       +0.307
+``pick_valid`` or a flag through the word mux     ``u_output.entries[0][25]``, setup        +3.607       +4.073
+================================================  ========================================  ===========  ===========
+
+4. Sign-off and the project's checks
+====================================
+
+Sign-off results are given in section 5 of this record once the runs are
+complete.
