@@ -196,9 +196,9 @@ listed below.
    E6    The plan counted one gate behind the      minor     Two gates, the OAI and the AOI, as        eco-1
          carry, not two, and gave no slack for               corrected, with the paths' slack.
          the new paths.
-   E7    ``pick_valid`` could be read as the       minor     The plan names the argmin unit's          equiv check, the clip run
+   E7    ``pick_valid`` could be read as the       minor     The plan names the argmin unit's          equiv check, the clip cases
          port, which is high while earlier words             registered ``pick_valid``.
-         wait, and would drop the bit.
+         wait, and would drop the bit.                                                                 of the accumulate run
    E8    The baseline slack figures named no run.  minor     The figures name their runs.              eco-1
    ====  ========================================  ========  ========================================  ==========================
 

@@ -113,5 +113,70 @@ flag to itself                                    a flag flop, hold             
 4. Sign-off and the project's checks
 ====================================
 
-Sign-off results are given in section 5 of this record once the runs are
-complete.
+With the patches of ``eco/`` applied and both changed layouts proved equal
+to the patched RTL by the equivalence checker, ``signoff run
+signoff/sfsched_eco.toml -D rev=REV -D base=BASE --record`` ran on a1 and
+on b1 at commit ``cb7323f`` (eco-1)::
+
+  PASS  frozen       7 of 7 items passed, 550 s
+  PASS  goals        8 of 8 items passed, 0 s
+  SIGNOFF PASS sfsched-a1: 30 passed; not applicable: rebuilt, levels, faults, record
+  SIGNOFF PASS sfsched-b1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The main figures are given below beside those of release 1.0 (release-2).
+
+=====================================  ==================  ==================  ==================  ==================
+Figure                                 a0, release-2       a1, eco-1           b0, release-2       b1, eco-1
+=====================================  ==================  ==================  ==================  ==================
+Setup slack, slow corner               +0.782 ns           +0.619 ns           +0.699 ns           +0.704 ns
+Hold slack, fast corner                +0.068 ns           +0.068 ns           +0.075 ns           +0.075 ns
+Clock skew, clock-pin slew             0.136 ns, 58 ps     0.136 ns, 58 ps     0.122 ns, 62 ps     0.122 ns, 62 ps
+Port skew                              0.079 ns            0.080 ns            0.063 ns            0.063 ns
+Static IR drop                         0.10%               0.10%               0.08%               0.08%
+Power, workload run                    64.8 mW             64.8 mW             65.3 mW             65.3 mW
+Placed cells                           41,707              41,707              41,350              41,350
+Cells added, removed, moved, resized                       0, 0, 0, 0                              0, 0, 0, 0
+Nets rerouted (sign-off's count)                           68                                      68
+DRC markers, LVS, router violations    0, clean, 0         0, clean, 0         0, clean, 0         0, clean, 0
+Coverage, lines and branches           98.6%, 97.7%        98.6%, 97.7%        98.6%, 97.7%        98.6%, 97.7%
+Mutants caught, all and control        27/30, 15/20        27/30, 15/20        27/30, 15/20        27/30, 15/20
+=====================================  ==================  ==================  ==================  ==================
+
+The mutant check drew the patched RTL. Its only mutant in the changed
+logic (bank 0's flag left out of the OR) was caught by the both_resets run,
+and the survivors are those of release 1.0 under the numbers 13, 15, 31,
+98, 99, 105, 106 and 109.
+
+The project's own checks on a1 and b1 are listed below.
+
+=============================================  ==========================================================================
+Check                                          Result
+=============================================  ==========================================================================
+Equivalence with the patched RTL               ``Verdict: EQUIVALENT`` on a1 and b1 (``make eco-eqcheck``)
+Pins, a1 against a0 and b1 against b0          the DEFs' pin sections are the same; a1 against b0 differs, as it must
+Pin comparison, routed a1 against b1           ``125 pins agree (west, east and south identical, north x kept)``
+Floorplan rules, a1 and b1                     10 PASS each, ``spares 26 groups, 416 cells, 6463 um2``, with the used spares listed
+Floorplan fault cases, a1 and b1               an open spare listed as used, and the used spares unlisted, each fail ``spares``
+Scan flush, a1 and b1 at 6_final               ``52 spare flops left out of the chains``, chains 6 x 1,266 and 732 + 731, ``SCAN SHIFT PASS``
+Four-state run, patched RTL, a1 and b1         ``FOUR STATE PASS``
+Full-field run on the patched RTL              ``1025 words, ordered in 294166 core cycles, 2.043 ms``, ``BENCH PASS``
+Hand-off views, a1 and b1 (views-3)            ``views-check a1: PASS``, ``views-check b1: PASS``; LEF of a1 the same file as a0's
+=============================================  ==========================================================================
+
+The scan flush reports the 52 spare flops apart, the four flags among them,
+and the chains that it flushed are those of release 1.0. The view check
+of pins compares a1 with a0 in the way it compares b0 with a0, so it
+reports the north pins as 0.00 um lower.
+
+5. Not checked
+==============
+
+- The kit's extra DRC rules and the density rules were not run on a1 and
+  b1.
+- The flag logic has no tester pattern (SFSCHED design specification,
+  section 13.4).
+- Sign-off counts one more rerouted net than the stage's list; which net
+  that is was not traced.
+- The whole ``make signoff`` with release 1.1 in it was not run from a
+  clean checkout. The runs above were made in the working tree, with
+  release 1.0 rebuilt from committed files at the start of the session.

@@ -14,6 +14,21 @@ sfsched-a0,setup_slack_ns,0.781963
 sfsched-a0,synth_cells,34172
 sfsched-a0,timed_endpoints,68749
 sfsched-a0,wire_length_um,2.24863e+06
+sfsched-a1,bench_first_pick,279
+sfsched-a1,bench_pick_interval,287
+sfsched-a1,cell_area_um2,880069
+sfsched-a1,core_area_um2,2.56098e+06
+sfsched-a1,die_area_um2,2.7069e+06
+sfsched-a1,excepted_endpoints,2912
+sfsched-a1,exceptions,12
+sfsched-a1,hold_slack_ns,0.067647
+sfsched-a1,max_delays_ns,6.944
+sfsched-a1,period_ns,6.944
+sfsched-a1,power_mw,64.7874
+sfsched-a1,setup_slack_ns,0.619165
+sfsched-a1,synth_cells,34144
+sfsched-a1,timed_endpoints,68773
+sfsched-a1,wire_length_um,2.25574e+06
 sfsched-b0,bench_first_pick,279
 sfsched-b0,bench_pick_interval,287
 sfsched-b0,cell_area_um2,878226
@@ -29,3 +44,18 @@ sfsched-b0,setup_slack_ns,0.699214
 sfsched-b0,synth_cells,34172
 sfsched-b0,timed_endpoints,68749
 sfsched-b0,wire_length_um,2.23972e+06
+sfsched-b1,bench_first_pick,279
+sfsched-b1,bench_pick_interval,287
+sfsched-b1,cell_area_um2,878226
+sfsched-b1,core_area_um2,2.32458e+06
+sfsched-b1,die_area_um2,2.46593e+06
+sfsched-b1,excepted_endpoints,2912
+sfsched-b1,exceptions,12
+sfsched-b1,hold_slack_ns,0.074656
+sfsched-b1,max_delays_ns,6.944
+sfsched-b1,period_ns,6.944
+sfsched-b1,power_mw,65.2843
+sfsched-b1,setup_slack_ns,0.70406
+sfsched-b1,synth_cells,34144
+sfsched-b1,timed_endpoints,68773
+sfsched-b1,wire_length_um,2.24554e+06

@@ -16,45 +16,57 @@ The picture shows the routed a0 layout: the eight SRAMs in two rows with
 their pins facing the central band of logic, the TopMetal1 straps, and the
 west, east, north and south pins. `doc/layout_b0.png` shows b0.
 
-## Status: release 1.0
+## Status: release 1.1
 
-Release 1.0 is commit `63df99d`, tagged `v1.0`. From a clean checkout of it,
-with an empty `build/`, `make signoff SIGNOFF_FLAGS=--record` (run
-signoff-5) built both revisions from the RTL and signed each off, and
-`signoff run --release` (run release-2) gave SIGNOFF PASS on a0 and on b0,
-30 checks passed each (`runs/release-2.rst`). Both layouts carry 26 groups
-of spare cells for metal-only fixes. What is open is listed at the end of
-the next section.
+Release 1.1 adds the `clipped` bit to the end word (SFSCHED interface
+specification, section 3.2) as a change in the metal layers alone, made on
+the spare cells of the routed release 1.0 layouts: a1 from a0 and b1 from
+b0. No cell is added, removed, moved or resized, and the base layers are
+those of release 1.0. In the run eco-1 (`runs/eco-1.rst`), made in the
+working tree at commit `cb7323f`, sign-off gave SIGNOFF PASS on a1 and
+on b1, 30 checks passed each, with the frozen check holding the base
+layers, placement, clock tree, ports, pins and outline to release 1.0, and
+the project's own checks passed on both. RELEASE_RUN_SENTENCE
+
+Release 1.0 is commit `63df99d` and stays buildable: `make signoff` builds
+and signs off release 1.0 first and then release 1.1. From a clean checkout
+of `63df99d` with an empty `build/`, `make signoff SIGNOFF_FLAGS=--record`
+(signoff-5) and `signoff run --release` (release-2) gave SIGNOFF PASS on a0
+and b0, 30 checks passed each (`runs/release-2.rst`). A later clean
+checkout of `a038e1f` gave the same figures from `make signoff` in 57
+minutes. What is open is listed at the end of the next section.
 
 ## Targets and results
 
-The specification's targets and the measured figures are listed below. The
-layout figures come from release-2, on the layouts that signoff-5 built,
-and the others from the runs named; the runs are recorded in `runs/`.
+The specification's targets and the measured figures are listed below. For
+a0 and b0 (release 1.0) the layout figures come from release-2, on the
+layouts that signoff-5 built, and the others from the runs named. For a1
+and b1 (release 1.1) every figure comes from eco-1 unless another run is
+named. The runs are recorded in `runs/`.
 
-| Item | Target | a0 | b0 | Run |
-|---|---|---|---|---|
-| Sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | release-2 |
-| Setup slack, every mode, slow corner, 5% OCV | 0 or more at 6.944 ns | +0.782 ns | +0.699 ns | release-2 |
-| Hold slack, every mode and corner | 0 or more | +0.068 ns | +0.075 ns | release-2 |
-| Clock skew, clock-pin slew | slew 150 ps | 0.136 ns, 58 ps | 0.122 ns, 62 ps | release-2 |
-| Static IR drop, fed at the chip's strap crossings | 2% per rail | 0.10% | 0.08% | release-2 |
-| DRC (main rules), LVS, router violations, antennas | none | 0, clean, 0, 0 | 0, clean, 0, 0 | release-2 |
-| DRC, the kit's extra rules | none | 0 | 0 | drc-extra-2 |
-| Antenna diode at each read input pin | one a pin | 61 of 61 | 61 of 61 | signoff-5, floorplan check |
-| Spare cells | about 1% of the logic cells | 26 groups, 416 cells, every register within 297 um | 26 groups, within 273 um | signoff-5, floorplan check |
-| Utilization (cells and macros over the core, spares left out) | 50% a0, 55% b0 | 49.6% | 54.5% | signoff-5, floorplan check |
-| Outline, die | about 1.7:1, a0 die at most 2,707,000 um2 | 2,124.96 x 1,273.86 um (core 1.697:1) | 2,124.96 x 1,160.46 um | release-2 |
-| West, east and south pins | equal in a0 and b0 | 125 pins agree, routed | | compare_pins, signoff-5 |
-| Placed cells | 40,839 a0 and 40,538 b0 (the measured plan of signoff-4), at most 62,000 | 41,707 with 416 spares | 41,350 with 416 spares | release-2 |
-| Power, workload run | | 64.8 mW | 65.3 mW | release-2 |
-| Pick interval within a field | at most 300 cycles | 287 | | bench workload, release-2 |
-| Field end to first pick | at most 300 cycles | 279 | | bench workload, release-2 |
-| Full 1,024-subfield field | about 2.1 ms | 294,166 cycles, 2.043 ms | | bench full_field, signoff-5 |
-| Coverage, lines and branches | 90% | 98.6%, 97.7% | | release-2 |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | | release-2 |
-| Scan | full scan, eight chains | 9,059 flops in 6 x 1,266 and 732 + 731, flushed on both routed netlists; 52 spare flops outside | | signoff-5 |
-| Hand-off views | usable by the chip | LEF, Liberty at three corners and SDC checked against the layout | | views-2 |
+| Item | Target | a0 | b0 | Run | a1 | b1 | Run, release 1.1 |
+|---|---|---|---|---|---|---|---|
+| Sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | release-2 | PASS | PASS | eco-1 |
+| Setup slack, every mode, slow corner, 5% OCV | 0 or more at 6.944 ns | +0.782 ns | +0.699 ns | release-2 | +0.619 ns | +0.704 ns | eco-1 |
+| Hold slack, every mode and corner | 0 or more | +0.068 ns | +0.075 ns | release-2 | +0.068 ns | +0.075 ns | eco-1 |
+| Clock skew, clock-pin slew | slew 150 ps | 0.136 ns, 58 ps | 0.122 ns, 62 ps | release-2 | 0.136 ns, 58 ps | 0.122 ns, 62 ps | eco-1 |
+| Static IR drop, fed at the chip's strap crossings | 2% per rail | 0.10% | 0.08% | release-2 | 0.10% | 0.08% | eco-1 |
+| DRC (main rules), LVS, router violations, antennas | none | 0, clean, 0, 0 | 0, clean, 0, 0 | release-2 | 0, clean, 0, 0 | 0, clean, 0, 0 | eco-1 |
+| DRC, the kit's extra rules | none | 0 | 0 | drc-extra-2 | not run | not run | eco-1 |
+| Antenna diode at each read input pin | one a pin | 61 of 61 | 61 of 61 | signoff-5, floorplan check | 61 of 61 | 61 of 61 | floorplan check |
+| Spare cells | about 1% of the logic cells | 26 groups, 416 cells, every register within 297 um | 26 groups, within 273 um | signoff-5, floorplan check | 23 used in 6 groups, 393 left | the same 23 used | eco-1, floorplan check |
+| Utilization (cells and macros over the core, spares left out) | 50% a0, 55% b0 | 49.6% | 54.5% | signoff-5, floorplan check | 49.6% | 54.5% | floorplan check |
+| Outline, die | about 1.7:1, a0 die at most 2,707,000 um2 | 2,124.96 x 1,273.86 um (core 1.697:1) | 2,124.96 x 1,160.46 um | release-2 | as a0 | as b0 | frozen check |
+| West, east and south pins | equal in a0 and b0 | 125 pins agree, routed | | compare_pins, signoff-5 | 125 pins agree with b1; every pin as in a0 | every pin as in b0 | eco-pins |
+| Placed cells | 40,839 a0 and 40,538 b0 (the measured plan of signoff-4), at most 62,000 | 41,707 with 416 spares | 41,350 with 416 spares | release-2 | 41,707 (none added) | 41,350 (none added) | eco-1 |
+| Power, workload run | | 64.8 mW | 65.3 mW | release-2 | 64.8 mW | 65.3 mW | eco-1 |
+| Pick interval within a field | at most 300 cycles | 287 | | bench workload, release-2 | 287 |  | eco-1 |
+| Field end to first pick | at most 300 cycles | 279 | | bench workload, release-2 | 279 |  | eco-1 |
+| Full 1,024-subfield field | about 2.1 ms | 294,166 cycles, 2.043 ms | | bench full_field, signoff-5 | 294,166 cycles, 2.043 ms |  | full_field on the patched RTL |
+| Coverage, lines and branches | 90% | 98.6%, 97.7% | | release-2 | 98.6%, 97.7% |  | eco-1 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | | release-2 | 27 of 30, 15 of 20 |  | eco-1 |
+| Scan | full scan, eight chains | 9,059 flops in 6 x 1,266 and 732 + 731, flushed on both routed netlists; 52 spare flops outside | | signoff-5 | the chains of a0 and b0, flushed on both changed netlists; the 52 spare flops, four of them now the clip flags, outside |  | eco-1 |
+| Hand-off views | usable by the chip | LEF, Liberty at three corners and SDC checked against the layout | | views-2 | LEF, Liberty at three corners and SDC checked against the layout |  | views-3 |
 
 The size is settled at four lanes. The plan's 31,000 placed cells were an
 estimate, and the specification's planned size is now the measured one of
@@ -78,7 +90,14 @@ TopMetal2 every 200 um per net (`scripts/power_sources.py`).
 The RTL was frozen at commit `abbac22` and has changed once since, at
 `65a8061`, where the reset synchronizer's test bypass became the kit's mux
 cell, so that synthesis can't rebuild it into logic that glitches. The
-outline is frozen in `flow/outline.tcl`.
+outline is frozen in `flow/outline.tcl`. Release 1.1 leaves the RTL, the
+flow and release 1.0's sign-off configuration as they are. Its RTL,
+testbench and model changes are patches in `eco/`, which make applies to a
+copy in `build/eco/src`, and its layout is the scripted stage
+`eco/clip_flag.tcl` on the routed release 1.0 databases, signed off by
+`signoff/sfsched_eco.toml` (SFSCHED design specification, section 13). The
+change costs a1 0.16 ns of setup slack, most of it at the tap on bank 3's
+shot carry, and leaves b1's slightly better (`runs/eco-1.rst`).
 
 Open:
 - Mutants 98 and 99 survive the testbench and stayed undecided in a
@@ -86,12 +105,22 @@ Open:
   reached about 300 cycles, short of one scan and update pass. Mutant 113
   was proved equivalent. Survivors 12 and 14 concern timing that the
   interface leaves free, and 30, 105, 106 and 109 are new in the draw of
-  release 1.0, with reasons but no proofs (`runs/mutants.rst`).
+  release 1.0, with reasons but no proofs (`runs/mutants.rst`). Mutant 105
+  stays listed, because the macro's datasheet defines both enables high as
+  a write-through (SFSCHED design specification, section 5.1). Release
+  1.1's draw has the same survivors under the numbers 13, 15, 31, 98, 99,
+  105, 106 and 109.
 - The density rules were never run, because the block has no fill
-  (integration notes, section 8).
-- The spare cells were not exercised by a trial fix.
-- The hand-off SPEF at the slow and fast corners is the nominal extraction
-  with scaled capacitance, an estimate (integration notes, section 8).
+  (integration notes, section 8). The kit's extra DRC rules were not run on
+  a1 and b1.
+- The four clip flags and their 18 gates are not scanned, so no tester
+  pattern covers them (SFSCHED design specification, section 13.4).
+- The hand-off SPEF at the slow and fast corners is sign-off's own corners,
+  the nominal extraction with scaled capacitance. No corner-specific
+  extraction was run, because the kit gives one set of rules (integration
+  notes, section 8).
+- `make signoff` with release 1.1 in it was not run from a clean checkout.
+  Release 1.1's figures come from eco-1 and release-3 in the working tree.
 
 ## Building and testing
 
@@ -99,12 +128,15 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench, coverage and mutant checks, then the flow
 from RTL through placement for a0 and b0 with its constraint checks, the
 equivalence check, the early sign-off run, the floorplan check and the pin
-comparison, the placed fault cases of the floorplan check, and closes with
-a count of passed and failed steps.
+comparison, the placed fault cases of the floorplan check, then the
+release 1.1 sources patched in `build/eco/src` with their lock, design and
+bench checks, and closes with a count of passed and failed steps.
 
 | Target | What it does |
 |---|---|
-| `make signoff` | both revisions from RTL to GDS, the sign-off command on each, and the project's own checks |
+| `make signoff` | both revisions from RTL to GDS, the sign-off command on each, and the project's own checks, then release 1.1 |
+| `make signoff-eco` | release 1.1 alone: a1 and b1 from the release 1.0 layouts, equivalence, sign-off and the project's own checks |
+| `make eco-layout ECO_REV=a1` | the metal-only stage of release 1.1 on the routed a0 (or b0 for `b1`) |
 | `make layout REV=a0` | one revision to GDS (`synth`, `floorplan`, `place`, `cts`, `route`, `gds` step by step) |
 | `make bench`, `make bench-verilator` | every testbench run |
 | `make bench-long` | the full-field run |
