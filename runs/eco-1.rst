@@ -123,6 +123,16 @@ on b1 at commit ``cb7323f`` (eco-1)::
   SIGNOFF PASS sfsched-a1: 30 passed; not applicable: rebuilt, levels, faults, record
   SIGNOFF PASS sfsched-b1: 30 passed; not applicable: rebuilt, levels, faults, record
 
+``signoff run signoff/sfsched_eco.toml -D rev=REV -D base=BASE --release``
+then ran on each, in the same tree (release-3)::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS sfsched-a1: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS sfsched-b1: 31 passed; not applicable: rebuilt, levels, faults
+
+As at every release of over 10,000 cells, the kit's extra DRC rules and the
+density rules were left out of both.
+
 The main figures are given below beside those of release 1.0 (release-2).
 
 =====================================  ==================  ==================  ==================  ==================

@@ -26,7 +26,9 @@ those of release 1.0. In the run eco-1 (`runs/eco-1.rst`), made in the
 working tree at commit `cb7323f`, sign-off gave SIGNOFF PASS on a1 and
 on b1, 30 checks passed each, with the frozen check holding the base
 layers, placement, clock tree, ports, pins and outline to release 1.0, and
-the project's own checks passed on both. RELEASE_RUN_SENTENCE
+the project's own checks passed on both. `signoff run --release` (run
+release-3) then gave SIGNOFF PASS on a1 and on b1, 31 checks passed each,
+with the record check at 17 of 17.
 
 Release 1.0 is commit `63df99d` and stays buildable: `make signoff` builds
 and signs off release 1.0 first and then release 1.1. From a clean checkout
@@ -46,7 +48,7 @@ named. The runs are recorded in `runs/`.
 
 | Item | Target | a0 | b0 | Run | a1 | b1 | Run, release 1.1 |
 |---|---|---|---|---|---|---|---|
-| Sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | release-2 | PASS | PASS | eco-1 |
+| Sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | release-2 | PASS | PASS | release-3 |
 | Setup slack, every mode, slow corner, 5% OCV | 0 or more at 6.944 ns | +0.782 ns | +0.699 ns | release-2 | +0.619 ns | +0.704 ns | eco-1 |
 | Hold slack, every mode and corner | 0 or more | +0.068 ns | +0.075 ns | release-2 | +0.068 ns | +0.075 ns | eco-1 |
 | Clock skew, clock-pin slew | slew 150 ps | 0.136 ns, 58 ps | 0.122 ns, 62 ps | release-2 | 0.136 ns, 58 ps | 0.122 ns, 62 ps | eco-1 |
@@ -120,7 +122,8 @@ Open:
   extraction was run, because the kit gives one set of rules (integration
   notes, section 8).
 - `make signoff` with release 1.1 in it was not run from a clean checkout.
-  Release 1.1's figures come from eco-1 and release-3 in the working tree.
+  Release 1.1's figures come from eco-1 and release-3, made in the working
+  tree at commit `cb7323f`.
 
 ## Building and testing
 
