@@ -178,7 +178,26 @@ and the chains that it flushed are those of release 1.0. The view check
 of pins compares a1 with a0 in the way it compares b0 with a0, so it
 reports the north pins as 0.00 um lower.
 
-5. Not checked
+5. Clean checkout
+=================
+
+A clean checkout of ``edc61fd`` with an empty ``build/`` then ran ``make
+signoff SIGNOFF_FLAGS=--record`` (signoff-6), which builds release 1.0 from
+the RTL, signs off a0 and b0 with their own checks, and then builds and
+checks release 1.1 as above. It ended with exit status 0 after 91 minutes::
+
+  SIGNOFF PASS sfsched-a0: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS sfsched-b0: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS sfsched-a1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+  SIGNOFF PASS sfsched-b1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+The lock check is not applicable outside the project's own folder. The
+``runs/signoff.csv`` that the run wrote is the same file as the committed
+one, so every recorded figure of the four layouts came out the same. Both
+changed netlists were proved equal to the patched RTL, and the own checks
+of section 4 passed again.
+
+6. Not checked
 ==============
 
 - The kit's extra DRC rules and the density rules were not run on a1 and
@@ -187,6 +206,3 @@ reports the north pins as 0.00 um lower.
   section 13.4).
 - Sign-off counts one more rerouted net than the stage's list; which net
   that is was not traced.
-- The whole ``make signoff`` with release 1.1 in it was not run from a
-  clean checkout. The runs above were made in the working tree, with
-  release 1.0 rebuilt from committed files at the start of the session.

@@ -54,3 +54,4 @@ eco-1-a1,cb7323f,metal-only change signed off,0.619,0.000,0.068,,0,880069
 eco-1-b1,cb7323f,metal-only change signed off,0.704,0.000,0.075,,0,878226
 release-3-a1,cb7323f,release bars,0.619,0.000,0.068,,0,880069
 release-3-b1,cb7323f,release bars,0.704,0.000,0.075,,0,878226
+signoff-6,edc61fd,clean-checkout make signoff a0 b0 a1 b1,0.619,0.000,0.068,,0,

@@ -28,7 +28,12 @@ on b1, 30 checks passed each, with the frozen check holding the base
 layers, placement, clock tree, ports, pins and outline to release 1.0, and
 the project's own checks passed on both. `signoff run --release` (run
 release-3) then gave SIGNOFF PASS on a1 and on b1, 31 checks passed each,
-with the record check at 17 of 17.
+with the record check at 17 of 17. Then, from a clean checkout of `edc61fd`
+with an empty `build/`, `make signoff SIGNOFF_FLAGS=--record` (run
+signoff-6) built release 1.0 from the RTL and release 1.1 from it, gave
+SIGNOFF PASS on a0, b0, a1 and b1, passed every own check and ended with
+exit status 0 in 91 minutes. It wrote the same `runs/signoff.csv` as the
+runs above.
 
 Release 1.0 is commit `63df99d` and stays buildable: `make signoff` builds
 and signs off release 1.0 first and then release 1.1. From a clean checkout
@@ -121,9 +126,6 @@ Open:
   the nominal extraction with scaled capacitance. No corner-specific
   extraction was run, because the kit gives one set of rules (integration
   notes, section 8).
-- `make signoff` with release 1.1 in it was not run from a clean checkout.
-  Release 1.1's figures come from eco-1 and release-3, made in the working
-  tree at commit `cb7323f`.
 
 ## Building and testing
 
