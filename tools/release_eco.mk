@@ -69,7 +69,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(ECO_FLOW) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) SKIP_REPORT_METRICS=1 \
   SYNTH_NETLIST_FILES=$(SYNTH_DIR)/sfsched.v OUTLINE_FILE=$(FLOW_BUILD)/outline_$(ECO_BASE).mk
 
-.PHONY: eco-synth eco-layout eco-timing eco-eqcheck bench-long-eco eco-picture check-floorplan-eco-fault
+.PHONY: eco-synth eco-layout eco-timing eco-equivalence bench-long-eco eco-picture check-floorplan-eco-fault
 
 $(STAMPS)/eco_$(ECO_REV).sha: $(BASE_RESULTS)/6_final.odb FORCE
 	$(call stamp,$(BASE_RESULTS)/6_final.odb $(ECO_SCRIPTS),$(THREADS) $(ECO_REV))
@@ -148,7 +148,7 @@ bench-long-eco: $(ECO_BUILD)/design.json
 # are those of the release 1.0 synthesis, from which that netlist comes.
 ECO_EQ_DIR = $(shell realpath -m $(ECO_BUILD))/eqcheck_$(ECO_REV)
 
-eco-eqcheck: $(ECO_RESULTS)/6_final.def $(ECO_BUILD)/design.json
+eco-equivalence: $(ECO_RESULTS)/6_final.def $(ECO_BUILD)/design.json
 	rm -rf $(ECO_EQ_DIR) && mkdir -p $(ECO_EQ_DIR)/in
 	$(GATESYN) ref --top sfsched $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
 	  --findings $(ECO_EQ_DIR)/in/ref.found -o $(ECO_EQ_DIR)/in/ref.v \
