@@ -102,8 +102,8 @@ signoff-eco:
 	$(MAKE) eco-src eco-synth
 	$(MAKE) eco-layout ECO_REV=a1
 	$(MAKE) eco-layout ECO_REV=b1
-	$(MAKE) eco-eqcheck ECO_REV=a1
-	$(MAKE) eco-eqcheck ECO_REV=b1
+	$(MAKE) eco-equivalence ECO_REV=a1
+	$(MAKE) eco-equivalence ECO_REV=b1
 	signoff run signoff/sfsched_eco.toml -D rev=a1 -D base=a0 --out build/signoff/sfsched_a1 $(SIGNOFF_FLAGS)
 	signoff run signoff/sfsched_eco.toml -D rev=b1 -D base=b0 --out build/signoff/sfsched_b1 $(SIGNOFF_FLAGS)
 	$(MAKE) eco-pins

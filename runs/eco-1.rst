@@ -61,7 +61,7 @@ equivalence checker gave no verdict on that netlist after 553 s (exit 2),
 which counts as a failure. The taps were then checked on 1,500 vectors
 aimed at the sums around each maximum, two taps were replaced, and the
 changed netlists of a1 and b1 were proved equal to the patched RTL by the
-equivalence checker before sign-off (``make eco-eqcheck``).
+equivalence checker before sign-off (``make eco-equivalence``).
 
 The review of the change found that the flags, which are not scanned but
 are clocked while the chains shift, would change what bit 25 captures
@@ -116,7 +116,7 @@ flag to itself                                    a flag flop, hold             
 With the patches of ``eco/`` applied and both changed layouts proved equal
 to the patched RTL by the equivalence checker, ``signoff run
 signoff/sfsched_eco.toml -D rev=REV -D base=BASE --record`` ran on a1 and
-on b1 at commit ``cb7323f`` (eco-1)::
+on b1 at commit ``17b96c6`` (eco-1)::
 
   PASS  frozen       7 of 7 items passed, 550 s
   PASS  goals        8 of 8 items passed, 0 s
@@ -162,7 +162,7 @@ The project's own checks on a1 and b1 are listed below.
 =============================================  ==========================================================================
 Check                                          Result
 =============================================  ==========================================================================
-Equivalence with the patched RTL               ``Verdict: EQUIVALENT`` on a1 and b1 (``make eco-eqcheck``)
+Equivalence with the patched RTL               ``Verdict: EQUIVALENT`` on a1 and b1 (``make eco-equivalence``)
 Pins, a1 against a0 and b1 against b0          the DEFs' pin sections are the same; a1 against b0 differs, as it must
 Pin comparison, routed a1 against b1           ``125 pins agree (west, east and south identical, north x kept)``
 Floorplan rules, a1 and b1                     10 PASS each, ``spares 26 groups, 416 cells, 6463 um2``, with the used spares listed
@@ -181,7 +181,7 @@ reports the north pins as 0.00 um lower.
 5. Clean checkout
 =================
 
-A clean checkout of ``edc61fd`` with an empty ``build/`` then ran ``make
+A clean checkout of ``29f4a0c`` with an empty ``build/`` then ran ``make
 signoff SIGNOFF_FLAGS=--record`` (signoff-6), which builds release 1.0 from
 the RTL, signs off a0 and b0 with their own checks, and then builds and
 checks release 1.1 as above. It ended with exit status 0 after 91 minutes::

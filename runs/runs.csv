@@ -50,8 +50,8 @@ views-2-a0,63df99d,views check,,,0.080,,,
 views-2-b0,63df99d,views check,,,0.089,,,
 drc-extra-2-a0,63df99d,drc extra rules,,,,,0,
 drc-extra-2-b0,63df99d,drc extra rules,,,,,0,
-eco-1-a1,cb7323f,metal-only change signed off,0.619,0.000,0.068,,0,880069
-eco-1-b1,cb7323f,metal-only change signed off,0.704,0.000,0.075,,0,878226
-release-3-a1,cb7323f,release bars,0.619,0.000,0.068,,0,880069
-release-3-b1,cb7323f,release bars,0.704,0.000,0.075,,0,878226
-signoff-6,edc61fd,clean-checkout make signoff a0 b0 a1 b1,0.619,0.000,0.068,,0,
+eco-1-a1,17b96c6,metal-only change signed off,0.619,0.000,0.068,,0,880069
+eco-1-b1,17b96c6,metal-only change signed off,0.704,0.000,0.075,,0,878226
+release-3-a1,17b96c6,release bars,0.619,0.000,0.068,,0,880069
+release-3-b1,17b96c6,release bars,0.704,0.000,0.075,,0,878226
+signoff-6,29f4a0c,clean-checkout make signoff a0 b0 a1 b1,0.619,0.000,0.068,,0,

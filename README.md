@@ -23,12 +23,12 @@ specification, section 3.2) as a change in the metal layers alone, made on
 the spare cells of the routed release 1.0 layouts: a1 from a0 and b1 from
 b0. No cell is added, removed, moved or resized, and the base layers are
 those of release 1.0. In the run eco-1 (`runs/eco-1.rst`), made in the
-working tree at commit `cb7323f`, sign-off gave SIGNOFF PASS on a1 and
+working tree at commit `17b96c6`, sign-off gave SIGNOFF PASS on a1 and
 on b1, 30 checks passed each, with the frozen check holding the base
 layers, placement, clock tree, ports, pins and outline to release 1.0, and
 the project's own checks passed on both. `signoff run --release` (run
 release-3) then gave SIGNOFF PASS on a1 and on b1, 31 checks passed each,
-with the record check at 17 of 17. Then, from a clean checkout of `edc61fd`
+with the record check at 17 of 17. Then, from a clean checkout of `29f4a0c`
 with an empty `build/`, `make signoff SIGNOFF_FLAGS=--record` (run
 signoff-6) built release 1.0 from the RTL and release 1.1 from it, gave
 SIGNOFF PASS on a0, b0, a1 and b1, passed every own check and ended with
