@@ -435,9 +435,9 @@ design specification, section 13). Its closure took three steps, recorded
 in eco-1.
 
 - The carry taps were first chosen by their agreement with the adder's
-  carry on random vectors. Two of them were partial terms of the carry, and
-  the gate-level runs of sign-off and the equivalence checker both rejected
-  that first a1. The taps were chosen again on vectors aimed at each
+  carry on random vectors. Two of them were partial terms of the carry. The
+  gate-level runs of sign-off failed on that first a1, and the equivalence
+  checker gave no verdict on it, which counts as a failure. The taps were chosen again on vectors aimed at each
   maximum, and the equivalence checker now proves each changed netlist
   equal to the patched RTL before sign-off.
 - The review of the change found that the unscanned flags would alter the
@@ -445,7 +445,7 @@ in eco-1.
   reach the word through an AOI gate with ``test_mode``.
 - The tap on bank 3's inverted shot carry costs 0.45 ns of slack in a1,
   because its driver is a nand2b_1 with 28 fF more wire. The block's worst
-  setup slack moves from +0.782 to the figure of a1 given in eco-1, and no
+  setup slack moves from +0.782 ns in a0 to +0.619 ns in a1 (eco-1), and no
   repair was needed.
 
 No cell was added, removed, moved or resized, and sign-off's frozen check
