@@ -888,3 +888,190 @@ layers, the placement, the clock tree, the ports, the pins and the outline
 must be unchanged, and no cell may be added, removed, moved or resized. The
 final netlist of each is also proved equal to the patched RTL by the
 equivalence checker before sign-off.
+
+14. Fast grade at 166.7 MHz
+===========================
+
+The fast grade runs ``core_clk`` at 6.0 ns (166.7 MHz) in the functional
+mode, at the slow corner with 5% OCV, 0.2 ns of setup and 50 ps of hold
+uncertainty, with hold also met at the fast corner. Every other target is
+that of release 1.0: scan and ``ring_clk`` at 25 MHz, the port budgets in
+nanoseconds, both 300-cycle bounds, 2% of static drop on each rail, signals
+on Metal1 to Metal5 and the pin sides. The grade carries release 1.1's
+function, so its RTL is release 1.0's with the patch of section 13, and the
+clip flags are ordinary scanned registers. It is laid out as a whole in
+both outlines, with the outline, pins, macro positions, spare groups, scan
+chains and power grid of release 1.0. The grade is called fast a0 and
+fast b0 below.
+
+14.1 Release 1.0 and 1.1 at 6.0 ns
+----------------------------------
+
+The routed layouts of release 1.0 (a0, b0) and 1.1 (a1, b1) were timed at
+6.0 ns with the flow's own timing and their own parasitics, without a new
+layout (``flow/report_classes.tcl`` with ``constraints/fast/func.sdc``). The
+failing setup endpoints of the functional mode at the slow corner are
+grouped by class below. A path is placed in the first class that matches
+it: SRAM read (from a macro's outputs), SRAM inputs (into a macro), scan
+ports, other ports, clip flags, lane (both ends in one predictor lane),
+argmin (either end in the argmin unit, which holds the index fan-out
+towards the updater and the bank addresses), and the rest.
+
+.. table:: Setup at 6.0 ns, failing endpoints and worst slack (ns)
+
+   =================  ============  ============  ============  ============
+   Class              a0            b0            a1            b1
+   =================  ============  ============  ============  ============
+   SRAM read          27, -0.052    33, -0.215    27, -0.050    33, -0.210
+   SRAM inputs        0, +3.263     0, +3.513     0, +3.263     0, +3.513
+   Argmin             0, +0.313     0, +0.364     0, +0.313     0, +0.363
+   Lane               2, -0.014     8, -0.090     2, -0.014     9, -0.090
+   Clip flags         (none)        (none)        2, -0.042     0, +0.229
+   Other              10, -0.023    0, +0.092     57, -0.277    0, +0.095
+   Ports              0, +0.138     0, +0.133     0, +0.138     0, +0.136
+   Scan ports         0, +1.739     0, +1.670     0, +1.739     0, +1.669
+   Total              39, -0.052    41, -0.215    88, -0.277    42, -0.210
+   =================  ============  ============  ============  ============
+
+No hold endpoint fails at either corner. The worst hold slack at the fast
+corner is +0.090 ns in a0 and a1 and +0.089 ns in b0 and b1, as at 6.944 ns,
+because hold does not depend on the period. The scan modes run at 40 ns in
+every grade and keep release 1.0's slack (+19.70 ns in a0 and +19.67 ns in
+b0 at the slow corner). In a1 the class "other" holds the release 1.1
+change's cost, 0.45 ns on bank 3's inverted shot carry, which the grade
+does not have because it synthesizes the flags.
+
+Apart from the SRAM reads, every class misses by less than 0.1 ns in
+layouts that were placed and repaired for 6.944 ns. Synthesis and repair
+for 6.0 ns are expected to close these. The SRAM reads are the grade's one
+structural problem.
+
+14.2 SRAM read path
+-------------------
+
+The worst read path of each macro in the routed a0 and b0 at 6.0 ns is
+broken down below. "Clock" is the arrival at the macro's ``A_CLK`` and
+"capture" at the register's clock pin, both from the clock source. Clock to
+output includes the 5% late derate, and "buffer and wire" is the time from
+``A_DOUT`` to the register's D pin.
+
+.. table:: SRAM read paths at 6.0 ns, slow corner (ns)
+
+   ========  =============  =====  ===========  ==========  =======  =====  ======
+   Layout    Macro          Clock  Clock to     Buffer and  Capture  Setup  Slack
+                                   output       wire
+   ========  =============  =====  ===========  ==========  =======  =====  ======
+   a0        bank0 charge   1.784  5.425        0.000       1.632    0.323  +0.025
+   a0        bank0 thermal  1.786  5.437        0.124       1.676    0.313  -0.046
+   a0        bank1 charge   1.855  5.432        0.000       1.667    0.319  +0.004
+   a0        bank1 thermal  1.843  5.426        0.000       1.745    0.317  -0.017
+   a0        bank2 charge   1.837  5.427        0.000       1.717    0.319  +0.076
+   a0        bank2 thermal  1.818  5.435        0.000       1.728    0.320  -0.020
+   a0        bank3 charge   1.815  5.426        0.000       1.662    0.324  +0.039
+   a0        bank3 thermal  1.851  5.432        0.000       1.726    0.320  -0.052
+   b0        bank0 charge   1.742  5.466        0.001       1.633    0.330  +0.046
+   b0        bank0 thermal  1.752  5.468        0.149       1.653    0.319  -0.215
+   b0        bank1 charge   1.737  5.471        0.001       1.611    0.334  +0.001
+   b0        bank1 thermal  1.780  5.430        0.000       1.634    0.322  -0.053
+   b0        bank2 charge   1.758  5.434        0.000       1.625    0.321  +0.046
+   b0        bank2 thermal  1.709  5.469        0.134       1.646    0.316  -0.086
+   b0        bank3 charge   1.724  5.441        0.164       1.631    0.327  -0.095
+   b0        bank3 thermal  1.725  5.467        0.001       1.624    0.330  +0.010
+   ========  =============  =====  ===========  ==========  =======  =====  ======
+
+The budget of the worst path, b0's bank 0 thermal RAM, is given below.
+
+.. table:: Read path budget, b0 bank 0 thermal RAM
+
+   =================================================  ========
+   Item                                               ns
+   =================================================  ========
+   Clock period                                       6.000
+   Setup uncertainty                                  -0.200
+   Clock to output, 5% late derate                    -5.468
+   Buffer and wire, ``A_DOUT[7]`` to the register     -0.149
+   Capture register setup, sg13g2_sdfrbpq_1           -0.319
+   Macro clock later than the capture register        -0.099
+   Reconvergence credit on the common clock path      +0.021
+   Slack                                              -0.215
+   =================================================  ========
+
+Three points follow from these paths. The macros' clocks arrive 0.05 to
+0.19 ns after their capture registers', because the tree balances both as
+ordinary sinks. Clock to output is 5.43 to 5.47 ns, leaving 0.53 to 0.57 ns
+for everything else. The scan flop's setup is 0.31 to 0.33 ns, not the
+0.1 ns of a typical figure, and in 4 of 16 paths a buffer of 0.12 to 0.16 ns
+sits between ``A_DOUT`` and the register. A budget with a 0.1 ns setup and no
+buffer would give b0's bank 0 thermal RAM +0.45 ns after a 0.3 ns advance.
+With the figures above the same advance leaves it +0.085 ns, and b0's
+bank 3 charge RAM +0.205 ns, before sign-off's extraction takes about
+0.06 ns more.
+
+The grade therefore advances each macro's clock by the amount that its own
+read path needs, instead of by one figure for all. The capture registers
+stay where placement puts them (beside the macro pins), and the buffers
+that repair places on a few ``A_DOUT`` nets are left to repair. An advance
+costs setup at the SRAM inputs, which have 3.26 ns or more in a0 and
+3.51 ns or more in b0, and hold at the capture registers, whose hold slack
+from the macro is 1.5 ns or more at the fast corner, because the macro's
+clock to output is long there too. It gains hold at the SRAM inputs, which
+needed one delay cell each in release 1.0 (section 10.2).
+
+14.3 Clock structure
+--------------------
+
+The tree is built as in release 1.0. Behind it, before timing repair, each
+macro's ``A_CLK`` is moved up its own branch of the tree, one buffer at a
+time, until the worst read path of that macro has 0.25 ns of slack with
+placement wires (``flow/fast/macro_clocks.tcl``, run from
+``flow/fast/cts_repair.tcl``). Each step connects the pin to the input net of
+the buffer that drove it, and the buffer is removed once it has no other
+load. Only buffers are passed, never the inverters at the top of the tree,
+so the clock keeps its sense, and a step that would give a net more than
+eight loads is not taken. At most four steps are taken. The macros are
+found as the instances of the SRAM master and their capture registers as
+the endpoints of their read paths, so the script holds no instance name.
+
+The margin of 0.25 ns covers the 0.06 ns by which sign-off reads the read
+paths worse than the flow, and the change from placement to routed wires,
+which was 0.07 ns in the better direction on release 1.0's read paths.
+Each advance is written to ``macro_clocks.rpt`` with the macro's clock
+arrival, the mean arrival of its capture registers, the read slack, the
+SRAM input setup slack and the capture hold slack, before and after. No
+``set_clock_latency`` and no timing exception stands in for the advance,
+and sign-off times the advanced clocks from the layout.
+
+14.4 Ports, cycles and power
+----------------------------
+
+The port budgets are absolute, so at 6.0 ns the logic behind each port
+loses 0.944 ns. The worst port path of release 1.0 at 6.0 ns has +0.133 ns
+(``pick_ready`` into the order output), and the scan ports in the functional
+mode, whose budget is a fifth of the period (1.2 ns in place of 1.389 ns),
+keep +1.67 ns. The ring ports stay on ``ring_clk`` and are unchanged.
+
+The grade adds no register stage, so the pick loop keeps its cycles: 287
+cycles between picks and 279 to the first pick in the workload run, and
+294,166 cycles to order a full field, 1.765 ms at 6.0 ns. A stage added in
+a bank port or a lane would cost 2 cycles a pick (the scan drain and the
+update drain both pass it) and one in the argmin unit or the broadcast 1,
+so 6 stages in the lanes would still keep both bounds (299 cycles), and
+none is planned.
+
+Dynamic power follows the clock frequency. Release 1.0's 64.8 mW (a0) and
+65.3 mW (b0) at 144 MHz, almost all of it dynamic, become about 75 mW and
+76 mW at 166.7 MHz (estimate). The static drop rises in the same ratio,
+from 0.10% and 0.08% to about 0.12% and 0.09%, far below 2%.
+
+14.5 Build and sign-off
+-----------------------
+
+The grade is synthesized from release 1.1's patched sources with
+``constraints/fast/flow.sdc`` and runs the flow of release 1.0 in its own
+build folder, with the grade's constraints and the clock step of
+section 14.3. The constraints of release 1.0 and 1.1 are not changed, so
+their builds are not redone. The grade is signed off with
+``signoff/sfsched_fast.toml`` (name ``sfsched-fast-$rev``, rev a0 and b0),
+which includes the grade's locked limits and restates the scan port budget
+in the functional mode for 6.0 ns (1.2 ns). Its bench is release 1.1's,
+run with ``+period_ns=6``.
