@@ -5,14 +5,26 @@
 # gatesyn synthesizes, laypnr runs the OpenROAD-flow-scripts steps through its
 # OpenROAD command line, openroad draws the pictures and runs the floorplan
 # check, KLayout merges the GDS, and eqcheck proves the placed netlist against
-# the RTL. Four threads let a0 and b0 run side by side.
+# the RTL.
 
 GATESYN ?= gatesyn
 LAYPNR  ?= $(shell command -v laypnr)
 EQCHECK ?= eqcheck
 SIGNOFF ?= signoff
-THREADS ?= 4
 REV     ?= a0
+
+# The thread count is fixed here and nowhere else. laypnr's results repeat
+# exactly at a fixed count, every stamp holds it, and each record's run was
+# made with it; four threads let two layouts run side by side. Another value
+# on the command line or from the environment stops make, rather than
+# starting a rebuild of results that a running sign-off may be reading.
+PROJECT_THREADS := 4
+ifneq ($(filter command line environment environment override,$(origin THREADS)),)
+ifneq ($(THREADS),$(PROJECT_THREADS))
+$(error THREADS is fixed at $(PROJECT_THREADS) in tools/flow.mk, and $(THREADS) was given)
+endif
+endif
+override THREADS := $(PROJECT_THREADS)
 
 # build/ is a link, which eqcheck refuses, so the real path is used
 FLOW_BUILD   ?= $(shell realpath -m build)/flow
@@ -24,17 +36,24 @@ OUTLINE       = $(FLOW_BUILD)/outline_$(REV).mk
 PLATFORM_DIR  = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_LIB_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# A speed grade adds its own constraints and hook scripts (GRADE_INPUTS) to
+# every stamp, and its own settings to the flow's command line (GRADE_ORFS);
+# both are empty for release 1.0, whose stamps then hold what they held
+FLOW_SDC     ?= constraints/flow.sdc
+MODE_SDC_DIR ?= constraints
+GRADE_INPUTS ?=
+GRADE_ORFS   ?=
 # Scripts by the stages that read them; reports and checks are read by none
 LATE_SCRIPTS := $(sort $(wildcard flow/cts_*.tcl flow/clock_*.tcl flow/route_*.tcl flow/final_*.tcl))
 FLOW_SCRIPTS := $(filter-out $(LATE_SCRIPTS) flow/report_%.tcl flow/check_%.tcl flow/picture.tcl,\
-                  $(sort $(wildcard flow/*.tcl) flow/config.mk))
-CONSTRAINTS  := $(sort $(wildcard constraints/*.sdc))
+                  $(sort $(wildcard flow/*.tcl) flow/config.mk)) $(GRADE_INPUTS)
+CONSTRAINTS  := $(sort $(wildcard constraints/*.sdc)) $(GRADE_INPUTS)
 comma        := ,
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk REV=$(REV) WORK_HOME=$(FLOW_BUILD) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) SKIP_REPORT_METRICS=1 \
-  SYNTH_NETLIST_FILES=$(SYNTH_DIR)/sfsched.v OUTLINE_FILE=$(OUTLINE)
+  SYNTH_NETLIST_FILES=$(SYNTH_DIR)/sfsched.v OUTLINE_FILE=$(OUTLINE) $(GRADE_ORFS)
 
 .PHONY: synth floorplan place views layout-picture timing-report check-constraints \
         check-floorplan check-floorplan-fault check-floorplan-routed-fault eqcheck early compare-pins congestion-report ci-flow FORCE \
@@ -46,9 +65,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # A stamp holds the hash of a stage's inputs and settings, and is rewritten
 # only when that hash changes, so a stage reruns when its inputs' content
-# changes, not their dates
-stamp = mkdir -p $(STAMPS) && { cat $(1); echo '$(2)'; } | sha256sum > $@.new && \
-  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# changes, not their dates. Two layouts that run side by side share the
+# synthesis stamp, so each writes its own temporary file.
+stamp = mkdir -p $(STAMPS) && { cat $(1); echo '$(2)'; } | sha256sum > $@.$$$$.new && \
+  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(STAMPS)/synth.sha: FORCE
 	$(call stamp,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl design.json,$(THREADS) $(RTL_FILES))
@@ -83,7 +103,7 @@ $(SYNTH_DIR)/sfsched.v: $(STAMPS)/synth.sha
 	rm -rf $(SYNTH_DIR)/stages $@
 	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) \
 	  $(GATESYN) tools/synth.tcl $@.tmp $(SYNTH_DIR)/stages $(SYNTH_DIR) \
-	  $(CURDIR)/constraints/flow.sdc $(SYNTH_DIR)/files.txt > $(SYNTH_DIR)/synth.log 2>&1 \
+	  $(CURDIR)/$(FLOW_SDC) $(SYNTH_DIR)/files.txt > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || (tail -20 $(SYNTH_DIR)/synth.log; false)
 	grep -E 'FLOW-04[0-6]' $(SYNTH_DIR)/synth.log || true
 	mv $@.tmp $@
@@ -110,7 +130,7 @@ place: $(RESULTS)/3_place.odb
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan_$(REV).sha
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_DIR)/sfsched.v $(RESULTS)/1_2_yosys.v
-	echo "source $(CURDIR)/constraints/flow.sdc" > $(RESULTS)/1_2_yosys.sdc
+	echo "source $(CURDIR)/$(FLOW_SDC)" > $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 	$(ORFS) do-floorplan
 
@@ -166,7 +186,7 @@ TIMING_WIRES  = $(or $(if $(filter 4_cts,$(TIMING_STAGE)),placement),\
 mode-timing: $(RESULTS)/$(TIMING_STAGE).odb
 	mkdir -p $(REPORTS)
 	for mode in func shift capture; do \
-	  ODB=$< SDC=constraints/$$mode.sdc MODE=$$mode WIRES=$(TIMING_WIRES) \
+	  ODB=$< SDC=$(MODE_SDC_DIR)/$$mode.sdc MODE=$$mode WIRES=$(TIMING_WIRES) \
 	    REPORT=$(REPORTS)/$(TIMING_STAGE)_$${mode}_timing.rpt $(LAYPNR) -threads $(THREADS) -exit flow/report_modes.tcl \
 	    > $(REPORTS)/$(TIMING_STAGE)_$${mode}_timing.log 2>&1 || { tail -20 $(REPORTS)/$(TIMING_STAGE)_$${mode}_timing.log; exit 1; }; \
 	  head -4 $(REPORTS)/$(TIMING_STAGE)_$${mode}_timing.rpt; \
@@ -213,7 +233,7 @@ $(DOC_PICTURE): $(RESULTS)/6_final.def flow/picture.tcl
 
 timing-report: $(RESULTS)/3_place.odb
 	mkdir -p $(REPORTS)
-	ODB=$< SDC=constraints/func.sdc REPORT=$(REPORTS)/3_place_func_timing.rpt \
+	ODB=$< SDC=$(MODE_SDC_DIR)/func.sdc REPORT=$(REPORTS)/3_place_func_timing.rpt \
 	  $(LAYPNR) -exit flow/report_timing.tcl > $(REPORTS)/3_place_func_timing.log 2>&1 \
 	  || (tail -20 $(REPORTS)/3_place_func_timing.log; false)
 	head -2 $(REPORTS)/3_place_func_timing.rpt
@@ -226,7 +246,7 @@ MODES := flow func shift capture
 
 check-constraints: $(RESULTS)/3_place.odb
 	for mode in $(MODES); do \
-	  ODB=$< SDC=constraints/$$mode.sdc MODE=$$mode $(LAYPNR) -exit flow/check_constraints.tcl \
+	  ODB=$< SDC=$(MODE_SDC_DIR)/$$mode.sdc MODE=$$mode $(LAYPNR) -exit flow/check_constraints.tcl \
 	    > $(RESULTS)/check_$$mode.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL)' -A20 $(RESULTS)/check_$$mode.log || tail -5 $(RESULTS)/check_$$mode.log; \
 	  test $$status -eq 0 || exit 1; \

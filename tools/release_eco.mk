@@ -15,8 +15,8 @@ ECO_STAMP    := $(ECO_BUILD)/src.sha
 
 $(ECO_STAMP): FORCE
 	mkdir -p $(ECO_BUILD)
-	{ find $(ECO_COPIED) -type f | sort | xargs cat; cat $(ECO_PATCHES); } | sha256sum > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	{ find $(ECO_COPIED) -type f | sort | xargs cat; cat $(ECO_PATCHES); } | sha256sum > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(ECO_BUILD)/design.json: $(ECO_STAMP)
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
