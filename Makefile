@@ -136,12 +136,14 @@ eco-pins:
 # cells does. This target runs the drc check alone with them, from a copy of
 # the configuration without the extra_rules setting and with six times the
 # time-out (about two hours on a0, most of it in the latch-up rules on one
-# core)
-EXTRA_CONFIG = build/snap/sfsched_extra.toml
+# core). Release 1.1's a1 and b1 take their own configuration and base.
+EXTRA_SOURCE = $(if $(filter a1 b1,$(REV)),signoff/sfsched_eco.toml,signoff/sfsched.toml)
+EXTRA_VARS   = -D rev=$(REV) $(if $(filter a1 b1,$(REV)),-D base=$(REV:1=0))
+EXTRA_CONFIG = build/snap/sfsched_extra_$(REV).toml
 
 .PHONY: drc-extra
 drc-extra:
 	mkdir -p $(dir $(EXTRA_CONFIG))
-	sed -e '/^extra_rules *=/d' -e '0,/^name /s/^name .*/&\npatience = 6/' signoff/sfsched.toml > $(EXTRA_CONFIG)
+	sed -e '/^extra_rules *=/d' -e '0,/^name /s/^name .*/&\npatience = 6/' $(EXTRA_SOURCE) > $(EXTRA_CONFIG)
 	! grep -q '^extra_rules' $(EXTRA_CONFIG)
-	signoff run $(EXTRA_CONFIG) -D rev=$(REV) --only drc --out build/signoff/drc_extra_$(REV)
+	signoff run $(EXTRA_CONFIG) $(EXTRA_VARS) --only drc --out build/signoff/drc_extra_$(REV)
