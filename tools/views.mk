@@ -2,7 +2,8 @@
 # views.mk : hand-off views of one revision for the chip
 # ==============================================================================
 
-VIEWS_DIR    = $(shell realpath -m build)/views/$(REV)
+# A speed grade names its own folder and its constraints (MODE_SDC_DIR)
+VIEWS_DIR   ?= $(shell realpath -m build)/views/$(REV)
 VIEW_SOURCES = $(addprefix $(RESULTS)/6_final.,odb spef gds v)
 VIEW_CORNERS = slow typ fast
 VIEW_FILES   = $(addprefix $(VIEWS_DIR)/sfsched,.gds .lef .v .sdc \
@@ -79,7 +80,7 @@ $(VIEWS_DIR)/sfsched_%.lib: export VIEW_SCRIPT = $(VIEW_TIMING_TCL)
 $(VIEWS_DIR)/sfsched_%.lib: $(VIEWS_DIR)/sfsched_%.spef
 	printf '%s\n' "$$VIEW_SCRIPT" > $(VIEWS_DIR)/timing_$*.tcl
 	VIEW_LIBS='$(VIEW_LIBS_$*)' VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$< VIEW_CORNER=$* \
-	  VIEW_SDC=$(CURDIR)/constraints/views.sdc VIEW_OUT=$@.tmp \
+	  VIEW_SDC=$(CURDIR)/$(MODE_SDC_DIR)/views.sdc VIEW_OUT=$@.tmp \
 	  $(LAYPNR) -threads $(THREADS) -exit $(VIEWS_DIR)/timing_$*.tcl > $(VIEWS_DIR)/sfsched_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/sfsched_$*.log; exit 1; }
 	mv $@.tmp $@
@@ -110,7 +111,7 @@ $(VIEWS_DIR)/sfsched.lef $(VIEWS_DIR)/sfsched.sdc: export VIEW_SCRIPT = $(VIEW_A
 $(VIEWS_DIR)/sfsched.lef $(VIEWS_DIR)/sfsched.sdc &: $(VIEWS_DIR)/sfsched_slow.spef
 	printf '%s\n' "$$VIEW_SCRIPT" > $(VIEWS_DIR)/abstract.tcl
 	VIEW_LIBS='$(VIEW_LIBS_slow)' VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$< \
-	  VIEW_SDC=$(CURDIR)/constraints/func.sdc VIEW_LEF=$(VIEWS_DIR)/sfsched.lef.tmp \
+	  VIEW_SDC=$(CURDIR)/$(MODE_SDC_DIR)/func.sdc VIEW_LEF=$(VIEWS_DIR)/sfsched.lef.tmp \
 	  VIEW_CONSTRAINTS=$(VIEWS_DIR)/sfsched.sdc.tmp \
 	  $(LAYPNR) -threads $(THREADS) -exit $(VIEWS_DIR)/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
@@ -165,14 +166,40 @@ views-check-lef:
 	  fi; \
 	  echo "views-check-lef $(REV): PASS"
 
-# b0 against a0: the a0 table comes from a passing a0 run of the same check
-VIEWS_A0_DIR = $(shell realpath -m build)/views/a0
+# ------------------------------------------------------------------------------
+# Pins against the base
+# ------------------------------------------------------------------------------
+
+# b0 is compared with a0 (north pins lower by the height difference), a1 with
+# a0 and b1 with b0 (identical), and a speed grade, whose views lie outside
+# build/views, with release 1.0's layout of the same revision (identical).
+# a0 is the reference and has no base. VIEW_BASE_NAME is the base's release
+# 1.0 revision, whose own abstract check is run again first to give its table.
+VIEWS_HOME      = $(shell realpath -m build)/views
+VIEWS_FLOW      = $(shell realpath -m build)/flow
+VIEW_GRADED     = $(filter-out $(VIEWS_HOME)/$(REV),$(shell realpath -m $(VIEWS_DIR)))
+VIEW_BASE_OF_b0 = a0
+VIEW_BASE_OF_a1 = a0
+VIEW_BASE_OF_b1 = b0
+VIEW_BASE_NAME ?= $(if $(VIEW_GRADED),$(filter a0 b0,$(REV)),$(VIEW_BASE_OF_$(REV)))
+VIEW_BASE_DIR  ?= $(VIEWS_HOME)/$(VIEW_BASE_NAME)
+VIEW_PIN_MODE  ?= $(if $(VIEW_GRADED),same,$(if $(filter b0,$(REV)),north_lower,same))
+VIEW_NAME      ?= $(REV)$(if $(VIEW_GRADED), of $(patsubst $(shell realpath -m build)/%,build/%,$(VIEW_GRADED)))
+
+# check_release_lef revision folder, for a release layout in its own folder
+check_release_lef = $(MAKE) --no-print-directory views-check-lef REV=$(1) FLOW_BUILD=$(VIEWS_FLOW) \
+  VIEWS_DIR=$(2) CHECK_DIR=$(2) CHECK_LEF=$(2)/sfsched.lef > /dev/null
 
 views-check-pins:
-	@if [ "$(REV)" = a0 ]; then echo "views-check-pins: a0 is the reference, b0 is compared with it"; exit 0; fi; \
-	  $(MAKE) --no-print-directory views-check-lef REV=a0 > /dev/null || { echo "views-check-pins: the a0 abstract fails its own check"; exit 1; }; \
-	  test -r $(CHECK_DIR)/check_lef_pins.txt || { echo "views-check-pins: no pin table of $(REV); run views-check-lef first"; exit 1; }; \
-	  tclsh scripts/compare_views_pins.tcl $(VIEWS_A0_DIR)/check_lef_pins.txt $(CHECK_DIR)/check_lef_pins.txt
+	@if [ -z "$(VIEW_BASE_NAME)" ]; then \
+	  if [ "$(REV)" = a0 ] && [ -z "$(VIEW_GRADED)" ]; then echo "views-check-pins: a0 is the reference, every other layout is compared with its base"; exit 0; fi; \
+	  echo "views-check-pins: no base for $(VIEW_NAME); give VIEW_BASE_NAME and VIEW_BASE_DIR"; exit 1; \
+	fi; \
+	$(call check_release_lef,$(VIEW_BASE_NAME),$(VIEW_BASE_DIR)) \
+	  || { echo "views-check-pins: the $(VIEW_BASE_NAME) abstract in $(VIEW_BASE_DIR) fails its own check"; exit 1; }; \
+	test -r $(CHECK_DIR)/check_lef_pins.txt || { echo "views-check-pins: no pin table of $(VIEW_NAME); run views-check-lef first"; exit 1; }; \
+	tclsh scripts/compare_views_pins.tcl $(VIEW_PIN_MODE) $(VIEW_BASE_DIR)/check_lef_pins.txt $(CHECK_DIR)/check_lef_pins.txt \
+	  '$(VIEW_NAME)' '$(VIEW_BASE_NAME)'
 
 # ------------------------------------------------------------------------------
 # Timing models
@@ -189,7 +216,7 @@ views-check-timing:
 	  for side in flat model; do \
 	    VIEW_SIDE=$$side VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_NETLIST=$(VIEWS_DIR)/sfsched.v \
 	      VIEW_SPEF=$(VIEWS_DIR)/sfsched_$$corner.spef VIEW_LIB=$(CHECK_LIB_DIR)/sfsched_$$corner.lib \
-	      VIEW_WORK=$(CHECK_DIR) VIEW_SDC=$(CURDIR)/constraints/views.sdc VIEW_TABLE=$(CHECK_DIR)/check_timing_$${corner}_$$side.txt \
+	      VIEW_WORK=$(CHECK_DIR) VIEW_SDC=$(CURDIR)/$(MODE_SDC_DIR)/views.sdc VIEW_TABLE=$(CHECK_DIR)/check_timing_$${corner}_$$side.txt \
 	      $(LAYPNR) -threads $(CHECK_THREADS) -exit scripts/check_views_timing.tcl \
 	      > $(CHECK_DIR)/check_timing_$${corner}_$$side.log 2>&1 \
 	      || { tail -5 $(CHECK_DIR)/check_timing_$${corner}_$$side.log; echo "views-check-timing $(REV) $$corner: $$side session failed"; exit 1; }; \
@@ -256,17 +283,28 @@ views-check-fault:
 	@$(call expect_failure,port_misspelled,views-check-sdc,\
 	  $(FAULT) port_misspelled $(VIEWS_DIR)/sfsched.sdc $(FAULT_DIR)/port_misspelled/sfsched.sdc,\
 	  CHECK_SDC=$(FAULT_DIR)/port_misspelled/sfsched.sdc,chg_dat\[0\].*not found)
+	@$(call check_release_lef,a0,$(VIEWS_HOME)/a0) || { echo "views-check-fault: the a0 abstract fails its own check"; exit 1; }
+	@$(call check_release_lef,b0,$(VIEWS_HOME)/b0) || { echo "views-check-fault: the b0 abstract fails its own check"; exit 1; }
+	@$(call check_release_lef,a1,$(VIEWS_HOME)/a1) || { echo "views-check-fault: the a1 abstract fails its own check"; exit 1; }
 	@rm -rf $(FAULT_DIR)/north_kept && mkdir -p $(FAULT_DIR)/north_kept
-	@$(MAKE) --no-print-directory views-check-lef REV=b0 > /dev/null || { echo "views-check-fault: the b0 abstract fails its own check"; exit 1; }
-	@$(MAKE) --no-print-directory views-check-lef REV=a0 > /dev/null || { echo "views-check-fault: the a0 abstract fails its own check"; exit 1; }
-	@$(FAULT) north_kept $(shell realpath -m build)/views/b0/check_lef_pins.txt $(FAULT_DIR)/north_kept/check_lef_pins.txt
-	@if tclsh scripts/compare_views_pins.tcl $(VIEWS_A0_DIR)/check_lef_pins.txt $(FAULT_DIR)/north_kept/check_lef_pins.txt \
-	    > $(FAULT_DIR)/north_kept/check.out; then \
+	@$(FAULT) north_kept $(VIEWS_HOME)/b0/check_lef_pins.txt $(FAULT_DIR)/north_kept/check_lef_pins.txt
+	@if tclsh scripts/compare_views_pins.tcl north_lower $(VIEWS_HOME)/a0/check_lef_pins.txt $(FAULT_DIR)/north_kept/check_lef_pins.txt \
+	    b0 a0 > $(FAULT_DIR)/north_kept/check.out; then \
 	  cat $(FAULT_DIR)/north_kept/check.out; echo "views-check-fault: north_kept passed"; exit 1; \
 	elif grep -q '^FAIL ring_in\[0\] (north)' $(FAULT_DIR)/north_kept/check.out; then \
 	  grep '^FAIL' $(FAULT_DIR)/north_kept/check.out; echo "views-check-fault: north_kept failed, as it must"; \
 	else \
 	  cat $(FAULT_DIR)/north_kept/check.out; echo "views-check-fault: north_kept failed, but not on its fault"; exit 1; \
+	fi
+	@rm -rf $(FAULT_DIR)/pin_moved && mkdir -p $(FAULT_DIR)/pin_moved
+	@$(FAULT) pin_moved $(VIEWS_HOME)/a1/check_lef_pins.txt $(FAULT_DIR)/pin_moved/check_lef_pins.txt
+	@if $(MAKE) --no-print-directory views-check-pins REV=a1 VIEWS_DIR=$(VIEWS_HOME)/a1 CHECK_DIR=$(FAULT_DIR)/pin_moved \
+	    > $(FAULT_DIR)/pin_moved/check.out 2>&1; then \
+	  cat $(FAULT_DIR)/pin_moved/check.out; echo "views-check-fault: pin_moved passed"; exit 1; \
+	elif grep -q '^FAIL pick_data\[25\] (east)' $(FAULT_DIR)/pin_moved/check.out; then \
+	  grep -E '^(compare_views_pins: a1|FAIL)' $(FAULT_DIR)/pin_moved/check.out; echo "views-check-fault: pin_moved failed, as it must"; \
+	else \
+	  cat $(FAULT_DIR)/pin_moved/check.out; echo "views-check-fault: pin_moved failed, but not on its fault"; exit 1; \
 	fi
 	@echo "views-check-fault $(REV): every fault case failed its check"
 
