@@ -45,9 +45,35 @@ The 67 nets rerouted are the 23 new nets, the 23 existing nets that were
 tapped or lost loads (eight carries, four ``record_stage_valid[2]``, four
 copies each of ``clear_valid`` and the core reset, one copy each of
 ``pick_valid`` and ``test_mode``, and the output of bit 25's AND gate), and
-the 21 tie nets whose loads changed. Sign-off's frozen check counts 68
-rerouted nets in each layout, one more than the stage, which was not traced
-further. The full list is in the stage's report ``eco_connections.rpt``.
+the 21 tie nets whose loads changed. The full list is in the stage's report
+``eco_connections.rpt``.
+
+Sign-off's frozen check counts 68 rerouted nets in each layout, one more
+than the stage. Its items and figures name no net, and the goals check
+gives only the count::
+
+  "name": "nets_rerouted", "status": "pass", "text": "68 (at least 1)"
+
+The wiring of every net was compared in the DEFs of the check's folder
+(``frozen/start.def`` and ``frozen/final.def``) and in the release DEFs,
+with the same result. The 68th net is ``net9173`` in a1 and
+``u_lane0.step_shots[7]`` in b1, a net that the change does not connect to.
+It ran in Metal2 over a spare output that is open in release 1.0, the Y pin
+of ``spare_r0c4_inv_2_0`` (now ``eco_clip3_flag_n``) in a1 and the Q pin of
+``spare_r2c1_sdfrbpq_1_0`` (now ``eco_clip0_flag``) in b1. The new Via1 on
+that pin overlaps the old wire, 60 nm and 65 nm off its centre. The
+router's log of the stage records one Metal2 short after its first pass and
+none after the second, and the repair moved a piece of the neighbour aside,
+two tracks in a1 and one in b1. In a1 the check's DEFs show::
+
+  start.def   NEW Metal2 ( 1200000 293160 ) ( * 312480 )
+  final.def   NEW Metal2 ( 1200000 293160 ) ( * 304500 )
+              NEW Metal2 ( 1200000 304500 ) ( 1200960 * )
+              NEW Metal2 ( 1200960 304500 ) ( * 312480 )
+
+Both nets keep their pins and gain 0.96 um of Metal2. The stage lists only
+the nets whose wires it removed, so the repair of a neighbour is missing
+from its report.
 
 2. What failed on the way
 =========================
@@ -174,9 +200,19 @@ Hand-off views, a1 and b1 (views-3)            ``views-check a1: PASS``, ``views
 =============================================  ==========================================================================
 
 The scan flush reports the 52 spare flops apart, the four flags among them,
-and the chains that it flushed are those of release 1.0. The view check
-of pins compares a1 with a0 in the way it compares b0 with a0, so it
-reports the north pins as 0.00 um lower.
+and the chains that it flushed are those of release 1.0.
+
+In views-3 the view check of pins compared a1 and b1 with a0 in the way it
+compares b0 with a0, and for a1 it reported the north pins as 0.00 um
+lower. The check now compares each layout with its own base, a1 with a0
+and b1 with b0, and requires every pin to be identical. Run again on the
+views in ``build/views`` (``make views-check-pins REV=a1`` and ``REV=b1``),
+it printed::
+
+  compare_views_pins: a1 against a0, every pin identical
+  compare_views_pins: PASS, 125 pins identical in a1
+  compare_views_pins: b1 against b0, every pin identical
+  compare_views_pins: PASS, 125 pins identical in b1
 
 5. Clean checkout
 =================
@@ -204,5 +240,5 @@ of section 4 passed again.
   b1.
 - The flag logic has no tester pattern (SFSCHED design specification,
   section 13.4).
-- Sign-off counts one more rerouted net than the stage's list; which net
-  that is was not traced.
+- The nets of the router's Metal2 short in section 1 are inferred from the
+  changed wiring, because the router's log does not name them.

@@ -136,7 +136,66 @@ Worst port hold slack, fast corner     0.079 ns    0.080 ns    0.095 ns    0.089
 
 The integration notes, section 8, give the views-2 figures.
 
-6. Not checked
+6. Pins against each base
+=========================
+
+The pin check compared every revision but a0 with a0 as if it were b0, so
+b1 was compared with a0 rather than with b0, and a1 passed with its north
+pins 0.00 um lower. The old script, run again on the present tables of a1
+and b1, gives these lines in that order::
+
+  compare_views_pins: PASS, 106 pins equal, 19 north pins 0.00 um lower in b0
+  compare_views_pins: PASS, 106 pins equal, 19 north pins 113.40 um lower in b0
+
+The check now compares each layout with its own base and prints the
+relation on its first line. The base is set by ``VIEW_BASE_NAME`` and
+``VIEW_BASE_DIR`` and is derived from the revision by default. A speed
+grade, whose views lie in a folder of its own, is compared with the release
+1.0 layout of the same revision. a0 is the reference and has no base. The
+relations are given below, with what the check did with each layout before
+the change.
+
+=========================  ==========  ==================================  ==========================================
+Layout                     Base        Pins required                       Before
+=========================  ==========  ==================================  ==========================================
+b0                         a0          west, east and south identical,     the same
+                                       north 113.40 um lower
+a1                         a0          every pin identical                 north pins taken as 0.00 um lower
+b1                         b0          every pin identical                 compared with a0, north pins lower
+speed grade, a0 or b0      a0 or b0    every pin identical                 a0 skipped as the reference, b0 with a0
+=========================  ==========  ==================================  ==========================================
+
+The checks were run from the working tree on ``e00d7f6``, with the changed
+check not yet committed. ``build/views`` held no b0 views, so ``make
+views-handoff REV=b0`` first wrote them from the release 1.0 results
+(31 s, bound to two cores). ``make views-check-lef`` passed on a0 and b0
+with 127 pins, 394 valid access points and no pin without one, and on a1
+and b1. ``make views-check-pins`` then printed, each with exit status 0::
+
+  views-check-pins: a0 is the reference, every other layout is compared with its base
+  compare_views_pins: b0 against a0, west, east and south pins identical, north pins exactly 113.40 um lower
+  compare_views_pins: PASS, 106 pins equal, 19 north pins 113.40 um lower in b0
+  compare_views_pins: a1 against a0, every pin identical
+  compare_views_pins: PASS, 125 pins identical in a1
+  compare_views_pins: b1 against b0, every pin identical
+  compare_views_pins: PASS, 125 pins identical in b1
+
+``make views-check-fault REV=a0`` now makes seven faulty copies and ended
+with exit status 0. The new case moves ``pick_data[25]`` one
+manufacturing-grid step up in a copy of a1's pin table, and the check of a1
+failed on it::
+
+  compare_views_pins: a1 against a0, every pin identical
+  FAIL pick_data[25] (east): a1 has OUTPUT east Metal3 2124240 623185 2124960 623385, a0 gives OUTPUT east Metal3 2124240 623180 2124960 623380
+
+The case ``north_kept`` failed on ``ring_in[0] (north)`` as before. No
+speed-grade views existed yet, so the speed-grade default was tried on
+copies of the a0 and b0 pin tables in a folder under ``build/views_check``.
+Each was compared with its release 1.0 layout and passed, and the b0 table
+put in place of a0's failed with 20 differences, the height and the 19
+north pins.
+
+7. Not checked
 ==============
 
 - The abstract was not placed and routed in a real top, so only pin access

@@ -1,11 +1,13 @@
 # ==============================================================================
-# compare_views_pins.tcl : abstract pins of the a0 and b0 revisions
+# compare_views_pins.tcl : abstract pins of a layout against its base
 # ==============================================================================
 
-# tclsh compare_views_pins.tcl A0_PINS.txt B0_PINS.txt
-# Tables as check_views_lef.tcl writes them. West, east and south pins must
-# be identical; north pins keep layer, x and shape and move down by exactly
-# the difference in height. Exits 1 on any difference.
+# tclsh compare_views_pins.tcl MODE BASE_PINS.txt PINS.txt NAME BASE_NAME
+# Tables as check_views_lef.tcl writes them. In mode "same" the size and
+# every pin must be identical. In mode "north_lower" the widths and the west,
+# east and south pins must be identical, and the north pins keep layer, x and
+# shape and move down by exactly the difference in height, which must be
+# positive. Exits 1 on any difference, 2 on a table or argument it can't use.
 
 proc read_table {path} {
   set file [open $path]
@@ -29,45 +31,67 @@ proc read_table {path} {
   return [list $size $pins]
 }
 
+if {[llength $argv] != 5 || [lindex $argv 0] ni {same north_lower}} {
+  puts "compare_views_pins: usage: compare_views_pins.tcl same|north_lower BASE_PINS.txt PINS.txt NAME BASE_NAME"
+  exit 2
+}
+lassign $argv mode base_path path name base_name
+
 if {[catch {
-  lassign [read_table [lindex $argv 0]] a0_size a0
-  lassign [read_table [lindex $argv 1]] b0_size b0
+  lassign [read_table $base_path] base_size base
+  lassign [read_table $path] size pins
 } message]} {
   puts "compare_views_pins: $message"
   exit 2
 }
 
-if {[lindex $a0_size 0] != [lindex $b0_size 0]} {
-  puts "FAIL widths differ: $a0_size against $b0_size"
-  exit 1
+# Relation
+set drop [expr {[lindex $base_size 1] - [lindex $size 1]}]
+if {$mode eq "same"} {
+  puts "compare_views_pins: $name against $base_name, every pin identical"
+} else {
+  puts [format "compare_views_pins: %s against %s, west, east and south pins identical, north pins exactly %.2f um lower" \
+    $name $base_name [expr {$drop / 1000.0}]]
 }
-set drop [expr {[lindex $a0_size 1] - [lindex $b0_size 1]}]
 
+# Outline
 set differences {}
+if {[lindex $base_size 0] != [lindex $size 0]} {
+  lappend differences "widths differ: $name has [lindex $size 0], $base_name has [lindex $base_size 0]"
+}
+if {$mode eq "same" && $drop != 0} {
+  lappend differences "heights differ: $name has [lindex $size 1], $base_name has [lindex $base_size 1]"
+}
+if {$mode eq "north_lower" && $drop <= 0} {
+  lappend differences "$name is not lower than $base_name: heights [lindex $size 1] and [lindex $base_size 1]"
+}
+
+# Pins
 set counts {moved 0 equal 0}
-foreach name [lsort -dictionary [dict keys $a0]] {
-  if {![dict exists $b0 $name]} {
-    lappend differences "$name is missing in b0"
+foreach pin [lsort -dictionary [dict keys $base]] {
+  if {![dict exists $pins $pin]} {
+    lappend differences "$pin is missing in $name"
     continue
   }
-  lassign [dict get $a0 $name] direction side layer x0 y0 x1 y1
-  set expected [dict get $a0 $name]
-  if {$side eq "north"} {
+  lassign [dict get $base $pin] direction side layer x0 y0 x1 y1
+  set expected [dict get $base $pin]
+  if {$mode eq "north_lower" && $side eq "north"} {
     set expected [list $direction $side $layer $x0 [expr {$y0 - $drop}] $x1 [expr {$y1 - $drop}]]
     dict incr counts moved
   } else {
     dict incr counts equal
   }
-  if {[dict get $b0 $name] ne $expected} {
-    lappend differences "$name ($side): b0 has [dict get $b0 $name], a0 gives $expected"
+  if {[dict get $pins $pin] ne $expected} {
+    lappend differences "$pin ($side): $name has [dict get $pins $pin], $base_name gives $expected"
   }
 }
-foreach name [dict keys $b0] {
-  if {![dict exists $a0 $name]} {
-    lappend differences "$name is missing in a0"
+foreach pin [dict keys $pins] {
+  if {![dict exists $base $pin]} {
+    lappend differences "$pin is missing in $base_name"
   }
 }
 
+# Verdict
 foreach line $differences {
   puts "FAIL $line"
 }
@@ -75,5 +99,9 @@ if {[llength $differences]} {
   puts "compare_views_pins: FAIL, [llength $differences] differences"
   exit 1
 }
-puts [format "compare_views_pins: PASS, %d pins equal, %d north pins %.2f um lower in b0" \
-  [dict get $counts equal] [dict get $counts moved] [expr {$drop / 1000.0}]]
+if {$mode eq "same"} {
+  puts "compare_views_pins: PASS, [dict get $counts equal] pins identical in $name"
+} else {
+  puts [format "compare_views_pins: PASS, %d pins equal, %d north pins %.2f um lower in %s" \
+    [dict get $counts equal] [dict get $counts moved] [expr {$drop / 1000.0}] $name]
+}

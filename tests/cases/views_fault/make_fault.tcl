@@ -57,6 +57,10 @@ switch -- $case {
     # ring_in[0] of b0 left at the y of a0 in the pin table
     set text [replace_first $text {(pin ring_in\[0\] INPUT north Metal4 \d+) \d+ (\d+) \d+} {\1 1273140 \2 1273860}]
   }
+  pin_moved {
+    # pick_data[25] of a1 one manufacturing-grid step (5 nm) up in the pin table
+    set text [replace_first $text {(pin pick_data\[25\] OUTPUT east Metal3 \d+) 623180 (\d+) 623380} {\1 623185 \2 623385}]
+  }
   default {
     puts "make_fault: unknown case $case"
     exit 1
