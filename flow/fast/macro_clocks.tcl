@@ -22,6 +22,8 @@ namespace eval macro_clocks {
   variable sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
   variable fanout_limit 8
   variable most_steps 4
+  variable slew_limit 0.1
+  variable strong_buffer sg13g2_buf_8
 }
 
 # Worst setup slack and the mean clock arrival of the capture registers of
@@ -54,6 +56,34 @@ proc macro_clocks::side_slacks {name} {
 
 proc macro_clocks::clock_arrival {name} {
   return [get_property [get_pins $name/A_CLK] arrival_max_rise]
+}
+
+proc macro_clocks::clock_slew {name} {
+  return [get_property [get_pins $name/A_CLK] slew_max_rise]
+}
+
+# Manhattan distance in um from the driver of the clock pin's net to the pin
+proc macro_clocks::driver_distance {block iterm} {
+  set driver [driver [$iterm getNet]]
+  if {$driver eq ""} { return 0.0 }
+  lassign [[$driver getInst] getLocation] x y
+  set box [$iterm getBBox]
+  set units [[$block getDataBase] getDbuPerMicron]
+  return [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / double($units)}]
+}
+
+# A branch that ends on a weak buffer far from the macro gives the clock pin a
+# slow edge. Its driver is then made the strong buffer, which also drives its
+# other loads earlier, before repair sees them.
+proc macro_clocks::strengthen {block iterm} {
+  variable strong_buffer
+  set driver [driver [$iterm getNet]]
+  if {$driver eq ""} { return "" }
+  set buffer [$driver getInst]
+  set master [[$buffer getMaster] getName]
+  if {![regexp {^sg13g2_buf_([0-9]+)$} $master -> size] || $size >= 8} { return "" }
+  $buffer swapMaster [[$block getDataBase] findMaster $strong_buffer]
+  return "[$buffer getName] $master to $strong_buffer"
 }
 
 # The driver of a net, as an iterm, or "" for a port or no driver
@@ -104,8 +134,8 @@ proc macro_clocks::advance {block margin report} {
   variable most_steps
   set out [open $report w]
   puts $out [format "# SRAM clock advance, read-path margin asked %.3f ns, slow corner, placement wires" $margin]
-  puts $out [format "%-30s %8s %8s %8s %8s %8s %8s %8s  %s" macro "clk_ns" "capt_ns" "adv_ns" "read_ns" \
-               "in_ns" "hold_ns" steps branch]
+  puts $out [format "%-30s %8s %8s %8s %8s %8s %8s %8s %8s %8s  %s" macro "clk_ns" "capt_ns" "adv_ns" "read_ns" \
+               "in_ns" "hold_ns" "slew_ns" "wire_um" steps branch]
   set macros {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $sram_master} { lappend macros [$inst getName] }
@@ -115,8 +145,9 @@ proc macro_clocks::advance {block margin report} {
     lassign [read_path $name] slack capture count
     set clock [clock_arrival $name]
     lassign [side_slacks $name] input_setup capture_hold
-    puts $out [format "%-30s %8.3f %8.3f %8.3f %8.3f %8s %8s %8s  %s" $name $clock $capture \
-                 [expr {$capture - $clock}] $slack $input_setup $capture_hold before [[$iterm getNet] getName]]
+    puts $out [format "%-30s %8.3f %8.3f %8.3f %8.3f %8s %8s %8.3f %8.1f %8s  %s" $name $clock $capture \
+                 [expr {$capture - $clock}] $slack $input_setup $capture_hold [clock_slew $name] \
+                 [driver_distance $block $iterm] before [[$iterm getNet] getName]]
     set steps {}
     while {$slack < $margin && [llength $steps] < $most_steps} {
       set done [step $block $iterm]
@@ -125,11 +156,25 @@ proc macro_clocks::advance {block margin report} {
       estimate_parasitics -placement
       lassign [read_path $name] slack capture count
     }
+    variable slew_limit
+    if {[clock_slew $name] > $slew_limit} {
+      set done [strengthen $block $iterm]
+      if {$done ne ""} {
+        lappend steps "sized $done"
+        estimate_parasitics -placement
+        lassign [read_path $name] slack capture count
+      }
+    }
     set clock [clock_arrival $name]
     lassign [side_slacks $name] input_setup capture_hold
-    puts $out [format "%-30s %8.3f %8.3f %8.3f %8.3f %8s %8s %8d  %s" $name $clock $capture \
-                 [expr {$capture - $clock}] $slack $input_setup $capture_hold [llength $steps] \
-                 [join [concat [list [[$iterm getNet] getName]] $steps] ", "]]
+    set count [llength [lsearch -all -not $steps sized*]]
+    puts $out [format "%-30s %8.3f %8.3f %8.3f %8.3f %8s %8s %8.3f %8.1f %8d  %s" $name $clock $capture \
+                 [expr {$capture - $clock}] $slack $input_setup $capture_hold [clock_slew $name] \
+                 [driver_distance $block $iterm] $count [join [concat [list [[$iterm getNet] getName]] $steps] ", "]]
+    if {$slack < $margin} {
+      puts $out [format "%-30s short of the margin by %.3f ns after %d steps, left to repair" $name \
+                   [expr {$margin - $slack}] $count]
+    }
   }
   close $out
 }
