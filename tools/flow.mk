@@ -36,13 +36,13 @@ OUTLINE       = $(FLOW_BUILD)/outline_$(REV).mk
 PLATFORM_DIR  = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_LIB_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-# A speed grade adds its own constraints and hook scripts (GRADE_INPUTS) to
-# every stamp, and its own settings to the flow's command line (GRADE_ORFS);
-# both are empty for release 1.0, whose stamps then hold what they held
-FLOW_SDC     ?= constraints/flow.sdc
-MODE_SDC_DIR ?= constraints
-GRADE_INPUTS ?=
-GRADE_ORFS   ?=
+# A speed grade adds its own constraints, settings and hook scripts
+# (GRADE_INPUTS) to every stamp, and names its own settings file; release
+# 1.0's stamps hold what they held
+FLOW_SDC        ?= constraints/flow.sdc
+MODE_SDC_DIR    ?= constraints
+DESIGN_SETTINGS ?= flow/config.mk
+GRADE_INPUTS    ?=
 # Scripts by the stages that read them; reports and checks are read by none
 LATE_SCRIPTS := $(sort $(wildcard flow/cts_*.tcl flow/clock_*.tcl flow/route_*.tcl flow/final_*.tcl))
 FLOW_SCRIPTS := $(filter-out $(LATE_SCRIPTS) flow/report_%.tcl flow/check_%.tcl flow/picture.tcl,\
@@ -51,9 +51,9 @@ CONSTRAINTS  := $(sort $(wildcard constraints/*.sdc)) $(GRADE_INPUTS)
 comma        := ,
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk REV=$(REV) WORK_HOME=$(FLOW_BUILD) \
+  DESIGN_CONFIG=$(CURDIR)/$(DESIGN_SETTINGS) REV=$(REV) WORK_HOME=$(FLOW_BUILD) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) SKIP_REPORT_METRICS=1 \
-  SYNTH_NETLIST_FILES=$(SYNTH_DIR)/sfsched.v OUTLINE_FILE=$(OUTLINE) $(GRADE_ORFS)
+  SYNTH_NETLIST_FILES=$(SYNTH_DIR)/sfsched.v OUTLINE_FILE=$(OUTLINE)
 
 .PHONY: synth floorplan place views layout-picture timing-report check-constraints \
         check-floorplan check-floorplan-fault check-floorplan-routed-fault eqcheck early compare-pins congestion-report ci-flow FORCE \
@@ -323,12 +323,14 @@ SLOW_LIBS  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(SRAM_LIB_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 EQ_BUDGET ?= 600
 
-eqcheck: $(RESULTS)/3_place.v $(SYNTH_DIR)/sfsched.v
+EQ_NETLIST ?= $(RESULTS)/3_place.v
+
+eqcheck: $(EQ_NETLIST) $(SYNTH_DIR)/sfsched.v
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top sfsched $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
 	  --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(abspath $(RTL_FILES)) > $(EQ_DIR)/ref.log 2>&1 \
 	  || (tail -20 $(EQ_DIR)/ref.log; false)
-	tclsh tools/strip_outputs.tcl $(RESULTS)/3_place.v $(EQ_DIR)/in/net.v scan_out
+	tclsh tools/strip_outputs.tcl $(EQ_NETLIST) $(EQ_DIR)/in/net.v scan_out
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	printf '%s\n' \
 	  "input_paths:" \

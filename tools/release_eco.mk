@@ -128,7 +128,7 @@ endif
 
 # The bench reads its case files from tests/cases, so it runs in the patched
 # copy, whose cases follow the patched model
-ECO_SIM_BUILD = $(abspath $(ECO_BUILD))/sim
+ECO_SIM_BUILD ?= $(abspath $(ECO_BUILD))/sim
 
 bench-long-eco: $(ECO_BUILD)/design.json
 	mkdir -p $(ECO_SIM_BUILD)
