@@ -22,6 +22,7 @@ help:
 	@echo "make signoff                       both revisions to GDS, sign-off and own checks"
 	@echo "make views-handoff REV=a0          GDS, LEF, Liberty, netlist, SPEF and SDC of a revision"
 	@echo "make signoff-eco                   release 1.1 (a1, b1) from the release 1.0 layouts"
+	@echo "make signoff-fast                  the 166.7 MHz grade (fast a0, fast b0) from release 1.1's RTL"
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -83,6 +84,7 @@ signoff:
 	$(MAKE) views-check REV=b0
 	$(MAKE) spare-table
 	$(MAKE) signoff-eco
+	$(MAKE) signoff-fast
 
 # ------------------------------------------------------------------------------
 # Release 1.1, the metal-only change on the release 1.0 layouts
@@ -127,6 +129,29 @@ eco-pins:
 	cmp <($(call PINS_OF,$(call FINAL_DEF,b0))) <($(call PINS_OF,$(call ECO_DEF,b1)))
 	! cmp -s <($(call PINS_OF,$(call FINAL_DEF,b0))) <($(call PINS_OF,$(call ECO_DEF,a1)))
 	tclsh scripts/compare_pins.tcl $(call ECO_DEF,a1) $(call ECO_DEF,b1)
+
+# ------------------------------------------------------------------------------
+# Fast grade, release 1.1's RTL laid out for 166.7 MHz
+# ------------------------------------------------------------------------------
+
+# Both outlines from the patched RTL to GDS, each final netlist proved equal
+# to that RTL, the sign-off command on each, then the project's own checks:
+# every pin equal to release 1.0's layout of the same revision, the supply
+# feed points and spare groups, the floorplan rules, the scan flush with the
+# clip flags in the chains, the four-state run, the views, and the
+# full-field run at 6.0 ns
+.PHONY: signoff-fast
+signoff-fast:
+	$(MAKE) fast-layout FAST_REV=a0
+	$(MAKE) fast-layout FAST_REV=b0
+	$(MAKE) fast-equivalence FAST_REV=a0
+	$(MAKE) fast-equivalence FAST_REV=b0
+	signoff run signoff/sfsched_fast.toml -D rev=a0 --out build/signoff/sfsched_fast_a0 $(SIGNOFF_FLAGS)
+	signoff run signoff/sfsched_fast.toml -D rev=b0 --out build/signoff/sfsched_fast_b0 $(SIGNOFF_FLAGS)
+	$(MAKE) fast-pins
+	$(MAKE) fast-checks FAST_REV=a0
+	$(MAKE) fast-checks FAST_REV=b0
+	$(MAKE) fast-bench-long
 
 # ------------------------------------------------------------------------------
 # The kit's extra DRC rules

@@ -33,6 +33,10 @@ step flow make ci-flow
 step eco-sources make eco-src
 step eco-function signoff run signoff/sfsched_eco.toml --only lock,design,bench --out build/ci/eco_function
 
+# Fast grade: its design description, locked limits, design and bench at 6.0 ns
+step fast-sources make fast-src
+step fast-function signoff run signoff/sfsched_fast.toml --only lock,design,bench --out build/ci/fast_function
+
 [ -n "$failures" ] && echo "failed steps:$failures"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

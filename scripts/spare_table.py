@@ -2,11 +2,12 @@
 # spare_table.py : spare-group table of the integration notes
 # ==============================================================================
 
-"""python3 scripts/spare_table.py A0.def B0.def [--check DOC]
+"""python3 scripts/spare_table.py A0.def B0.def [--check DOC [MARKER]]
 
 Prints the table of spare-cell groups in reStructuredText, with the centre of
 each group's cells in both revisions. With --check, the table between the
-'.. spare table begin' and '.. spare table end' comments of DOC must equal it.
+'.. MARKER begin' and '.. MARKER end' comments of DOC must equal it. MARKER
+is 'spare table' unless given.
 """
 
 import re
@@ -66,16 +67,17 @@ def table(first, second):
 
 
 def main():
-    if len(sys.argv) not in (3, 5) or (len(sys.argv) == 5 and sys.argv[3] != "--check"):
+    if len(sys.argv) not in (3, 5, 6) or (len(sys.argv) >= 5 and sys.argv[3] != "--check"):
         sys.exit(__doc__)
+    marker = re.escape(sys.argv[5] if len(sys.argv) == 6 else "spare table")
     text = table(read_groups(sys.argv[1]), read_groups(sys.argv[2]))
     if len(sys.argv) == 3:
         sys.stdout.write(text)
         return
     document = open(sys.argv[4]).read()
-    match = re.search(r"\.\. spare table begin\n\n(.*?)\n\.\. spare table end", document, re.S)
+    match = re.search(rf"\.\. {marker} begin\n\n(.*?)\n\.\. {marker} end", document, re.S)
     if not match:
-        sys.exit(f"spare_table: {sys.argv[4]} has no spare table markers")
+        sys.exit(f"spare_table: {sys.argv[4]} has no markers for the {sys.argv[5] if len(sys.argv) == 6 else 'spare table'}")
     if match.group(1) != text:
         sys.exit(f"spare_table: the table in {sys.argv[4]} differs from the layouts")
     print("spare_table: the table matches the layouts")
