@@ -202,3 +202,160 @@ listed below.
    E8    The baseline slack figures named no run.  minor     The figures name their runs.              eco-1
    ====  ========================================  ========  ========================================  ==========================
 
+6. Fast grade review
+====================
+
+The plan of the fast grade (SFSCHED design specification, section 14) was
+reviewed against the grade's targets. The review read the locked limits and
+the sign-off configuration of the grade, the constraints of
+``constraints/fast`` with the shared files that they source, the clock step
+of ``flow/fast``, the release layouts re-timed at 6.0 ns, the grade's first
+a0 and b0 layouts (``macro_clocks.rpt``, the final timing reports and the
+DEFs) and the timing of the grade's a0 sign-off. No layout, synthesis or
+sign-off step was run for the review. The cases worked through were the read
+path at the slow, typical and fast corners, the cost of the SRAM clock
+advance at the SRAM inputs and at the capture registers in the functional,
+shift and capture modes, the clock nets that the advance leaves, every value
+that the constraints derive from the period, the outline, pins, spare
+groups, scan chains and power grid against release 1.0, the cycle bounds
+with a stage added, and the figures of section 14 against the reports that
+they come from. The findings are listed below.
+
+.. table:: Findings of the fast grade review
+
+   ====  ========================================  ========  ========================================  ==========================
+   No.   Failing case                              Severity  Fix in the design                         Covered by
+   ====  ========================================  ========  ========================================  ==========================
+   F1    The grade's RTL keeps release 1.1's       medium    A patch of the grade alone drops the      none (listed)
+         ``clipped = |bank_clipped &&                        ``test_mode`` term and its comment, and
+         !test_mode``, which was made for                    release 1.1's sources stay as they are.
+         unscanned flags. In the grade the flags             The grade's own patterns then cover the
+         are scanned, but with ``test_mode`` at 1            flag path.
+         their OR never reaches bit 25, so scan
+         cannot test the OR gates or the end
+         word's leg of bit 25, and the comment
+         beside the line is wrong.
+   F2    The advance moves each ``A_CLK`` onto a   medium    Each step also bounds the ``A_CLK`` slew  fast-3 macro_clocks.rpt,
+         tree net of level 9 to 13 with 1 to 6               (100 ps at the slow corner, the basis of  clocks check of sign-off
+         other loads, driven from 66 to 489 um               the macro's clock to output) and the
+         away. In release 1.0 each macro had its             driver's distance, or the advance ends
+         own leaf buffer with 9 to 14 um of wire.            in a leaf buffer (sg13g2_buf_8) beside
+         Only fanout is checked. In a0 the bank 3            the pin, driven from the chosen branch.
+         charge RAM hangs on an sg13g2_buf_1, and            ``macro_clocks.rpt`` records both.
+         its ``A_CLK`` slew is 186 ps at the slow
+         corner and 117.5 ps at the typical one,
+         against sign-off's limit of 150 ps and
+         55 ps or less at every register.
+   F3    Capture registers do not stay at the      medium    The capture registers are placed beside   setup slack of
+         macro pins. In the grade bit 13 of a0's             their ``A_DOUT`` pins and fixed before    sfsched-fast-a0 and -b0
+         bank 1 charge word sits 380 um from its             global placement, and a placement check   (listed)
+         ``A_DOUT`` pin. In b0 bits 12 to 14 of              holds them within 150 um (section 10.1).
+         bank 1's and bits 12 and 13 of bank 3's             Their paths into stage 4, the grade's
+         charge word sit 631 to 661 um away, and             worst at sign-off (+0.087 ns in a0), are
+         bit 1 of bank 2's thermal word 372 um.              then budgeted with the read path.
+         These four macros took all four steps,
+         and the three in b0 ended at +0.052,
+         +0.239 and +0.068 ns, short of 0.25 ns,
+         before repair and routing gained 0.22 to
+         0.30 ns. The four buffered paths of
+         section 14.2 are such registers too (up
+         to 764 um in b0).
+   F4    The advance stops after four steps        minor     The script reports every macro left       fast-3 macro_clocks.rpt
+         without a message while the read slack              short of its margin, and the flow stops
+         is still under the margin, and the flow             unless ``MACRO_READ_MARGIN`` is lowered
+         goes on to repair.                                  on purpose.
+   F5    Section 14.2 explains the late macro      minor     The text is corrected. The advance is     none needed
+         clocks by the tree balancing both kinds             judged by the timed slack, as the script
+         of sink. Without derates the re-timed               already does, and not by the arrival
+         b0's bank 0 thermal RAM is clocked 0.07             difference.
+         ns before its capture register (1.752 /
+         1.05 against 1.653 / 0.95). The lateness
+         is the 5% derate on the unshared clock
+         path, and a step up the tree shortens
+         the shared path and gives back part of
+         the reconvergence credit (0.02 to 0.15
+         ns in these paths).
+   F6    Section 14 keeps release 1.0's scan       minor     The plan states that the grade keeps the  scan flush and chain list
+         chains, but the grade's chains are                  eight chains, their ports and the domain  check of the grade
+         stitched anew. With the four flags they             split, and has its own chain list and     (fast-checks)
+         hold 1,267 flops in chains 0 to 4 and               patterns.
+         1,265 in chain 5, against 1,266 in each
+         in release 1.0, so release 1.0's chain
+         description and patterns do not apply.
+   F7    The interface specification gives         minor     A table of speed grades in section 2      interface specification,
+         ``core_clk`` as 144 MHz (6.944 ns) only,            gives 6.944 ns and 6.0 ns and states      section 2
+         and the grade's design description names            that the cycle bounds and reset lengths
+         it as its specification.                            count cycles of either.
+   F8    The grade's a0 sign-off reads its worst   minor     The grade repairs setup with a margin of  setup slack of
+         setup path (``u_bank2.thermal_word[1]``             0.1 ns (``SETUP_SLACK_MARGIN``), and the  sfsched-fast-a0 and -b0
+         to ``u_lane2.decay_step[1]``) at +0.087             plan states the allowance for every
+         ns, 0.10 ns worse than the flow's +0.190            class of path.
+         ns. The plan allows 0.06 ns for the read
+         paths only, the flow repairs setup with
+         no margin, and b0 has not been signed
+         off.
+   ====  ========================================  ========  ========================================  ==========================
+
+The second layout of the grade (fast-3) took up F2, F4 and F8. The clock
+step now gives the driver of a macro clock pin whose slew passes 100 ps at
+the slow corner the strength of an sg13g2_buf_8, and writes the slew, the
+wire length and any macro left short of its margin to ``macro_clocks.rpt``.
+The flow continues after such a report, because repair and routing gained
+0.22 to 0.30 ns on those paths in fast-2, and sign-off's slack is the
+judge. Setup is repaired to a margin of 0.1 ns. The texts of F5, F6 and F7
+were corrected. F1 is not taken up, because the grade keeps release 1.1's
+RTL unless a timing report gives a reason to change it, so the OR of the
+flags and bit 25 of the end word are covered by the bench's clip cases and
+sign-off's gate-level runs but by no scan pattern, as in release 1.1. F3 is
+not taken up either. The capture registers of four macros are pulled up to
+661 um from their pins by their loads, and the clock advance and repair
+cover those paths (section 14.2), so they stay listed with sign-off's slack
+as their cover.
+
+The figures of sections 14.1 and 14.2 follow from the re-timing reports,
+including +0.085 and +0.205 ns after a 0.3 ns advance and +0.45 ns with the
+typical figures. Every value of the grade's constraints that depends on the
+period follows 6.0 ns. The scan ports take 1.2 ns in the functional mode, as
+sign-off states, and so do ``scan_en`` and the resets in the flow's
+constraints, while the crossing and reset bounds are 6.0 ns and the shift
+and capture modes are release 1.0's at 40 ns. In the grade's layouts the die
+and all 129 pins equal release 1.0's in both revisions. After the advance
+the SRAM inputs keep 3.12 ns or more of setup and the capture registers 1.50
+ns or more of hold at the fast corner in the routed layouts, and the
+layouts' delay cells fall from 488 and 473 in release 1.0 to 246 and 233.
+The a0 sign-off timing has no failing path in any mode or corner, the scan
+paths into the capture registers keep 0.118 ns or more of hold at the fast
+corner in shift, and the workload run at 6.0 ns gives 287 and 279 cycles.
+The power and static-drop estimates scale with the frequency as stated, and
+294,166 cycles take 1.765 ms at 6.0 ns.
+
+Not checked were the sign-off of b0, which had not been run, the SRAM's
+minimum cycle time, which its Liberty view does not give and whose datasheet
+was not read, coupling on the longer macro clock branches, the DRC, antenna,
+IR drop and power of the grade's layouts, the gate-level and four-state
+runs, the spare groups beyond their count, and the +19.70 and +19.67 ns
+scan-mode slack of release 1.0, for which no record was found.
+
+The cases named for this review and what covers them are listed below.
+
+.. table:: Named cases
+
+   +----------------------------------------------------+----------------------------------------------------+
+   | Case                                               | Covered by                                         |
+   +====================================================+====================================================+
+   | The read-path budget taken from typical figures (a | Re-timing of release 1.0's b0 at 6.0 ns (sections  |
+   | 0.1 ns setup and no output buffer) leaves bank 3's | 14.1 and 14.2) and setup at the slow corner in     |
+   | read path in b0 short after a 0.3 ns advance.      | sfsched-fast-b0                                    |
+   +----------------------------------------------------+----------------------------------------------------+
+   | A grade built from release 1.0 sends 0 in the      | Release 1.1's bench run with ``+period_ns=6`` on   |
+   | ``clipped`` bit where release 1.1 sends 1.         | the grade, the gate-level runs of sign-off, and    |
+   |                                                    | the grade's scan flush with its chain list check   |
+   |                                                    | (fast-checks)                                      |
+   +----------------------------------------------------+----------------------------------------------------+
+   | The scan ports in the functional mode keep the     | Sign-off's SDC check of sfsched-fast-a0 and -b0    |
+   | base grade's 1.389 ns where the SDC gives 1.2 ns.  | against ``signoff/sfsched_fast.toml`` (1.2 ns)     |
+   +----------------------------------------------------+----------------------------------------------------+
+   | A stage added in a lane spends 2 cycles a pick,    | The bench's pick_interval and first_pick goals of  |
+   | not 1.                                             | 300 cycles in the workload run, and the full-field |
+   |                                                    | run at 6.0 ns (fast-bench-long)                    |
+   +----------------------------------------------------+----------------------------------------------------+

@@ -44,7 +44,7 @@ All ports are listed below. Data ports are registered at the block edge.
    ``ring_shift``  in    1     ring_clk  shift the ring by one byte
    ``ring_commit`` in    1     ring_clk  hand the frame to the core
    ``ring_busy``   out   1     ring_clk  shift and commit are ignored while high
-   ``core_clk``    in    1               core clock, 144 MHz (6.944 ns)
+   ``core_clk``    in    1               core clock, 144 MHz or 166.7 MHz (below)
    ``ring_clk``    in    1               ring clock, 25 MHz (40 ns), asynchronous
    ``core_rst_n``  in    1     async     core reset, active low
    ``ring_rst_n``  in    1     async     ring reset, active low
@@ -72,6 +72,21 @@ block, counted from the clock at the registers.
    ring_in, ring_shift, ring_commit,
    ring_out, ring_busy                     18 ns    18 ns
    ======================================= ======== ==========
+
+The block is delivered in two speed grades, listed below. They differ only
+in the period of ``core_clk`` in operation. Scan shift and capture run at
+25 MHz on ``core_clk`` in both, the port budgets above hold for both, and
+the cycle bounds and reset lengths of this specification count cycles of
+the grade's ``core_clk``.
+
+.. table:: Speed grades
+
+   ==========  ===================  ==========================================
+   Grade       core_clk             Function
+   ==========  ===================  ==========================================
+   Base        144 MHz (6.944 ns)   releases 1.0 and 1.1
+   Fast        166.7 MHz (6.0 ns)   release 1.2, that of release 1.1
+   ==========  ===================  ==========================================
 
 3. Words
 ========

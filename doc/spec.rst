@@ -900,8 +900,10 @@ nanoseconds, both 300-cycle bounds, 2% of static drop on each rail, signals
 on Metal1 to Metal5 and the pin sides. The grade carries release 1.1's
 function, so its RTL is release 1.0's with the patch of section 13, and the
 clip flags are ordinary scanned registers. It is laid out as a whole in
-both outlines, with the outline, pins, macro positions, spare groups, scan
-chains and power grid of release 1.0. The grade is called fast a0 and
+both outlines, with the outline, pins, macro positions, spare groups and
+power grid of release 1.0, and eight scan chains stitched by location as in
+release 1.0. The chains' contents follow the grade's own placement, so the
+grade has its own chain list and patterns. The grade is called fast a0 and
 fast b0 below.
 
 14.1 Release 1.0 and 1.1 at 6.0 ns
@@ -997,8 +999,11 @@ The budget of the worst path, b0's bank 0 thermal RAM, is given below.
    =================================================  ========
 
 Three points follow from these paths. The macros' clocks arrive 0.05 to
-0.19 ns after their capture registers', because the tree balances both as
-ordinary sinks. Clock to output is 5.43 to 5.47 ns, leaving 0.53 to 0.57 ns
+0.19 ns after their capture registers' with the 5% late derate on the
+launch clock and the early derate on the capture clock, although the tree
+balances both as ordinary sinks and without derates the macro is clocked
+up to 0.07 ns earlier. Only the shared top of the tree is credited back
+(0.02 to 0.15 ns on these paths). Clock to output is 5.43 to 5.47 ns, leaving 0.53 to 0.57 ns
 for everything else. The scan flop's setup is 0.31 to 0.33 ns, not the
 0.1 ns of a typical figure, and in 4 of 16 paths a buffer of 0.12 to 0.16 ns
 sits between ``A_DOUT`` and the register. A budget with a 0.1 ns setup and no
