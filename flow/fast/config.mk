@@ -20,3 +20,12 @@ export SFSCHED_SDC = $(PROJECT_ROOT)/constraints/fast/flow.sdc
 # the first fast a0 0.10 ns worse than the flow did.
 export POST_CTS_TCL       = $(PROJECT_ROOT)/flow/fast/cts_repair.tcl
 export SETUP_SLACK_MARGIN = 0.1
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# The repairs behind the tree and after global routing estimate wires with
+# sign-off's corner capacitance (corner_rc.tcl), because fast-3's b0 read a
+# weak driver's path 0.47 ns better in the flow than at sign-off
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/fast/global_route.tcl

@@ -11,6 +11,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source [file join $flow_dir clock_checks.tcl]
 source [file join [file dirname [file normalize [info script]]] macro_clocks.tcl]
+source [file join [file dirname [file normalize [info script]]] corner_rc.tcl]
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
