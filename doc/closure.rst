@@ -451,3 +451,55 @@ in eco-1.
 No cell was added, removed, moved or resized, and sign-off's frozen check
 holds the base layers, the placement, the clock tree, the ports, the pins
 and the outline to those of release 1.0.
+
+15. Fast grade
+==============
+
+The fast grade runs release 1.1's RTL at 6.0 ns (SFSCHED design
+specification, section 14). Its closure took four layouts, after the routed
+releases had been timed at 6.0 ns (retime-1). The first layout, fast-1, was
+run before the plan was written, and the plan's figures come from retime-1
+alone.
+
+- Timed at 6.0 ns, the routed releases failed on SRAM reads by up to
+  0.215 ns and on every other class by less than 0.1 ns. Synthesis and
+  repair for 6.0 ns closed all but the SRAM reads in fast-1, which failed
+  by 0.106 ns at global route, because the tree clocked each macro as late
+  as its capture registers and clock to output takes 5.43 to 5.47 ns.
+- fast-2 moved each SRAM clock pin up its own branch of the tree until its
+  read path had 0.25 ns with placement wires, an advance of 0.36 to
+  0.68 ns. Both layouts met in the flow, and a0 passed every sign-off check
+  but the record, with +0.087 ns of setup slack, 0.10 ns less than the
+  flow's figure.
+- The review of the plan found a weak, distant driver on one advanced clock
+  pin (186 ps slew at the slow corner), advances left short without a
+  message, and no setup margin in the repair. fast-3 gives such a driver
+  the strength of an sg13g2_buf_8, reports each pin's slew, wire and
+  shortfall, and repairs setup to 0.1 ns. Its b0 passed sign-off with only
+  +0.043 ns, on a path that the flow read 0.47 ns better.
+- That path ran through weak drivers on long nets, and the gap was the
+  wire capacitance. Sign-off's slow corner takes the nominal extraction
+  times 1.12 and its fast corner times 0.88, where the flow used the nominal
+  values at both. fast-4 repairs with each corner's scale, and the flow and
+  sign-off's slack check then agreed within 0.02 ns.
+
+The worst setup slack of each step is listed below.
+
+.. table:: Closure of the fast grade, worst setup slack at the slow corner
+
+   ========  ======================================  ==============  ==============
+   Run       Change                                  a0, ns          b0, ns
+   ========  ======================================  ==============  ==============
+   retime-1  release 1.0 layouts at 6.0 ns           -0.052          -0.215
+   fast-1    synthesized and placed for 6.0 ns       -0.106 (GRT)    (not run)
+   fast-2    SRAM clocks advanced                    +0.087 (SO)     +0.270 (flow)
+   fast-3    strong clock drivers, 0.1 ns margin     +0.263 (flow)   +0.043 (SO)
+   fast-4    sign-off's corner capacitance           +0.284 (SO)     +0.298 (SO)
+   ========  ======================================  ==============  ==============
+
+In the table GRT marks the flow's figure after global routing, flow its
+figure on the routed layout, and SO sign-off's. No RTL change and no timing
+exception was needed, and the outline, pins, macro positions, spare groups
+and power grid are those of release 1.0. The scan chains are stitched anew
+and hold the four clip flags. The grade's sign-off from a clean checkout is
+signoff-7.

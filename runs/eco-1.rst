@@ -99,7 +99,9 @@ first plan.
 A rebuild of the stage started with a different thread count rewrote a1
 while a sign-off run was reading it, and that run was stopped and made
 again. The stage's content stamp holds the thread count on purpose, since
-the router repeats exactly only at a fixed count.
+the router repeats exactly only at a fixed count. The count is now fixed in
+one place (``PROJECT_THREADS`` in the flow's make include), and make stops
+when another value is given, so no call can start such a rebuild unasked.
 
 3. Timing
 =========

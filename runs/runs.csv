@@ -55,3 +55,14 @@ eco-1-b1,17b96c6,metal-only change signed off,0.704,0.000,0.075,,0,878226
 release-3-a1,17b96c6,release bars,0.619,0.000,0.068,,0,880069
 release-3-b1,17b96c6,release bars,0.704,0.000,0.075,,0,878226
 signoff-6,29f4a0c,clean-checkout make signoff a0 b0 a1 b1,0.619,0.000,0.068,,0,
+retime-1-a0,e00d7f6,release 1.0 layout timed at 6.0 ns,-0.052,-0.813,0.090,,,
+retime-1-b0,e00d7f6,release 1.0 layout timed at 6.0 ns,-0.215,-1.924,0.089,,,
+retime-1-a1,e00d7f6,release 1.1 layout timed at 6.0 ns,-0.277,-6.549,0.090,,,
+retime-1-b1,e00d7f6,release 1.1 layout timed at 6.0 ns,-0.210,-1.918,0.089,,,
+fast-1-a0,working tree before 4cf6ced,fast grade global route without clock advance,-0.106,-1.025,0.046,,,
+fast-2-a0,4cf6ced,fast grade signed off without record,0.087,0.000,0.067,,0,882071
+fast-2-b0,4cf6ced,fast grade routed,0.270,0.000,0.090,,,
+fast-3-a0,003a80c,fast grade routed,0.263,0.000,0.085,,,
+fast-3-b0,003a80c,fast grade signed off,0.043,0.000,0.082,,0,882227
+fast-4-a0,4bbeb0c,fast grade sign-off slack check,0.284,0.000,0.060,,,
+fast-4-b0,4bbeb0c,fast grade sign-off slack check,0.298,0.000,0.072,,,
