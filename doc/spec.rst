@@ -1037,6 +1037,11 @@ eight loads is not taken. At most four steps are taken. The macros are
 found as the instances of the SRAM master and their capture registers as
 the endpoints of their read paths, so the script holds no instance name.
 
+A pin whose slew passes 100 ps at the slow corner after its steps gets a
+driver of sg13g2_buf_8 strength, because a step can leave the pin on a weak
+tree buffer up to 500 um away. A macro still short of its margin after four
+steps is reported and left to repair.
+
 The margin of 0.25 ns covers the 0.06 ns by which sign-off reads the read
 paths worse than the flow, and the change from placement to routed wires,
 which was 0.07 ns in the better direction on release 1.0's read paths.
@@ -1074,7 +1079,12 @@ from 0.10% and 0.08% to about 0.12% and 0.09%, far below 2%.
 The grade is synthesized from release 1.1's patched sources with
 ``constraints/fast/flow.sdc`` and runs the flow of release 1.0 in its own
 build folder, with the grade's constraints and the clock step of
-section 14.3. The constraints of release 1.0 and 1.1 are not changed, so
+section 14.3. Its settings (``flow/fast/config.mk``) repair setup to a
+margin of 0.1 ns, and the repairs behind the tree and after global routing
+estimate wire capacitance as sign-off extracts it at each corner, 1.12 times
+the nominal value at the slow corner and 0.88 times at the fast one. With
+the nominal value at both, a weak driver's path on a long net read 0.47 ns
+better in the flow than at sign-off (fast-3). The constraints of release 1.0 and 1.1 are not changed, so
 their builds are not redone. The grade is signed off with
 ``signoff/sfsched_fast.toml`` (name ``sfsched-fast-$rev``, rev a0 and b0),
 which includes the grade's locked limits and restates the scan port budget
