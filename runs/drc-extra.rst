@@ -73,7 +73,38 @@ extra5   0           291 s        269 s
 
 The SRAMs are black boxes to the decks and were not checked inside.
 
-3. Not checked
+3. Release 1.1 layouts (drc-extra-3)
+====================================
+
+``make drc-extra REV=a1`` and ``REV=b1`` ran side by side on the release 1.1
+layouts of eco-1 (in the working tree, from 05:31), with release 1.1's own
+configuration and base (``signoff/sfsched_eco.toml``), while the fast
+grade's layouts and sign-off runs, and signoff-7, shared the machine. Every
+deck ended without a marker, and the check passed on both layouts::
+
+  PASS  drc          3 of 3 items passed, 15278 s      (a1)
+  PASS  drc          3 of 3 items passed, 11709 s      (b1)
+  Rule LU.c: 0 error(s)
+  Rule LU.c1: 0 error(s)
+  Number of DRC errors for maximum rule set: 0
+
+The decks ended at about the times below, counted from the start. They
+are read from the dates of the decks' reports, because the run was shared.
+
+=======  ==========  ===========  ===========
+Deck     Markers     a1           b1
+=======  ==========  ===========  ===========
+extra0   0           10,500 s     9,100 s
+extra1   0           1,600 s      1,400 s
+extra2   0           1,900 s      1,800 s
+extra3   0           3,100 s      2,700 s
+extra4   0           15,300 s     11,700 s
+extra5   0           2,600 s      2,400 s
+=======  ==========  ===========  ===========
+
+The fast grade's layouts were not run with the extra rules.
+
+4. Not checked
 ==============
 
 The density rules were not run, because the layout has no fill.

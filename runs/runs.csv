@@ -66,3 +66,9 @@ fast-3-a0,003a80c,fast grade routed,0.263,0.000,0.085,,,
 fast-3-b0,003a80c,fast grade signed off,0.043,0.000,0.082,,0,882227
 fast-4-a0,4bbeb0c,fast grade sign-off slack check,0.284,0.000,0.060,,,
 fast-4-b0,4bbeb0c,fast grade sign-off slack check,0.298,0.000,0.072,,,
+signoff-7-fast-a0,bd15837,clean-checkout make signoff a0 b0 a1 b1 fast a0 fast b0,0.284,0.000,0.060,,0,892817
+signoff-7-fast-b0,bd15837,clean-checkout make signoff a0 b0 a1 b1 fast a0 fast b0,0.298,0.000,0.072,,0,899405
+drc-extra-3-a1,17b96c6,extra DRC rules on release 1.1,,,,,0,
+drc-extra-3-b1,17b96c6,extra DRC rules on release 1.1,,,,,0,
+release-4-fast-a0,bd15837,release bars,0.284,0.000,0.060,,0,892817
+release-4-fast-b0,bd15837,release bars,0.298,0.000,0.072,,0,899405

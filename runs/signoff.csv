@@ -59,3 +59,33 @@ sfsched-b1,setup_slack_ns,0.70406
 sfsched-b1,synth_cells,34144
 sfsched-b1,timed_endpoints,68773
 sfsched-b1,wire_length_um,2.24554e+06
+sfsched-fast-a0,bench_first_pick,279
+sfsched-fast-a0,bench_pick_interval,287
+sfsched-fast-a0,cell_area_um2,892817
+sfsched-fast-a0,core_area_um2,2.56098e+06
+sfsched-fast-a0,die_area_um2,2.7069e+06
+sfsched-fast-a0,excepted_endpoints,2912
+sfsched-fast-a0,exceptions,12
+sfsched-fast-a0,hold_slack_ns,0.059575
+sfsched-fast-a0,max_delays_ns,6
+sfsched-fast-a0,period_ns,6
+sfsched-fast-a0,power_mw,75.2679
+sfsched-fast-a0,setup_slack_ns,0.284309
+sfsched-fast-a0,synth_cells,34146
+sfsched-fast-a0,timed_endpoints,68785
+sfsched-fast-a0,wire_length_um,2.32044e+06
+sfsched-fast-b0,bench_first_pick,279
+sfsched-fast-b0,bench_pick_interval,287
+sfsched-fast-b0,cell_area_um2,899405
+sfsched-fast-b0,core_area_um2,2.32458e+06
+sfsched-fast-b0,die_area_um2,2.46593e+06
+sfsched-fast-b0,excepted_endpoints,2912
+sfsched-fast-b0,exceptions,12
+sfsched-fast-b0,hold_slack_ns,0.071683
+sfsched-fast-b0,max_delays_ns,6
+sfsched-fast-b0,period_ns,6
+sfsched-fast-b0,power_mw,75.4579
+sfsched-fast-b0,setup_slack_ns,0.297917
+sfsched-fast-b0,synth_cells,34146
+sfsched-fast-b0,timed_endpoints,68785
+sfsched-fast-b0,wire_length_um,2.32222e+06

@@ -8,40 +8,52 @@ the lowest predicted peak temperature, sends it east to the deflection
 sequencer and heats its 5 x 5 neighbourhood. Four predictor lanes, one for
 each bank of two 256x32 SRAMs, evaluate the field in 256 cycles per pick. The
 block is built in IHP SG13G2 at 144 MHz in two outline revisions, a0 and b0,
-from one netlist.
+from one netlist, and as a 166.7 MHz fast grade in the same two outlines.
 
 ![Routed a0 layout](doc/layout_a0.png)
 
 The picture shows the routed a0 layout: the eight SRAMs in two rows with
 their pins facing the central band of logic, the TopMetal1 straps, and the
-west, east, north and south pins. `doc/layout_b0.png` shows b0.
+west, east, north and south pins. `doc/layout_b0.png` shows b0, and
+`doc/layout_fast_a0.png` and `doc/layout_fast_b0.png` the fast grade.
 
-## Status: release 1.1
+## Status: release 1.2, the fast grade
+
+Release 1.2 is a fast grade of release 1.1: the same function, the
+`clipped` bit of the end word included, with `core_clk` at 6.0 ns
+(166.7 MHz) in the functional mode. It is release 1.1's RTL unchanged,
+synthesized and laid out as a whole, and its layouts, fast a0 and fast b0,
+keep the outline and every pin of release 1.0's a0 and b0, so that a chip
+can swap them. The SRAM clocks are advanced along their own tree branches
+by what each read path needs (SFSCHED design specification, section 14),
+and the repairs use sign-off's corner wire capacitance (`runs/fast-4.rst`).
+
+From a clean checkout of `bd15837` with an empty `build/`,
+`make signoff SIGNOFF_FLAGS=--record` (run signoff-7, `runs/signoff-7.rst`)
+built release 1.0, then release 1.1, then the fast grade, gave SIGNOFF PASS
+on a0, b0, a1, b1, fast a0 and fast b0, passed every own check and ended
+with exit status 0 in 141 minutes. The `runs/signoff.csv` that it wrote
+holds every earlier row unchanged and adds the grade's. `signoff run
+--release` on the grade's layouts of that run (release-4) then gave
+SIGNOFF PASS on fast a0 and on fast b0, 29 checks passed each, with the
+record check at 17 of 17 (`runs/release-4.rst`). Every figure of this
+README comes from `bd15837` or the earlier commits named, and the commits
+after it change only records and documents. What is open is listed at the
+end of the fast grade's table.
 
 Release 1.1 adds the `clipped` bit to the end word (SFSCHED interface
 specification, section 3.2) as a change in the metal layers alone, made on
 the spare cells of the routed release 1.0 layouts: a1 from a0 and b1 from
-b0. No cell is added, removed, moved or resized, and the base layers are
-those of release 1.0. In the run eco-1 (`runs/eco-1.rst`), made in the
-working tree at commit `17b96c6`, sign-off gave SIGNOFF PASS on a1 and
-on b1, 30 checks passed each, with the frozen check holding the base
-layers, placement, clock tree, ports, pins and outline to release 1.0, and
-the project's own checks passed on both. `signoff run --release` (run
-release-3) then gave SIGNOFF PASS on a1 and on b1, 31 checks passed each,
-with the record check at 17 of 17. Then, from a clean checkout of `29f4a0c`
-with an empty `build/`, `make signoff SIGNOFF_FLAGS=--record` (run
-signoff-6) built release 1.0 from the RTL and release 1.1 from it, gave
-SIGNOFF PASS on a0, b0, a1 and b1, passed every own check and ended with
-exit status 0 in 91 minutes. It wrote the same `runs/signoff.csv` as the
-runs above.
+b0. eco-1 and release-3 at `17b96c6` signed it off (`runs/eco-1.rst`), and
+signoff-6 and signoff-7 reproduced it from clean checkouts.
 
 Release 1.0 is commit `63df99d` and stays buildable: `make signoff` builds
-and signs off release 1.0 first and then release 1.1. From a clean checkout
+and signs off release 1.0 first, then release 1.1, then the fast grade. From a clean checkout
 of `63df99d` with an empty `build/`, `make signoff SIGNOFF_FLAGS=--record`
 (signoff-5) and `signoff run --release` (release-2) gave SIGNOFF PASS on a0
 and b0, 30 checks passed each (`runs/release-2.rst`). A later clean
 checkout of `a038e1f` gave the same figures from `make signoff` in 57
-minutes. What is open is listed at the end of the next section.
+minutes.
 
 ## Targets and results
 
@@ -59,7 +71,7 @@ named. The runs are recorded in `runs/`.
 | Clock skew, clock-pin slew | slew 150 ps | 0.136 ns, 58 ps | 0.122 ns, 62 ps | release-2 | 0.136 ns, 58 ps | 0.122 ns, 62 ps | eco-1 |
 | Static IR drop, fed at the chip's strap crossings | 2% per rail | 0.10% | 0.08% | release-2 | 0.10% | 0.08% | eco-1 |
 | DRC (main rules), LVS, router violations, antennas | none | 0, clean, 0, 0 | 0, clean, 0, 0 | release-2 | 0, clean, 0, 0 | 0, clean, 0, 0 | eco-1 |
-| DRC, the kit's extra rules | none | 0 | 0 | drc-extra-2 | not run | not run | eco-1 |
+| DRC, the kit's extra rules | none | 0 | 0 | drc-extra-2 | 0 | 0 | drc-extra-3 |
 | Antenna diode at each read input pin | one a pin | 61 of 61 | 61 of 61 | signoff-5, floorplan check | 61 of 61 | 61 of 61 | floorplan check |
 | Spare cells | about 1% of the logic cells | 26 groups, 416 cells, every register within 297 um | 26 groups, within 273 um | signoff-5, floorplan check | 23 used in 6 groups, 393 left | the same 23 used | eco-1, floorplan check |
 | Utilization (cells and macros over the core, spares left out) | 50% a0, 55% b0 | 49.6% | 54.5% | signoff-5, floorplan check | 49.6% | 54.5% | floorplan check |
@@ -90,7 +102,7 @@ The sign-off runs leave out the kit's extra DRC rules, as a release run does
 above 10,000 cells (`signoff/sfsched.toml`, section Decks), because they
 take about two hours a revision. `make drc-extra REV=a0` runs them alone.
 On the release 1.0 layouts they found no marker (drc-extra-2,
-`runs/drc-extra.rst`). The density rules were not run,
+`runs/drc-extra.rst`), nor on a1 and b1 (drc-extra-3). The density rules were not run,
 because the layout has no metal fill. The IR drop assumes chip straps on
 TopMetal2 every 200 um per net (`scripts/power_sources.py`).
 
@@ -106,6 +118,44 @@ copy in `build/eco/src`, and its layout is the scripted stage
 change costs a1 0.16 ns of setup slack, most of it at the tap on bank 3's
 shot carry, and leaves b1's slightly better (`runs/eco-1.rst`).
 
+## Fast grade targets and results
+
+The fast grade's targets are the specification's with `core_clk` at
+6.0 ns (`signoff/sfsched_fast.limits.toml`). Every figure below comes from
+signoff-7 at `bd15837` unless another run is named.
+
+| Item | Target | fast a0 | fast b0 | Run |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | signoff-7 |
+| Sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | release-4 |
+| Setup slack, every mode, slow corner, 5% OCV | 0 or more at 6.0 ns | +0.284 ns | +0.298 ns | signoff-7 |
+| Hold slack, every mode and corner | 0 or more | +0.060 ns | +0.072 ns | signoff-7 |
+| Clock skew, clock-pin slew | slew 150 ps | 0.148 ns, 54 ps | 0.145 ns, 54 ps | signoff-7 |
+| SRAM clock advance, from the capture registers | read paths met | 0.39 to 0.77 ns | 0.39 to 0.56 ns | fast-4, `macro_clocks.rpt` |
+| Static IR drop | 2% per rail | 0.12% | 0.09% | signoff-7 |
+| DRC (main rules), LVS, router violations, antennas | none | 0, clean, 0, 0 | 0, clean, 0, 0 | signoff-7 |
+| DRC, the kit's extra rules | none | not run | not run | left out above 10,000 cells |
+| Signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | as specified | pass | pass | routing check, floorplan check |
+| Outline and pins | release 1.0's of the same revision | every pin as in a0 | every pin as in b0 | fast-pins, views check |
+| West, east and south pins | equal in fast a0 and fast b0 | 125 pins agree | | fast-pins |
+| Antenna diode at each read input pin | one a pin | 61 of 61 | 61 of 61 | floorplan check |
+| Spare cells | 26 groups | 416 cells, every register within 295 um | within 298 um | floorplan check |
+| Utilization (floorplan check, spares apart) | 50% a0, 55% b0 | 50.1% | 55.4% | floorplan check |
+| Placed cells | at most 62,000 | 42,842 | 43,602 | signoff-7 |
+| Power, workload run | | 75.3 mW | 75.5 mW | signoff-7 |
+| Pick interval within a field | at most 300 cycles | 287 | | bench at 6.0 ns |
+| Field end to first pick | at most 300 cycles | 279 | | bench at 6.0 ns |
+| Full 1,024-subfield field | | 294,166 cycles, 1.765 ms | | fast-bench-long |
+| Coverage, lines and branches | 90% | 98.6%, 97.7% | | signoff-7 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | | signoff-7 |
+| Scan | full scan, eight chains | 9,063 flops, clip flags included, 5 x 1,267 + 1,265 and 732 + 731, flushed | the same | fast-checks |
+| Equivalence of the final netlist with release 1.1's RTL | proved | proved | proved | fast-equivalence |
+| Hand-off views | usable by the chip | LEF, Liberty at three corners and SDC checked | the same | fast-checks |
+
+The grade was closed in four layouts (`doc/closure.rst`, section 15). The
+first, fast-1, ran before the plan was written, and its figures were not
+used by the plan.
+
 Open:
 - Mutants 98 and 99 survive the testbench and stayed undecided in a
   sequential equivalence check, an induction and a bounded search that
@@ -118,10 +168,20 @@ Open:
   1.1's draw has the same survivors under the numbers 13, 15, 31, 98, 99,
   105, 106 and 109.
 - The density rules were never run, because the block has no fill
-  (integration notes, section 8). The kit's extra DRC rules were not run on
-  a1 and b1.
-- The four clip flags and their 18 gates are not scanned, so no tester
-  pattern covers them (SFSCHED design specification, section 13.4).
+  (integration notes, section 8). The kit's extra DRC rules found no marker
+  on a1 and b1 (drc-extra-3, `runs/drc-extra.rst`). They were not run on
+  the fast grade.
+- The four clip flags and their 18 gates are not scanned in release 1.1,
+  so no tester pattern covers them (SFSCHED design specification, section
+  13.4). In the fast grade the flags are scanned, but `test_mode` still
+  holds their OR off bit 25 of the end word, so that leg is covered by the
+  bench and the gate-level runs and by no scan pattern (design review,
+  finding F1).
+- In the fast grade the capture registers of a few SRAMs lie up to 661 um
+  from their pins, pulled by their loads, and the clock advance and repair
+  cover those paths (design review, F3). One SRAM clock pin of fast a0 ends
+  505 um from its tree driver with a 0.195 ns edge at the slow corner with
+  placement wires; sign-off's clock checks pass (`runs/fast-4.rst`).
 - The hand-off SPEF at the slow and fast corners is sign-off's own corners,
   the nominal extraction with scaled capacitance. No corner-specific
   extraction was run, because the kit gives one set of rules (integration
@@ -135,11 +195,16 @@ from RTL through placement for a0 and b0 with its constraint checks, the
 equivalence check, the early sign-off run, the floorplan check and the pin
 comparison, the placed fault cases of the floorplan check, then the
 release 1.1 sources patched in `build/eco/src` with their lock, design and
-bench checks, and closes with a count of passed and failed steps.
+bench checks, then the fast grade's design description with its lock,
+design and bench checks at 6.0 ns, and closes with a count of passed and
+failed steps.
 
 | Target | What it does |
 |---|---|
-| `make signoff` | both revisions from RTL to GDS, the sign-off command on each, and the project's own checks, then release 1.1 |
+| `make signoff` | both revisions from RTL to GDS, the sign-off command on each, and the project's own checks, then release 1.1, then the fast grade |
+| `make signoff-fast` | the fast grade alone: fast a0 and fast b0 from release 1.1's RTL, equivalence, sign-off and the project's own checks |
+| `make fast-layout FAST_REV=a0` | one fast grade layout to GDS; `make fast-stage FAST_STAGE=place` runs any flow target on the grade |
+| `make fast-classes FAST_REV=a0 TIMING_STAGE=5_1_grt` | failing endpoints of a grade layout by class |
 | `make signoff-eco` | release 1.1 alone: a1 and b1 from the release 1.0 layouts, equivalence, sign-off and the project's own checks |
 | `make eco-layout ECO_REV=a1` | the metal-only stage of release 1.1 on the routed a0 (or b0 for `b1`) |
 | `make layout REV=a0` | one revision to GDS (`synth`, `floorplan`, `place`, `cts`, `route`, `gds` step by step) |
@@ -152,12 +217,15 @@ bench checks, and closes with a count of passed and failed steps.
 | `make views-check REV=a0` | the hand-off LEF, Liberty and SDC of a revision against its routed layout |
 | `make spare-table` | the integration notes' spare-group table against the final DEFs |
 | `make count-cells REV=a0` | placed cells of the final layout by kind |
-| `make drc-extra REV=a0` | the kit's extra DRC rules alone, about two hours |
+| `make drc-extra REV=a0` | the kit's extra DRC rules alone (a0, b0, a1 or b1), two to three hours |
 | `make mutant-proofs` | the equivalence and bounded proofs of the mutant survivors, about three hours |
 
 The tools that run each step, and their versions, are given in
 `tools/README.rst`. The sign-off command `signoff` (configured in
-`signoff/sfsched.toml`) is needed for the project's sign-off. `build/` holds
+`signoff/sfsched.toml`, `signoff/sfsched_eco.toml` and
+`signoff/sfsched_fast.toml`) is needed for the project's sign-off. The
+thread count of every layout step is fixed at 4 in the flow's make include,
+and make stops when another is given, so that every recorded run repeats. `build/` holds
 every result and is never committed.
 
 ## Contents
@@ -168,8 +236,8 @@ every result and is never committed.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/` | testbench, case files, scan shift and four-state checks |
 | `model/` | reference model and case generator |
-| `constraints/` | SDC by mode |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and stage settings |
+| `constraints/` | SDC by mode, and the fast grade's in `constraints/fast` |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and stage settings, and the fast grade's in `flow/fast` |
 | `signoff/` | sign-off configuration, locked limits and feed points |
 | `runs/` | table of runs and records of the runs that decided something |
 | `tools/` | tool-specific make includes, synthesis script and notes |
