@@ -66,4 +66,4 @@ full-field run::
 
 The chain-list test was seen to fail on release 1.0's a0 list, which holds
 no flag, and the grade's spare table was seen to fail against release
-1.0's table, whose centres differ by up to 10 um.
+1.0's table, whose centres differ by up to 11 um.
