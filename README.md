@@ -37,8 +37,10 @@ holds every earlier row unchanged and adds the grade's. `signoff run
 --release` on the grade's layouts of that run (release-4) then gave
 SIGNOFF PASS on fast a0 and on fast b0, 29 checks passed each, with the
 record check at 17 of 17 (`runs/release-4.rst`). Every figure of this
-README comes from `bd15837` or the earlier commits named, and the commits
-after it change only records and documents. What is open is listed at the
+README comes from `bd15837` or the earlier commits named. The commits
+after it change records and documents, and one tidies
+`flow/fast/corner_rc.tcl` (`c3c1acb`), after which both grade layouts were
+rebuilt to the same final DEFs as signoff-7. What is open is listed at the
 end of the fast grade's table.
 
 Release 1.1 adds the `clipped` bit to the end word (SFSCHED interface
