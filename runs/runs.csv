@@ -83,3 +83,11 @@ signoff-8-low-power-a0,ef1d08e,clean-checkout make signoff-low-power,0.898,0.000
 signoff-8-low-power-b0,ef1d08e,clean-checkout make signoff-low-power,0.908,0.000,0.064,,0,879278
 drc-extra-4-fast-a0,78bc44e,extra DRC rules on the fast grade,,,,,0,
 drc-extra-4-fast-b0,78bc44e,extra DRC rules on the fast grade,,,,,0,
+signoff-9-a0,169b4f1,clean-checkout make signoff,0.782,0.000,0.068,,0,880069
+signoff-9-b0,169b4f1,clean-checkout make signoff,0.699,0.000,0.075,,0,878226
+signoff-9-a1,169b4f1,clean-checkout make signoff,0.619,0.000,0.068,,0,880069
+signoff-9-b1,169b4f1,clean-checkout make signoff,0.704,0.000,0.075,,0,878226
+signoff-9-fast-a0,169b4f1,clean-checkout make signoff,0.284,0.000,0.060,,0,892817
+signoff-9-fast-b0,169b4f1,clean-checkout make signoff,0.298,0.000,0.072,,0,899405
+signoff-9-low-power-a0,169b4f1,clean-checkout make signoff,0.898,0.000,0.069,,0,885785
+signoff-9-low-power-b0,169b4f1,clean-checkout make signoff,0.908,0.000,0.064,,0,879278

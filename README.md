@@ -37,16 +37,13 @@ The first layouts (lp-1, `runs/lp-1.rst`) gave SIGNOFF PASS on a0 at
 own check. `signoff run --release` on both (release-5) then gave SIGNOFF PASS, 30
 checks passed each, with the record check at 17 of 17
 (`runs/release-5.rst`). The figures of release 1.3 below come from
-lp-1 unless another run is named. From a
-clean checkout of `ef1d08e` with an empty `build/` (signoff-8,
-`runs/signoff-8.rst`), `make signoff SIGNOFF_FLAGS=--record` signed off
-release 1.0's a0 and b0 with every own check and release 1.1's a1, and was
-stopped during b1's sign-off, because the whole run could not end within
-the working session. `make signoff-low-power SIGNOFF_FLAGS=--record` in the
-same checkout then rebuilt release 1.3's layouts byte for byte as lp-1's,
-gave SIGNOFF PASS on both with the recorded figures, and passed every own
-check, in 71 minutes. One `make signoff` through all four releases has not
-run to its end.
+lp-1 unless another run is named. One `make signoff SIGNOFF_FLAGS=--record`
+from a fresh clone of `169b4f1` with an empty `build/` (signoff-9,
+`runs/signoff-9.rst`) then built releases 1.0, 1.1, 1.2 and 1.3 from the
+RTL, gave SIGNOFF PASS on all eight layouts, passed every own check and
+exited 0 in 3 h 46 min. It rewrote `runs/signoff.csv` without a change,
+so every sign-off figure in the tables below came out again as recorded,
+and its eight final DEFs equal the working tree's byte for byte.
 
 ## Release 1.2, the fast grade
 
@@ -71,8 +68,10 @@ record check at 17 of 17 (`runs/release-4.rst`). Every figure of releases
 1.0 to 1.2 in this README comes from `bd15837` or the earlier commits named. The commits
 after it change records and documents, and one tidies
 `flow/fast/corner_rc.tcl` (`c3c1acb`), after which both grade layouts were
-rebuilt to the same final DEFs as signoff-7. What is open is listed at the
-end of the fast grade's table.
+rebuilt to the same final DEFs as signoff-7. signoff-9, one `make signoff`
+from a fresh clone of `169b4f1`, rebuilt releases 1.0 to 1.3 with the same
+final DEFs and sign-off figures. What is open is listed at the end of the
+fast grade's table.
 
 Release 1.1 adds the `clipped` bit to the end word (SFSCHED interface
 specification, section 3.2) as a change in the metal layers alone, made on
@@ -205,11 +204,6 @@ plan was reviewed before layout (design review, section 7), and its
 findings are answered there.
 
 Open:
-- `make signoff` through releases 1.0 to 1.3 from one clean checkout has
-  not run to its end. signoff-8 was stopped after a1's sign-off to fit the
-  working session, so b1 and the fast grade were not rebuilt in it. Their
-  inputs are those that signoff-7 built from a clean checkout of
-  `bd15837`, and release 1.3's part ran on its own in the same checkout.
 - The kit's extra DRC rules and the density rules were not run on release
   1.3's layouts.
 - Mutant 92 (the neighbour gate's enable stuck at 1) survives because it
