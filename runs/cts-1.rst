@@ -1,6 +1,6 @@
-===============================================
+=================================================
 cts-1: skew bound and buffer distance of the tree
-===============================================
+=================================================
 
 1. Cause
 ========
