@@ -131,9 +131,37 @@ extra4   0           17,100 s     12,700 s
 extra5   0           2,500 s      2,400 s
 =======  ==========  ===========  ===========
 
-Release 1.3's layouts were not run with the extra rules.
+5. Release 1.3 layouts (drc-extra-5)
+====================================
 
-5. Not checked
+``make drc-extra REV=low-power-a0`` (from 20:26) and ``REV=low-power-b0``
+(from 21:17), with the target as ``169b4f1`` holds it, ran on release
+1.3's layouts in the working tree, whose final DEFs are byte for byte
+those of lp-1 and of signoff-9. signoff-9 shared the machine, and from
+21:52 both runs had the lowest scheduling priority. Every deck of both
+layouts ended without a marker, and the check passed on both::
+
+  PASS  drc          3 of 3 items passed, 17024 s      (release 1.3 a0)
+  PASS  drc          3 of 3 items passed, 12685 s      (release 1.3 b0)
+  Rule LU.c: 0 error(s)
+  Rule LU.c1: 0 error(s)
+  Number of DRC errors for maximum rule set: 0
+
+The decks ended at about the times below, counted from the start and read
+from the dates of their reports.
+
+=======  ==========  ===========  ===========
+Deck     Markers     a0           b0
+=======  ==========  ===========  ===========
+extra0   0           11,900 s     10,100 s
+extra1   0           1,700 s      1,500 s
+extra2   0           2,000 s      2,000 s
+extra3   0           3,100 s      3,100 s
+extra4   0           17,000 s     12,700 s
+extra5   0           2,600 s      2,800 s
+=======  ==========  ===========  ===========
+
+6. Not checked
 ==============
 
 The density rules were not run, because the layout has no fill.

@@ -107,5 +107,6 @@ the scan capture of the clip leg passed, and the capture fault case and the
 capture test's fault case failed as they must. The bench, the clock-gating
 tests and the full-field run (294,166 cycles, 2.043 ms) passed on the RTL.
 
-Not run were the kit's extra DRC rules on these layouts and the density
-rules.
+Not run in lp-1 were the kit's extra DRC rules on these layouts and the
+density rules. The extra rules were run later on the same layouts
+(drc-extra-5, ``runs/drc-extra.rst``, section 5) and found no marker.

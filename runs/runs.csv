@@ -91,3 +91,5 @@ signoff-9-fast-a0,169b4f1,clean-checkout make signoff,0.284,0.000,0.060,,0,89281
 signoff-9-fast-b0,169b4f1,clean-checkout make signoff,0.298,0.000,0.072,,0,899405
 signoff-9-low-power-a0,169b4f1,clean-checkout make signoff,0.898,0.000,0.069,,0,885785
 signoff-9-low-power-b0,169b4f1,clean-checkout make signoff,0.908,0.000,0.064,,0,879278
+drc-extra-5-low-power-a0,169b4f1,extra DRC rules on release 1.3,,,,,0,
+drc-extra-5-low-power-b0,169b4f1,extra DRC rules on release 1.3,,,,,0,

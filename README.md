@@ -169,7 +169,7 @@ comes from lp-1 unless another run is named.
 | Clock gating checks, slow setup and fast hold | met at both corners | 1.001 ns, 0.362 ns or more | 0.996 ns, 0.324 ns or more | `clock_gates.rpt`, slack check |
 | Static IR drop, workload and full field | 2% per rail | 0.10%, 0.12% | 0.07%, 0.10% | lp-1, full-field power |
 | DRC (main rules), LVS, router violations, antennas | none | 0, clean, 0, 0 | 0, clean, 0, 0 | lp-1 |
-| DRC, the kit's extra rules | none | not run | not run | left out above 10,000 cells |
+| DRC, the kit's extra rules | none | 0 | 0 | drc-extra-5 |
 | Signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | as specified | pass | pass | routing check, floorplan check |
 | Outline and pins | release 1.0's of the same revision | every pin as in a0 | every pin as in b0 | low-power-pins, views check |
 | West, east and south pins | equal in a0 and b0 | 125 pins agree | | low-power-pins |
@@ -204,8 +204,9 @@ plan was reviewed before layout (design review, section 7), and its
 findings are answered there.
 
 Open:
-- The kit's extra DRC rules and the density rules were not run on release
-  1.3's layouts.
+- The density rules were not run on release 1.3's layouts, because the
+  block has no fill. The kit's extra DRC rules found no marker on them
+  (drc-extra-5, `runs/drc-extra.rst`).
 - Mutant 92 (the neighbour gate's enable stuck at 1) survives because it
   changes only power, and its proof stayed undecided. Survivors 14, 32, 98,
   106, 109 and 111 are the kinds listed for release 1.0 (`runs/mutants.rst`).
