@@ -339,7 +339,7 @@ clock-gating tests, and closes with a count of passed and failed steps.
 | `make views-check REV=a0` | the hand-off LEF, Liberty and SDC of a revision against its routed layout |
 | `make spare-table` | the integration notes' spare-group table against the final DEFs |
 | `make count-cells REV=a0` | placed cells of the final layout by kind |
-| `make drc-extra REV=a0` | the kit's extra DRC rules alone (a0, b0, a1, b1, fast-a0, fast-b0, low-power-a0 or low-power-b0), two to four hours |
+| `make drc-extra REV=a0` | the kit's extra DRC rules alone (a0, b0, a1, b1, fast-a0, fast-b0, low-power-a0 or low-power-b0), two to five hours |
 | `make mutant-proofs` | the equivalence and bounded proofs of the mutant survivors, about three hours |
 
 The tools that run each step, and their versions, are given in
