@@ -61,8 +61,8 @@ The run rewrote ``runs/signoff.csv`` at 23:47:52 with ``--record``, and
 ``git diff`` in the clone showed no change to it or to any other committed
 file: every recorded sign-off figure of the eight layouts, from which the
 README's tables are taken, came out as committed. The final DEFs of all
-eight layouts are byte for byte those in the working tree's build folder
-(SHA-256 compared).
+eight layouts are byte for byte those in the working tree's build folder,
+and release 1.3's two are also those of signoff-8 (SHA-256 compared).
 
 The figures in the sign-off reports of the run, which the README's tables
 round:
@@ -82,22 +82,25 @@ round:
    b0 (release 1.3)     32,898        44.086 mW   +0.908 ns    +0.064 ns
    ===================  ============  ==========  ===========  ===========
 
-The own checks passed as the README gives them:
+Every own check passed, since the run stops at the first one that fails.
+These results were read in the run's log (views check, scan flush and
+four-state run: eight passes each, one a layout):
 
 - pins: 125 pins agree between a0 and b0 in releases 1.0, 1.1, 1.2 and
   1.3 (west, east and south identical, north x kept);
-- floorplan check: every item that it holds passed on every layout, and its fault cases
+- floorplan check: every item that it holds passed on every layout, and
+  its fault cases
   failed as they must (``chg_valid has 0 diodes``, ``chg_ready is routed on
   TopMetal1``, and in release 1.3 a capture register 439.8 um from its
   pin);
 - capture registers: held in release 1.3, largest distance 48.1 um (a0)
   and 55.4 um (b0); reported and not held elsewhere, as the SFSCHED design
   specification (section 14.2) gives them: one at 216.1 um in a0 and a1,
-  11 over 150 um, up to 764.3 um, in b0 and b1, one
-  at 487.8 um in fast a0, and 43.4 um at most in fast b0;
+  11 over 150 um, up to 764.3 um, in b0 and b1, one at 487.8 um in fast
+  a0, and 43.4 um at most in fast b0;
 - scan flush, four-state run, views and their checks on every layout,
-  the spare tables of releases 1.0, 1.2 and 1.3, the
-  project's own equivalence of the final netlists with their RTL for
+  the spare tables of releases 1.0, 1.2 and 1.3, the project's own
+  equivalence of the final netlists with their RTL for
   releases 1.1, 1.2 and 1.3 (release 1.0's by the sign-off command's
   equiv check), and release 1.3's clock-gating tests and bit 25 scan
   capture with its fault case;

@@ -69,8 +69,8 @@ record check at 17 of 17 (`runs/release-4.rst`). Every figure of releases
 after it change records and documents, and one tidies
 `flow/fast/corner_rc.tcl` (`c3c1acb`), after which both grade layouts were
 rebuilt to the same final DEFs as signoff-7. signoff-9, one `make signoff`
-from a fresh clone of `169b4f1`, rebuilt releases 1.0 to 1.3 with the same
-final DEFs and sign-off figures. What is open is listed at the end of the
+from a fresh clone of `169b4f1`, rebuilt releases 1.0 to 1.3 with the
+recorded sign-off figures and final DEFs equal to the working tree's. What is open is listed at the end of the
 fast grade's table.
 
 Release 1.1 adds the `clipped` bit to the end word (SFSCHED interface
