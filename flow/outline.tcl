@@ -3,6 +3,7 @@
 # ==============================================================================
 
 # tclsh outline.tcl REV CELL_AREA_UM2 writes make assignments to standard output.
+# REV is a0, b0 or c0.
 lassign $argv revision cell_area
 
 # Until RTL freeze the outline followed the synthesized cell area. It is now
@@ -65,10 +66,21 @@ set b0_rows [expr {int(round($a0_rows * 50.0 / 55.0))}]
 set b0_height [expr {$b0_rows * $row_height}]
 
 # ------------------------------------------------------------------------------
+# Revision c0
+# ------------------------------------------------------------------------------
+
+# The chip gives the compact outline a0's width and at most 941.19 um of
+# height, which keeps the die under 2,000,000 um2. With a0's margins the
+# core takes the most rows that fit in that height.
+set c0_die_height_limit 941.19
+set c0_rows [expr {int(floor(($c0_die_height_limit - 2 * $margin_y) / $row_height + 1e-6))}]
+set c0_height [expr {$c0_rows * $row_height}]
+
+# ------------------------------------------------------------------------------
 # Results
 # ------------------------------------------------------------------------------
 
-set height [dict get [dict create a0 $a0_height b0 $b0_height] $revision]
+set height [dict get [dict create a0 $a0_height b0 $b0_height c0 $c0_height] $revision]
 set die_width [expr {$width + 2 * $margin_x}]
 set die_height [expr {$height + 2 * $margin_y}]
 set core_top [expr {$margin_y + $height}]
@@ -82,6 +94,7 @@ foreach {name value} [list \
   OUTLINE_CORE_WIDTH [format %.2f $width] \
   OUTLINE_A0_HEIGHT [format %.2f $a0_height] \
   OUTLINE_B0_HEIGHT [format %.2f $b0_height] \
+  OUTLINE_C0_HEIGHT [format %.2f $c0_height] \
   OUTLINE_ASPECT [format %.3f [expr {$width / $a0_height}]] \
   OUTLINE_MARGIN_X $margin_x \
   OUTLINE_MARGIN_Y $margin_y \

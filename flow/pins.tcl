@@ -5,7 +5,9 @@
 # West and east pins sit in the middle of the b0 core's central band, and
 # south and north pins in the central gap of the macro rows. Every place is
 # computed from the a0 and b0 outlines alike, so both revisions share the west,
-# east and south coordinates and the ring pins keep their x.
+# east and south coordinates and the ring pins keep their x. The compact c0
+# keeps the south and north x and the west and east order, with the side pins
+# spread over its own, shorter band.
 
 set margin_x $::env(OUTLINE_MARGIN_X)
 set margin_y $::env(OUTLINE_MARGIN_Y)
@@ -22,15 +24,22 @@ set die_height [expr {double([$die yMax]) / $dbu}]
 # Positions
 # ------------------------------------------------------------------------------
 
-set band_middle [expr {$margin_y + $b0_height / 2.0}]
-set band_low [expr {$margin_y + $macro_height}]
-set band_high [expr {$margin_y + $b0_height - $macro_height}]
-set gap_middle [expr {$margin_x + $core_width / 2.0}]
-
 # Pin pitches are whole numbers of tracks: 12 Metal3 tracks on the west and
-# east edges, 8 Metal4 tracks on the south and north edges
+# east edges, 8 Metal4 tracks on the south and north edges. In c0 the side
+# pins take 29 Metal3 tracks, so that the 50 west pins spread over most of
+# the band between the SRAM rows.
+set band_height $b0_height
 set side_pitch 5.04
 set edge_pitch 3.84
+if {$::env(FLOW_VARIANT) eq "c0"} {
+  set band_height $::env(OUTLINE_C0_HEIGHT)
+  set side_pitch 12.18
+}
+
+set band_middle [expr {$margin_y + $band_height / 2.0}]
+set band_low [expr {$margin_y + $macro_height}]
+set band_high [expr {$margin_y + $band_height - $macro_height}]
+set gap_middle [expr {$margin_x + $core_width / 2.0}]
 
 set west_pins [concat [lmap bit [lsort -integer [lmap port [get_ports {chg_data[*]}] {
   regexp {\[(\d+)\]} [get_name $port] -> bit; set bit }]] { string cat "chg_data\[$bit\]" }] chg_valid chg_ready]
@@ -59,7 +68,7 @@ foreach {side names layer pitch middle grid} [list \
   set first [expr {round(($middle - $pitch * ([llength $names] - 1) / 2.0) / $grid) * $grid}]
   set last [expr {$first + $pitch * ([llength $names] - 1)}]
   if {$side in {west east} && ($first < $band_low || $last > $band_high)} {
-    error "the $side pins span $first to $last um, beyond the b0 band of $band_low to $band_high um"
+    error "the $side pins span $first to $last um, beyond the band of $band_low to $band_high um"
   }
   set index 0
   foreach name $names {
