@@ -3,7 +3,7 @@
 # ==============================================================================
 
 # Run by openroad -exit. Words by environment: DEF (the placed layout), REV
-# (a0 or b0) and FLOW_CONFIG (the flow's settings, whose keep-outs, routing
+# (a0, b0 or c0) and FLOW_CONFIG (the flow's settings, whose keep-outs, routing
 # layers and grid are held to the targets too). Each rule prints PASS or FAIL
 # with its figure; any FAIL ends with exit 1.
 
@@ -52,9 +52,11 @@ proc verdict {rule passed text} {
 # Targets
 # ------------------------------------------------------------------------------
 
-# Utilization targets of the two outlines, with the band in which a placed
-# layout may lie before the clock tree and hold buffers are in
-set utilization_target [dict get {a0 50.0 b0 55.0 a1 50.0 b1 55.0} $::env(REV)]
+# Utilization targets of the outlines, with the band in which a placed
+# layout may lie before the clock tree and hold buffers are in. The compact
+# c0 takes the chip's die area in place of a0's outline goal, and so its own
+# utilization.
+set utilization_target [dict get {a0 50.0 b0 55.0 a1 50.0 b1 55.0 c0 68.0} $::env(REV)]
 set utilization_low [expr {$utilization_target - 10.0}]
 set utilization_high [expr {$utilization_target + 2.0}]
 set least_central_gap 80.0
@@ -78,6 +80,17 @@ set margins [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$core yMi
 verdict outline [expr {[tcl::mathfunc::min {*}$margins] >= $least_margin}] \
   [format "core %.2f x %.2f um, aspect %.3f, margins %s um" $core_width $core_height \
     [expr {$core_width / $core_height}] [lmap margin $margins { format %.2f $margin }]]
+
+# c0 has a0's width and at most 941.19 um of height, so the die stays
+# within the chip's 2,000,000 um2
+if {$::env(REV) eq "c0"} {
+  set die_width [um [$die dx]]
+  set die_height [um [$die dy]]
+  set die_area [expr {$die_width * $die_height}]
+  verdict die_area [expr {$die_area <= 2000000.0 && $die_height <= 941.19 && abs($die_width - 2124.96) < 0.005}] \
+    [format "die %.2f x %.2f um, %.0f um2, aspect %.3f (c0: 2,124.96 um wide, at most 941.19 um tall and 2,000,000 um2)" \
+      $die_width $die_height $die_area [expr {$die_width / $die_height}]]
+}
 
 # ------------------------------------------------------------------------------
 # Utilization
