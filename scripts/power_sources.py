@@ -6,8 +6,10 @@
 block's TopMetal1 straps with the chip's TopMetal2 straps.
 
 The chip's TopMetal2 straps are taken as horizontal, VDD and VSS alternating
-every 100 um from y = 100 um, the same in both revisions, so that the drop is
-judged as the chip will feed the block and not along whole straps.
+every 100 um from y = 100 um, the same in every revision, so that the drop is
+judged as the chip will feed the block and not along whole straps. The DEFs
+given must share their strap x, and the points cover the span they share:
+a0 and b0 together, or the compact c0 alone.
 """
 
 import re
@@ -51,8 +53,8 @@ def stripes(def_path):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: power_sources.py A0_DEF B0_DEF")
+    if len(sys.argv) < 2:
+        sys.exit("usage: power_sources.py DEF [DEF ...]")
     grids = [stripes(path) for path in sys.argv[1:]]
     xs = grids[0][0]
     for other in grids[1:]:

@@ -2,14 +2,16 @@
 # spare_table.py : spare-group table of the integration notes
 # ==============================================================================
 
-"""python3 scripts/spare_table.py A0.def B0.def [--check DOC [MARKER]]
+"""python3 scripts/spare_table.py A0.def [B0.def] [--check DOC [MARKER]]
 
 Prints the table of spare-cell groups in reStructuredText, with the centre of
-each group's cells in both revisions. With --check, the table between the
+each group's cells in each layout given, named by the revision folder that
+holds its DEF. With --check, the table between the
 '.. MARKER begin' and '.. MARKER end' comments of DOC must equal it. MARKER
 is 'spare table' unless given.
 """
 
+import os
 import re
 import sys
 
@@ -46,18 +48,22 @@ def order(group):
     return (0, int(match.group(1)), int(match.group(2))) if match else (1, 0, group)
 
 
-def table(first, second):
-    if sorted(first) != sorted(second):
-        sys.exit("spare_table: the two layouts hold different groups")
+def table(layouts):
+    """layouts: [(revision, groups)], one or two"""
+    names = [name for name, _ in layouts]
+    first = layouts[0][1]
+    for _, other in layouts[1:]:
+        if sorted(first) != sorted(other):
+            sys.exit("spare_table: the layouts hold different groups")
     rows = []
     for group in sorted(first, key=order):
-        x0, y0, count0 = first[group]
-        x1, y1, count1 = second[group]
-        if count0 != count1:
+        counts = {groups[group][2] for _, groups in layouts}
+        if len(counts) != 1:
             sys.exit(f"spare_table: group {group} differs in size between the layouts")
-        rows.append((f"``spare_{group}_``", str(count0), f"{x0:,.1f}, {y0:,.1f}", f"{x1:,.1f}, {y1:,.1f}"))
-    header = ("Group prefix", "Cells", "a0 centre (um)", "b0 centre (um)")
-    widths = [max(len(row[column]) for row in rows + [header]) for column in range(4)]
+        rows.append((f"``spare_{group}_``", str(first[group][2]))
+                    + tuple(f"{groups[group][0]:,.1f}, {groups[group][1]:,.1f}" for _, groups in layouts))
+    header = ("Group prefix", "Cells") + tuple(f"{name} centre (um)" for name in names)
+    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
     rule = "   " + "  ".join("=" * width for width in widths)
     lines = [".. table:: Spare-cell groups (centres from the lower left corner of the die)", "", rule,
              "   " + "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
@@ -67,19 +73,27 @@ def table(first, second):
 
 
 def main():
-    if len(sys.argv) not in (3, 5, 6) or (len(sys.argv) >= 5 and sys.argv[3] != "--check"):
+    arguments = sys.argv[1:]
+    check = []
+    if "--check" in arguments:
+        check = arguments[arguments.index("--check") + 1:]
+        arguments = arguments[:arguments.index("--check")]
+        if len(check) not in (1, 2):
+            sys.exit(__doc__)
+    if len(arguments) not in (1, 2):
         sys.exit(__doc__)
-    marker = re.escape(sys.argv[5] if len(sys.argv) == 6 else "spare table")
-    text = table(read_groups(sys.argv[1]), read_groups(sys.argv[2]))
-    if len(sys.argv) == 3:
+    marker_name = check[1] if len(check) == 2 else "spare table"
+    marker = re.escape(marker_name)
+    text = table([(os.path.basename(os.path.dirname(os.path.abspath(path))), read_groups(path)) for path in arguments])
+    if not check:
         sys.stdout.write(text)
         return
-    document = open(sys.argv[4]).read()
+    document = open(check[0]).read()
     match = re.search(rf"\.\. {marker} begin\n\n(.*?)\n\.\. {marker} end", document, re.S)
     if not match:
-        sys.exit(f"spare_table: {sys.argv[4]} has no markers for the {sys.argv[5] if len(sys.argv) == 6 else 'spare table'}")
+        sys.exit(f"spare_table: {check[0]} has no markers for the {marker_name}")
     if match.group(1) != text:
-        sys.exit(f"spare_table: the table in {sys.argv[4]} differs from the layouts")
+        sys.exit(f"spare_table: the table in {check[0]} differs from the layouts")
     print("spare_table: the table matches the layouts")
 
 
