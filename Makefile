@@ -24,6 +24,7 @@ help:
 	@echo "make signoff-eco                   release 1.1 (a1, b1) from the release 1.0 layouts"
 	@echo "make signoff-fast                  the 166.7 MHz grade (fast a0, fast b0) from release 1.1's RTL"
 	@echo "make signoff-low-power             release 1.3 at 144 MHz (low-power a0, b0) with its clock gates"
+	@echo "make signoff-compact               release 1.4, release 1.3 in the compact outline c0"
 	@echo "make low-power-bench               release 1.3's clock-gated RTL, every testbench run"
 	@echo "make low-power-tests               clock-gating tests on LOW_POWER_DESIGN (release 1.3 by default)"
 	@echo "make low-power-tests-fault         the bad inputs that the clock-gating tests must reject"
@@ -44,9 +45,13 @@ ci:
 
 FINAL_DEF = build/flow/results/ihp-sg13g2/sfsched/$(1)/6_final.def
 
+# a0 and b0 share one file, and the compact c0, whose straps are shorter,
+# has its own
 .PHONY: power-sources
 power-sources:
 	python3 scripts/power_sources.py $(call FINAL_DEF,a0) $(call FINAL_DEF,b0) > signoff/power_sources.toml
+	python3 scripts/power_sources.py build/compact/flow/results/ihp-sg13g2/sfsched/c0/6_final.def \
+	  > signoff/power_sources_compact.toml
 
 # ------------------------------------------------------------------------------
 # Spare-group table of the integration notes
@@ -92,6 +97,7 @@ signoff:
 	$(MAKE) signoff-eco
 	$(MAKE) signoff-fast
 	$(MAKE) signoff-low-power
+	$(MAKE) signoff-compact
 
 # ------------------------------------------------------------------------------
 # Release 1.1, the metal-only change on the release 1.0 layouts
@@ -190,6 +196,29 @@ signoff-low-power:
 	$(MAKE) full-field-power REV=low-power-b0
 
 # ------------------------------------------------------------------------------
+# Release 1.4, release 1.3 in the compact outline c0
+# ------------------------------------------------------------------------------
+
+# c0 from release 1.3's RTL to GDS, its final netlist proved equal to that
+# RTL, the sign-off command on it, then the project's own checks: south and
+# north pins at release 1.0's a0 x and west and east pins in a0's order, the
+# supply feed points and spare groups, the floorplan rules at c0's own
+# utilization and die area with the fault case of a die over the limit, the
+# scan flush with the clip flags in the chains, the scan capture of the clip
+# leg, the four-state run, the views, and sign-off's power on the full field.
+# The full field's cycle count is release 1.3's, from the same RTL.
+.PHONY: signoff-compact
+signoff-compact:
+	$(MAKE) low-power-src
+	$(MAKE) compact-layout
+	$(MAKE) compact-equivalence
+	signoff run signoff/sfsched_compact.toml -D rev=c0 --out build/signoff/sfsched_compact_c0 $(SIGNOFF_FLAGS)
+	$(MAKE) compact-pins
+	$(MAKE) compact-checks
+	$(MAKE) compact-outline-fault
+	$(MAKE) full-field-power REV=compact-c0
+
+# ------------------------------------------------------------------------------
 # The kit's extra DRC rules
 # ------------------------------------------------------------------------------
 
@@ -198,11 +227,11 @@ signoff-low-power:
 # the configuration without the extra_rules setting and with six times the
 # time-out (about two hours on a0, most of it in the latch-up rules on one
 # core). Release 1.1's a1 and b1 take their own configuration and base.
-# The fast grade's layouts are REV=fast-a0 and REV=fast-b0, and release 1.3's
-# REV=low-power-a0 and REV=low-power-b0.
-EXTRA_GRADE  = $(if $(filter fast-%,$(REV)),signoff/sfsched_fast.toml,$(if $(filter low-power-%,$(REV)),signoff/sfsched_low_power.toml,signoff/sfsched.toml))
+# The fast grade's layouts are REV=fast-a0 and REV=fast-b0, release 1.3's
+# REV=low-power-a0 and REV=low-power-b0, and release 1.4's REV=compact-c0.
+EXTRA_GRADE  = $(if $(filter fast-%,$(REV)),signoff/sfsched_fast.toml,$(if $(filter low-power-%,$(REV)),signoff/sfsched_low_power.toml,$(if $(filter compact-%,$(REV)),signoff/sfsched_compact.toml,signoff/sfsched.toml)))
 EXTRA_SOURCE = $(if $(filter a1 b1,$(REV)),signoff/sfsched_eco.toml,$(EXTRA_GRADE))
-EXTRA_VARS   = -D rev=$(patsubst low-power-%,%,$(REV:fast-%=%)) $(if $(filter a1 b1,$(REV)),-D base=$(REV:1=0))
+EXTRA_VARS   = -D rev=$(patsubst compact-%,%,$(patsubst low-power-%,%,$(REV:fast-%=%))) $(if $(filter a1 b1,$(REV)),-D base=$(REV:1=0))
 EXTRA_CONFIG = build/snap/sfsched_extra_$(REV).toml
 
 .PHONY: drc-extra
@@ -219,9 +248,10 @@ drc-extra:
 # A copy of a release's configuration whose power check takes the bench's
 # full-field run instead of the workload, with twenty times the time-out, and
 # the static drop at that power.
-# REV is a1 or b1 (release 1.1) or low-power-a0 or low-power-b0 (release 1.3).
-FULL_FIELD_SOURCE = $(if $(filter a1 b1,$(REV)),signoff/sfsched_eco.toml,signoff/sfsched_low_power.toml)
-FULL_FIELD_VARS   = -D rev=$(REV:low-power-%=%) $(if $(filter a1 b1,$(REV)),-D base=$(REV:1=0))
+# REV is a1 or b1 (release 1.1), low-power-a0 or low-power-b0 (release 1.3)
+# or compact-c0 (release 1.4).
+FULL_FIELD_SOURCE = $(if $(filter a1 b1,$(REV)),signoff/sfsched_eco.toml,$(if $(filter compact-%,$(REV)),signoff/sfsched_compact.toml,signoff/sfsched_low_power.toml))
+FULL_FIELD_VARS   = -D rev=$(patsubst compact-%,%,$(REV:low-power-%=%)) $(if $(filter a1 b1,$(REV)),-D base=$(REV:1=0))
 FULL_FIELD_CONFIG = build/snap/sfsched_full_field_$(REV).toml
 
 .PHONY: full-field-power

@@ -43,6 +43,11 @@ step low-power-sources make low-power-src
 step low-power-function signoff run signoff/sfsched_low_power.toml --only lock,design,bench --out build/ci/low_power_function
 step low-power-tests make low-power-tests
 
+# Release 1.4: its locked limits and design, and c0 through placement with
+# the floorplan check and its fault case on the outline
+step compact-function signoff run signoff/sfsched_compact.toml --only lock,design --out build/ci/compact_function
+step compact-flow make compact-ci-flow
+
 [ -n "$failures" ] && echo "failed steps:$failures"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
