@@ -30,6 +30,8 @@ help:
 	@echo "make low-power-tests-fault         the bad inputs that the clock-gating tests must reject"
 	@echo "make power-report POWER_REV=a1     routed power of a1 or b1 (POWER_TEST=workload or full_field)"
 	@echo "make power-accesses                SRAM accesses per pick of release 1.1's RTL"
+	@echo "make area-classes AREA_DEF=...     standard-cell area of a layout by class (AREA_REV names it)"
+	@echo "make area-classes-fault            the same layout with a cell that area-classes must reject"
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -61,6 +63,42 @@ power-sources:
 .PHONY: spare-table
 spare-table:
 	python3 scripts/spare_table.py $(call FINAL_DEF,a0) $(call FINAL_DEF,b0) --check doc/integration.rst
+
+# ------------------------------------------------------------------------------
+# Standard-cell area by class
+# ------------------------------------------------------------------------------
+
+# AREA_DEF names a placed or routed layout and AREA_REV, if given, its revision
+AREA_DEF ?=
+AREA_REV ?=
+AREA_DIR  = build/area_classes
+
+.PHONY: area-classes area-classes-fault
+area-classes:
+	@test -r "$(AREA_DEF)" || { echo "area-classes: no readable DEF in AREA_DEF"; exit 1; }
+	set -o pipefail; DEF=$(abspath $(AREA_DEF)) REV=$(AREA_REV) openroad -threads 1 -exit scripts/area_classes.tcl 2>&1 \
+	  | grep -vE '^(\[INFO|OpenROAD|Features|This program|Components|license|$$)'
+
+# The script must fail on a copy of AREA_DEF in which one synthesis cell
+# carries a name that no step of the flow gives
+AREA_FAULT_CELL ?= _30000_
+AREA_FAULT_NAME ?= stray_cell
+AREA_FAULT_DEF   = $(AREA_DIR)/fault_$(AREA_FAULT_NAME).def
+
+area-classes-fault:
+	@test -r "$(AREA_DEF)" || { echo "area-classes-fault: no readable DEF in AREA_DEF"; exit 1; }
+	mkdir -p $(AREA_DIR)
+	DEF_IN=$(abspath $(AREA_DEF)) DEF_OUT=$(abspath $(AREA_FAULT_DEF)) CELL='$(AREA_FAULT_CELL)' NEW_NAME='$(AREA_FAULT_NAME)' \
+	  openroad -threads 1 -exit tests/cases/area_fault/rename_cell.tcl > $(AREA_DIR)/rename_cell.log 2>&1 \
+	  || { tail -20 $(AREA_DIR)/rename_cell.log; exit 1; }
+	if $(MAKE) --no-print-directory area-classes AREA_DEF=$(AREA_FAULT_DEF) > $(AREA_DIR)/fault.check 2>&1; then \
+	  cat $(AREA_DIR)/fault.check; echo "area_classes passed $(AREA_FAULT_CELL) named $(AREA_FAULT_NAME)"; exit 1; \
+	elif grep -q '^area_classes: $(AREA_FAULT_NAME) (.*) falls in no class$$' $(AREA_DIR)/fault.check; then \
+	  grep '^area_classes:' $(AREA_DIR)/fault.check; \
+	  echo "area_classes failed on $(AREA_FAULT_CELL) named $(AREA_FAULT_NAME), as it must"; \
+	else \
+	  cat $(AREA_DIR)/fault.check; echo "area_classes failed, but not on $(AREA_FAULT_NAME)"; exit 1; \
+	fi
 
 # ------------------------------------------------------------------------------
 # Whole sign-off
