@@ -658,22 +658,23 @@ sg13g2_sdfrbpq_1 with SCE and SCD tied low and RESET_B tied high, and stay
 out of the chains, so the chain lengths don't depend on the spares. A fix
 that uses one leaves it unscanned.
 
-The chains are listed below. The ring domain holds about 1,460 flops and the
-core domain about 6,060 (estimate), so the core chains are longer than the
-average of 940.
+The chains of the built design are listed below. Release 1.0 has 9,059
+flops in them, 7,596 in the core domain and 1,463 in the ring domain, so
+the core chains are longer than the average of about 1,130. Releases 1.3
+and 1.4 add the four clip flags to the core chains, 9,063 flops in all.
 
-.. table:: Scan chains
+.. table:: Scan chains of the built design
 
-   ========  ============  ====================
+   ========  ============  ==========================================
    Chains    Domain        Flops each
-   ========  ============  ====================
-   0 to 5    core_clk      about 1,010
-   6 and 7   ring_clk      about 730
-   ========  ============  ====================
+   ========  ============  ==========================================
+   0 to 5    core_clk      1,266 (release 1.0), 1,265 to 1,267 (1.3)
+   6 and 7   ring_clk      732 and 731
+   ========  ============  ==========================================
 
 Shift runs at 25 MHz on ``core_clk``, so loading the longest chain takes
-1,010 x 40 ns, about 40 us a pattern (estimate). The scan shift simulation
-passes a pattern through each of the eight chains.
+1,267 x 40 ns, about 51 us a pattern. The scan shift simulation passes a
+pattern through each of the eight chains.
 
 12. Planned and measured figures
 ================================
@@ -1437,3 +1438,161 @@ pick after the memory clear and after a core reset, a ring reset and both
 clock must be known once the core reset synchronizers release
 (``gate_clocks``). ``make low-power-tests`` runs them, and
 ``make low-power-tests-fault`` shows each of them failing on a bad input.
+
+16. Compact outline c0 (release 1.4)
+====================================
+
+Release 1.4 is release 1.3, its function, clock gates and power included,
+laid out as a third revision, c0, for a chip that gives the block a
+narrower strip. The strip has the column width of a0 and b0 and at most
+941.19 um of height, so the die is at most 2,000,000 um2, 26% below a0
+and 19% below b0. For c0 this die area takes the place of a0's outline goal
+of about 1.7:1 at 50%. Every other target is release 1.3's:
+``core_clk`` at 6.944 ns with its uncertainty and 5% OCV, the port
+budgets, scan at 40 ns, both 300-cycle bounds, workload power of at most
+55.0 mW, 2% static drop, signals on Metal1 to Metal5 with the grid on
+Metal5 and TopMetal1, at most 62,000 cells, full scan in eight chains,
+the spare groups and the hand-off views. a0 and b0 keep their outlines,
+pins, goals and layouts.
+
+16.1 Outline
+------------
+
+The width holds four macros a row with their gaps, so the height comes
+from the band between the rows. The core keeps a0's width and margins and
+takes the most rows that fit under 941.19 um, as listed below.
+
+.. table:: Outline of c0
+
+   ======================  ===========================  =============================================
+   Quantity                Value                        Basis
+   ======================  ===========================  =============================================
+   Die width               2,124.96 um                  a0's, 4,427 sites and two margins of 20.16 um
+   Rows                    236                          (941.19 - 2 x 22.68) / 3.78, rounded down
+   Core                    2,084.64 x 892.08 um         1,859,666 um2
+   Die                     2,124.96 x 937.44 um         1,992,023 um2, 7,977 um2 under the limit
+   Aspect                  2.27:1 die, 2.34:1 core      a0: 1.67:1 die, 1.70:1 core
+   Utilization             about 68%                    cells and macros over the core, spares apart
+   ======================  ===========================  =============================================
+
+Thinner margins on the row grid would give 238 rows and a die of
+939.96 um (1,997,377 um2). The two rows add 0.8% to the core, which does
+not change the plan, so c0 keeps a0's margins, track offsets and row grid.
+The floorplan check holds c0 to these figures: the die at a0's width, at
+most 941.19 um tall and at most 2,000,000 um2, and a utilization of 68%,
+within 58% to 70% before the tree. a0 and b0 are held to their own.
+
+16.2 Pins
+---------
+
+Every port keeps its name, side, layer and pin shape. The north and south
+pins keep their x, so the chip's vertical routes do not move, and the
+north pins lie on c0's lower north edge. The west and east pins keep their
+order from south to north, re-spaced over the shorter band at 29 Metal3
+tracks (12.18 um) and centred on the core, as listed below.
+
+.. table:: Pins of c0 against a0
+
+   ======  =====  =======  ===============================  ===============================  ========
+   Side    Pins   Layer    c0 (pin centres)                 a0 (pin centres)                 Pitch c0
+   ======  =====  =======  ===============================  ===============================  ========
+   West    50     Metal3   y from 170.52 to 767.34 um       y from 456.54 to 703.50 um       12.18 um
+   East    34     Metal3   y from 267.96 to 669.90 um       y from 497.28 to 663.60 um       12.18 um
+   South   22     Metal4   as a0                            x from 1,022.40 to 1,103.04 um   3.84 um
+   North   19     Metal4   a0's x, y = 937.08 um            x from 1,028.16 to 1,097.28 um,  3.84 um
+                                                            y = 1,273.50 um
+   ======  =====  =======  ===============================  ===============================  ========
+
+The pins span 597 um of the west edge and 402 um of the east edge, inside
+the 652 um band between the SRAM rows. The integration notes give the
+whole pin table.
+
+16.3 Macros and band
+--------------------
+
+The macros keep a0's order, orientation and gaps: the north row R0 with
+banks 0 and 1 at y = 793.80 um, the south row MX with banks 2 and 3 on the
+core's lower edge, and central gaps of 397.92 um for the north and south
+pins. The band between the rows is 652.34 um high (141.46 to 793.80 um),
+or 637.22 um between the macros' 7.56 um keep-outs, against 988.8 um in
+a0. Each capture register must lie within 150 um of its ``A_DOUT`` pin,
+each read input pin keeps its antenna diode, each clock gate is moved to
+its registers' centroid before the tree, and the spare groups must reach
+every register within about 300 um, by the scripts of release 1.3
+(section 15.6). The floorplan check holds each rule.
+
+16.4 Area and density
+---------------------
+
+c0 is planned at release 1.3's placed area, because two thirds of the
+standard-cell area are the 9,063 scan flops and their trees, fixed by the
+function and full scan, and the fanout trees are sized by fanout, which
+the outline does not change. A recovery in the smaller outline (fewer or
+smaller repair cells on shorter wires, cells with slack sized down) is
+margin, not the way to fit, and is judged at placement by its area and
+its cost in slack and power.
+
+The standard-cell area of release 1.3's a0, split by class with
+``make area-classes`` on its placed and routed layouts, is listed below.
+Each class of c0 is budgeted at a0's routed area, so c0 is planned at
+885,800 um2 of standard cells.
+
+.. table:: Standard-cell area of release 1.3's a0 by class, and c0's budget (um2)
+
+   ===================================  =========  =========  =========
+   Class                                a0 placed  a0 routed  c0 budget
+   ===================================  =========  =========  =========
+   Logic                                207,909    208,083    208,083
+   Flip-flops                           575,537    575,537    575,537
+   Clock gates                          1,080      1,080      1,080
+   Fanout repair buffers and inverters  5,605      6,363      6,363
+   Timing repair                        33,240     31,973     31,973
+   Hold buffers                         0          21,637     21,637
+   Clock tree                           0          27,581     27,581
+   Spares                               6,463      6,463      6,463
+   Taps                                 0          0          0
+   Ties                                 5,879      5,879      5,879
+   Port buffers                         797        858        858
+   Antenna diodes                       0          332        332
+   Total                                836,507    885,785    885,785
+   ===================================  =========  =========  =========
+
+The kit has no tap cell, so the taps class is empty. With the macros'
+395,908 um2 the budget is 1,281,700 um2, 68.9% of c0's core, or 68.6%
+with the spares apart as the floorplan check counts it.
+
+If every standard cell of the budget sat in the band between the
+keep-outs (1,334,200 um2 free), the band would be at 66%, against 41% in
+a0. Over all free core area (1,427,200 um2, the central gaps beside the
+macros included) the cells take 62%. The gaps hold the port registers of
+the north and south pins and the logic next to them, so the band takes
+somewhat less than 66% in practice. The density map of the placed layout is
+read at the macro pin edges, where the capture registers sit, and in the
+centre column between the inner macros.
+
+16.5 Power grid and static drop
+-------------------------------
+
+The grid keeps its layers, widths and pitches (section 9): the TopMetal1
+straps every 75.6 um are the supply pins, and the Metal5 straps stay over
+the macros. The drop is judged with feeds where the chip's TopMetal2 straps
+cross the TopMetal1 straps, every 200 um a net, so the span between feeds
+does not shrink with the die while the same power sits on 26% less area
+and the band's cell density rises about 1.5 times. The static drop is
+therefore expected about 1.5 times a0's, about 0.15% on the workload
+against 0.10%, far under 2%. The feed points of c0 lie at y = 100 to
+900 um (``signoff/power_sources_compact.toml``), written from c0's straps
+by the script that writes those of a0 and b0.
+
+16.6 Build and sign-off
+-----------------------
+
+The RTL and the design description are release 1.3's, unchanged. c0 runs
+the flow of release 1.3 in its own build folder (``build/compact/flow``)
+with the base constraints and the settings of ``flow/compact`` on top of
+release 1.3's, and is signed off with ``signoff/sfsched_compact.toml``
+(name ``sfsched-compact-$rev``, rev c0), which includes c0's locked limits
+and its feed points and restates release 1.3's port budgets, scan
+insertion, allowances and crossings. The scan chains are built as in
+release 1.3: six core chains of about 1,267 flops and two ring chains of
+732 and 731 (section 11).
