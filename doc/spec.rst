@@ -1321,6 +1321,50 @@ An enable taken from a register of the next state would open its gate one
 cycle late and lose the first record after a clear or the first pick into
 the updater. The own tests of section 15.8 make both cases.
 
+A gate may open only in the cycles in which its registers can have work.
+The clock-gating tests count the pulses of every gated clock in the workload
+run, from the end of the power-up reset to 400 cycles after the last end
+word, and hold each count to the bound below. The bound is formed from the
+case file's records, picks and words. Each scan ends in one word, and a
+clear of 256 cycles follows the power-up reset and every end word. No gate
+is open in every cycle by design, so no bound is the length of the run.
+
+.. table:: Open cycles of each gate at most, workload run
+
+   ===============  ======================  ==========================================================
+   Module           Gate                    Open cycles at most
+   ===============  ======================  ==========================================================
+   config_ring      ``u_shift_gate``        182 a frame, in ``ring_clk`` cycles
+   config_shadow    ``u_copy_gate``         1 a frame committed
+   config_shadow    ``u_activate_gate``     1 a frame committed
+   field_loader     ``u_queue_gate``        2 a record
+   field_loader     ``u_output_gate``       1 a record
+   argmin_unit      ``u_pick_gate``         1 a scan
+   order_output     ``u_entry_gate``        2 a word
+   bank_port        ``u_record_gate``       5 a record of the bank
+   bank_port        ``u_charge_gate``       256 a clear or scan, and 2 a record of the bank
+   bank_port        ``u_thermal_gate``      256 a clear or scan, and 2 a neighbour in the bank
+   bank_port        ``u_neighbour_gate``    3r + c - 1 a pick (11, 10, 8 or 7)
+   predictor_lane   ``u_step_gate``         256 a scan, and 1 a neighbour in the bank
+   predictor_lane   ``u_pipeline_gate``     4 a candidate scanned, and 5 a neighbour in the bank
+   predictor_lane   ``u_minimum_gate``      1 a scan, and 1 a candidate scanned
+   ===============  ======================  ==========================================================
+
+A pick's 5 x 5 neighbourhood has three rows (r) in the banks of the pick's
+row parity and two in the others, and likewise three or two columns (c),
+so a bank receives r x c neighbours of a pick (9, 6, 6 or 4, section 2).
+They are counted without skipping those outside the field. A bank's
+neighbour slots span 3r + c - 3 cycles, and its gate stays open for two
+more while the last read passes ``request_update[0]`` and
+``request_update[1]``. Where the bank has two columns its slots leave gaps
+that these terms bridge, so a pick can hold the gate open for more cycles
+than its neighbours plus two.
+A subfield is a candidate in every scan of its field up to the one that
+picks it, so the candidates scanned in a bank are the sum of its picks'
+positions in the order of their field. The workload brings 104 records,
+57 picks, 62 words and six clears in one frame, which bound the four
+neighbour gates to 505 to 521 cycles of the 21,452 counted.
+
 15.4 Skipping SRAM reads
 ------------------------
 
@@ -1436,8 +1480,10 @@ the last bank addresses (``stale_words``), the first record and the first
 pick after the memory clear and after a core reset, a ring reset and both
 (``late_enable``), and a run from an unknown state in which every gated
 clock must be known once the core reset synchronizers release
-(``gate_clocks``). ``make low-power-tests`` runs them, and
-``make low-power-tests-fault`` shows each of them failing on a bad input.
+(``gate_clocks``). A fourth, ``gate_activity``, runs the workload and holds
+every gate to its bound of section 15.3. ``make low-power-tests`` runs them,
+and ``make low-power-tests-fault`` shows each of them failing on a bad input,
+``gate_activity`` on a copy whose neighbour gates never close.
 
 16. Compact outline c0 (release 1.4)
 ====================================

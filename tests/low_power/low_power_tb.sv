@@ -1,5 +1,5 @@
 // ============================================================================
-// low_power_tb.sv : stale-word and first-cycle tests of clock gating
+// low_power_tb.sv : stale-word, first-cycle and activity tests of clock gating
 // ============================================================================
 
 module low_power_tb;
@@ -148,10 +148,12 @@ module low_power_tb;
   endfunction
 
   task automatic load_cases(string name);
-    int    line;
-    string path;
+    load_case_file({case_folder(), name, ".hex"});
+  endtask
+
+  task automatic load_case_file(string path);
+    int line;
     for (int i = 0; i < CASE_LINES; i++) case_data[i] = '0;
-    path = {case_folder(), name, ".hex"};
     $readmemh(path, case_data);
     if (case_data[0][63:48] != 16'h5F5C) begin
       fail($sformatf("%s is missing or not a case file", path));
@@ -433,14 +435,196 @@ module low_power_tb;
   endtask
 
   // ==========================================================================
+  // Gate activity on the workload
+  // ==========================================================================
+
+  localparam int GATE_SLOTS   = 64;
+  localparam int BANKS        = 4;
+  localparam int SWEEP_CYCLES = 256;
+  localparam int NAME_WIDTH   = 26;
+
+  // A path missing from the design stops elaboration
+  logic [GATE_SLOTS-1:0] gated_clock;
+  string                 gate_name [GATE_SLOTS];
+
+  `define CLOCK_GATE(number, path) \
+    assign gated_clock[number] = dut.path.gated_clk; \
+    initial gate_name[number] = `"path`";
+
+  `include "clock_gates.svh"
+
+  `undef CLOCK_GATE
+
+  // Pulses of each gated clock
+  bit     counting     = 1'b0;
+  int     opened [GATE_SLOTS];
+  longint core_counted = 0;
+  longint ring_counted = 0;
+
+  for (genvar slot = 0; slot < GATE_SLOTS; slot++) begin : g_opened
+    always @(posedge gated_clock[slot]) begin
+      if (counting) opened[slot]++;
+    end
+  end
+
+  always @(posedge core_clk) if (counting) core_counted++;
+  always @(posedge ring_clk) if (counting) ring_counted++;
+
+  // Work that the case asks of each unit
+  int frames_sent   = 0;
+  int core_resets   = 0;
+  int records_total = 0;
+  int words_total   = 0;
+  int fields_ended  = 0;
+  int records_in    [BANKS];
+  int neighbours_in [BANKS];
+  int windows_in    [BANKS];
+  int candidates_in [BANKS];
+
+  function automatic int bank_of(logic [9:0] index);
+    return int'({index[5], index[0]});
+  endfunction
+
+  // A pick heats three rows or columns of its 5 x 5 neighbourhood in the
+  // banks of its own row or column parity and two in the others. The bank's
+  // slots then span 3 x rows + columns - 3 cycles, and its enable stays high
+  // for two more while the last read passes request_update[0] and [1].
+  task automatic tally_field(int field);
+    logic [47:0] record;
+    logic [31:0] word;
+    int          home;
+    int          position;
+    int          rows;
+    int          columns;
+    for (int r = 0; r < record_count(field); r++) begin
+      record = field_record(field, r);
+      home   = bank_of(record[33:24]);
+      records_in[home]++;
+      records_total++;
+    end
+    position = 0;
+    for (int w = 0; w < word_count(field); w++) begin
+      word = field_word(field, w);
+      words_total++;
+      if (word[31]) begin
+        fields_ended++;
+      end else begin
+        // A subfield is a candidate in every scan up to the one that picks it
+        position++;
+        home = bank_of(word[9:0]);
+        candidates_in[home] += position;
+        for (int bank = 0; bank < BANKS; bank++) begin
+          rows    = word[5] == bank[1] ? 3 : 2;
+          columns = word[0] == bank[0] ? 3 : 2;
+          neighbours_in[bank] += rows * columns;
+          windows_in[bank]    += 3 * rows + columns - 1;
+        end
+      end
+    end
+  endtask
+
+  // Every scan ends in one word, and a clear follows each core reset and each
+  // end word. Each frame is committed once.
+  function automatic longint activity_bound(string name);
+    string  gate;
+    int     number;
+    longint scans;
+    longint sweeps;
+    gate   = name;
+    number = 0;
+    for (int i = 0; i < name.len(); i++) begin
+      if (name[i] == ".") begin
+        gate   = name.substr(i + 1, name.len() - 1);
+        number = name.substr(i - 1, i - 1).atoi();
+      end
+    end
+    scans  = words_total;
+    sweeps = core_resets + fields_ended + scans;
+    case (gate)
+      "u_shift_gate":     return FRAME_BYTES * frames_sent;
+      "u_copy_gate":      return frames_sent;
+      "u_activate_gate":  return frames_sent;
+      "u_queue_gate":     return 2 * records_total;
+      "u_output_gate":    return records_total;
+      "u_pick_gate":      return scans;
+      "u_entry_gate":     return 2 * words_total;
+      "u_record_gate":    return 5 * records_in[number];
+      "u_charge_gate":    return SWEEP_CYCLES * sweeps + 2 * records_in[number];
+      "u_thermal_gate":   return SWEEP_CYCLES * sweeps + 2 * neighbours_in[number];
+      "u_neighbour_gate": return windows_in[number];
+      "u_step_gate":      return SWEEP_CYCLES * scans + neighbours_in[number];
+      "u_pipeline_gate":  return 4 * candidates_in[number] + 5 * neighbours_in[number];
+      "u_minimum_gate":   return scans + candidates_in[number];
+      default:            return -1;
+    endcase
+  endfunction
+
+  function automatic string padded(string text);
+    string result;
+    result = text;
+    while (result.len() < NAME_WIDTH) result = {result, " "};
+    return result;
+  endfunction
+
+  task automatic check_activity();
+    longint bound;
+    int     gates;
+    counting = 1'b0;
+    gates    = 0;
+    $display("gate activity over %0d core_clk and %0d ring_clk cycles", core_counted, ring_counted);
+    for (int slot = 0; slot < GATE_SLOTS; slot++) begin
+      if (gate_name[slot] != "") begin
+        gates++;
+        bound = activity_bound(gate_name[slot]);
+        if (bound < 0) begin
+          fail($sformatf("no activity bound for %s", gate_name[slot]));
+        end else begin
+          $display("%s opened %6d, bound %6d", padded(gate_name[slot]), opened[slot], bound);
+          if (opened[slot] > bound) begin
+            fail($sformatf("%s opened in %0d cycles, over its bound of %0d", gate_name[slot],
+                           opened[slot], bound));
+          end
+        end
+      end
+    end
+    if (gates == 0) fail("no clock gate listed");
+  endtask
+
+  // The records go back to back and pick_ready stays high, as in the top
+  // testbench's workload run, whose case file this is
+  task automatic run_gate_activity();
+    int active;
+    load_case_file({case_folder(), "../../cases/workload.hex"});
+    power_up();
+    core_resets = 1;
+    counting    = 1'b1;
+    active      = -1;
+    for (int field = 0; field < case_field_count; field++) begin
+      if (field_frame(field) != active) begin
+        wait_records();
+        wait_words();
+        ring_send_frame(field_frame(field));
+        frames_sent++;
+        active = field_frame(field);
+      end
+      tally_field(field);
+      expect_field_words(field);
+      push_records(field);
+    end
+    wait_records();
+    wait_words();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
   initial begin
     #1;
     case (test_name)
-      "stale_words": run_stale_words();
-      "late_enable": run_late_enable();
+      "stale_words":   run_stale_words();
+      "late_enable":   run_late_enable();
+      "gate_activity": run_gate_activity();
       default: begin
         fail({"no test named ", test_name});
         end_run();
@@ -450,6 +634,7 @@ module low_power_tb;
     // Nothing may follow the last end word
     core_wait(400);
     if (expect_words.size() != 0) fail($sformatf("%0d words never came", expect_words.size()));
+    if (test_name == "gate_activity") check_activity();
     $display("%0d pick and end words checked in %0d core cycles", words_seen, core_cycle);
     end_run();
   end
