@@ -14,7 +14,7 @@ LP_TESTS_BUILD   ?= $(abspath build)/low_power_tests
 LP_TESTS_SEED    ?= 1
 LP_TESTS_TIMEOUT ?= 120
 LP_TESTS_DIR      = $(abspath tests/low_power)
-LP_TESTS_RUNS     = stale_words late_enable
+LP_TESTS_RUNS     = stale_words late_enable gate_activity
 
 LP_SRAM_DIR     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 LP_SRAM_MODELS  = $(LP_SRAM_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(LP_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -49,7 +49,8 @@ low-power-cases: eco-src
 # lp_bench_files: folder, RTL files, bench file
 define lp_bench_files
 mkdir -p $(1)
-printf '%s\n' --timescale 1ns/1ps +define+FUNCTIONAL $(LP_BENCH_CELLS) $(LP_SRAM_MODELS) $(2) $(3) > $(1)/bench.f
+printf '%s\n' --timescale 1ns/1ps +define+FUNCTIONAL $(LP_GATE_DEFINES) +incdir+$(dir $(3)) \
+  $(LP_BENCH_CELLS) $(LP_SRAM_MODELS) $(2) $(3) > $(1)/bench.f
 endef
 
 # lp_gate_files: folder, RTL files, bench folder, extra defines
@@ -92,7 +93,8 @@ LP_VERILATOR_DIR = $(LP_TESTS_BUILD)/verilator
 low-power-tests-verilator: low-power-design
 	rm -rf $(LP_VERILATOR_DIR) && mkdir -p $(LP_VERILATOR_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-	  -j 4 --top-module low_power_tb -Mdir $(LP_VERILATOR_DIR) -o low_power_tb \
+	  $(LP_GATE_DEFINES) +incdir+$(LP_TESTS_DIR) -j 4 --top-module low_power_tb \
+	  -Mdir $(LP_VERILATOR_DIR) -o low_power_tb \
 	  $(LP_BENCH_CELLS) $(LP_SRAM_MODELS) $(LP_RTL) tests/low_power/low_power_tb.sv \
 	  > $(LP_VERILATOR_DIR)/build.log 2>&1 || (tail -n 30 $(LP_VERILATOR_DIR)/build.log; exit 1)
 	@failed=0; \
@@ -153,6 +155,12 @@ low-power-tests-fault: low-power-design eco-src
 	@$(call lp_fault_rtl,$(LP_FAULT_DIR)/late_stage,bank_port.sv,s/^\( *\)\(record_stage_\(address\|charge\|shots\)\[0\] *<= \)/\1if (|record_stage_valid[3:0]) \2/)
 	@$(call lp_bench_files,$(LP_FAULT_DIR)/late_stage,$(call LP_RTL_COPY,$(LP_FAULT_DIR)/late_stage),$(LP_TESTS_DIR)/low_power_tb.sv)
 	@$(call lp_expect_fail,$(LP_FAULT_DIR)/late_stage,late_enable,low_power_tb,+test=late_enable,BENCH PASS)
+	@echo "-- the neighbour gate held open by its first update term stuck at 1"
+	@$(call lp_fault_rtl,$(LP_FAULT_DIR)/open_gate,bank_port.sv,s/neighbour_valid | request_update\[0\]/neighbour_valid | 1'\''b1/)
+	@$(call lp_bench_files,$(LP_FAULT_DIR)/open_gate,$(call LP_RTL_COPY,$(LP_FAULT_DIR)/open_gate),$(LP_TESTS_DIR)/low_power_tb.sv)
+	@$(call lp_expect_fail,$(LP_FAULT_DIR)/open_gate,gate_activity,low_power_tb,+test=gate_activity,BENCH PASS)
+	@grep -q 'FAIL.*u_bank0.u_neighbour_gate' $(LP_FAULT_DIR)/open_gate/gate_activity.log \
+	  || { echo "$(LP_FAULT_DIR)/open_gate: u_bank0.u_neighbour_gate stayed within its bound"; exit 1; }
 	@echo "-- the copy gate's enable forced to X"
 	@$(call lp_fault_rtl,$(LP_FAULT_DIR)/unknown_enable,config_shadow.sv,s/(copy_enable)/(1'\''bx)/)
 	@$(call lp_gate_files,$(LP_FAULT_DIR)/unknown_enable,$(call LP_RTL_COPY,$(LP_FAULT_DIR)/unknown_enable),$(LP_TESTS_DIR),$(LP_GATE_DEFINES))
