@@ -19,7 +19,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory REV=$(COMPACT_REV) FLOW_BUILD=$(COMP
   RTL_FILES="$$($(COMPACT_FILES))"
 
 .PHONY: compact-stage compact-layout compact-classes compact-density compact-equivalence compact-pins \
-        compact-checks compact-outline-fault compact-ci-flow
+        compact-checks compact-outline-fault compact-gate-fault compact-ci-flow
 
 # ------------------------------------------------------------------------------
 # Layout
@@ -83,12 +83,19 @@ compact-pins:
 	fi
 	grep -q '^FAIL the west pins change their order' $(COMPACT_PINS_DIR)/swapped.log
 	@echo "compare_pins failed on c0 with two west pins swapped, as it must"
+	python3 scripts/pin_table.py --compact $(call FINAL_DEF,a0) $(COMPACT_DEF) --check doc/integration.rst
 	python3 scripts/power_sources.py $(COMPACT_DEF) | cmp - signoff/power_sources_compact.toml
 	python3 scripts/spare_table.py $(COMPACT_DEF) --check doc/integration.rst "compact spare table"
 
 # ------------------------------------------------------------------------------
 # Floorplan, scan flush, four-state run, views and scan capture
 # ------------------------------------------------------------------------------
+
+# The repairs behind the tree move some gates off the centroid that they were
+# placed at, c0's configuration copy gates by up to 151 um. A gate that was
+# never moved lay 265 to 675 um from its registers' centroid in c0's
+# placement, so the check holds each gate within 200 um.
+COMPACT_GATE_REACH := 200
 
 COMPACT_CHECKS = $(MAKE) --no-print-directory REV=$(COMPACT_REV) FLOW_BUILD=$(COMPACT_FLOW) \
   GRADE_INPUTS="$(COMPACT_INPUTS)" CHECK_RESULTS=$(COMPACT_RESULTS) NETLIST_STAGE=6_final \
@@ -102,7 +109,8 @@ COMPACT_CAPTURE = $(MAKE) --no-print-directory LOW_POWER_REV=$(COMPACT_REV) LOW_
   CAPTURE_FAULT_DIR=$(CHECKS_BUILD)/scan_capture_fault/compact_$(COMPACT_REV)
 
 compact-checks: $(COMPACT_DESIGN)
-	$(MAKE) --no-print-directory check-floorplan REV=$(COMPACT_REV) PLACED_DEF=$(COMPACT_DEF) CAPTURE_REACH=150
+	$(MAKE) --no-print-directory check-floorplan REV=$(COMPACT_REV) PLACED_DEF=$(COMPACT_DEF) CAPTURE_REACH=150 \
+	  GATE_REACH=$(COMPACT_GATE_REACH)
 	test "$$(grep -c 'u_bank[0-3]\.clipped' $(COMPACT_RESULTS)/3_3_scan_chains.txt)" = 4
 	$(COMPACT_CHECKS) scan-shift
 	$(COMPACT_CHECKS) four-state
@@ -126,6 +134,22 @@ compact-outline-fault: $(COMPACT_DESIGN)
 	  echo "check_floorplan failed on the die over 2,000,000 um2, as it must"; \
 	else \
 	  cat $(COMPACT_RESULTS)/fault_raise_die.check; echo "check_floorplan failed, but not on the die area"; exit 1; \
+	fi
+
+# The floorplan check must fail on c0's final layout with lane 0's pipeline
+# gate moved 400 um from its registers
+compact-gate-fault: $(COMPACT_DESIGN)
+	DEF_IN=$(COMPACT_DEF) DEF_OUT=$(COMPACT_RESULTS)/fault_clock_gate.def \
+	  openroad -exit tests/cases/floorplan_fault/move_clock_gate.tcl > $(COMPACT_RESULTS)/fault_clock_gate.log 2>&1 \
+	  || { tail -20 $(COMPACT_RESULTS)/fault_clock_gate.log; exit 1; }
+	if $(MAKE) --no-print-directory check-floorplan REV=$(COMPACT_REV) PLACED_DEF=$(COMPACT_RESULTS)/fault_clock_gate.def \
+	  CAPTURE_REACH=150 GATE_REACH=$(COMPACT_GATE_REACH) > $(COMPACT_RESULTS)/fault_clock_gate.check; then \
+	  cat $(COMPACT_RESULTS)/fault_clock_gate.check; echo "check_floorplan passed a clock gate far from its registers"; exit 1; \
+	elif grep -q '^FAIL clock_gates .*u_lane0.u_pipeline_gate.u_cell lies' $(COMPACT_RESULTS)/fault_clock_gate.check; then \
+	  grep '^FAIL' $(COMPACT_RESULTS)/fault_clock_gate.check; \
+	  echo "check_floorplan failed on the moved clock gate, as it must"; \
+	else \
+	  cat $(COMPACT_RESULTS)/fault_clock_gate.check; echo "check_floorplan failed, but not on the clock gate"; exit 1; \
 	fi
 
 # ------------------------------------------------------------------------------
