@@ -254,6 +254,7 @@ signoff-compact:
 	$(MAKE) compact-pins
 	$(MAKE) compact-checks
 	$(MAKE) compact-outline-fault
+	$(MAKE) compact-gate-fault
 	$(MAKE) full-field-power REV=compact-c0
 
 # ------------------------------------------------------------------------------

@@ -281,6 +281,94 @@ if {$capture_held} {
 }
 
 # ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+
+# Each clock gate is moved to the centroid of the cells that it clocks before
+# the tree is built, so that its gated subtree starts there (design
+# specification, section 15.6). Behind the tree its registers are found
+# through the tree's buffers and inverters, and the gate must lie within
+# GATE_REACH um of their centroid (Manhattan, cell centres). Layouts checked
+# without GATE_REACH, or without a tree, get the figure under N/A.
+set gate_master sg13g2_slgcp_1
+set gate_held [expr {[info exists ::env(GATE_REACH)] && $::env(GATE_REACH) ne ""}]
+set gate_reach [expr {$gate_held ? double($::env(GATE_REACH)) : 0.0}]
+
+proc cell_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc gated_registers {gate} {
+  set registers {}
+  set net [[$gate findITerm GCLK] getNet]
+  set pending [expr {$net eq "NULL" ? {} : [list $net]}]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } else {
+        lappend registers $inst
+      }
+    }
+  }
+  return $registers
+}
+
+set gate_count 0
+set gate_faults {}
+set gate_worst 0.0
+set gate_worst_name {}
+set tree_built 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set tree_built 1
+    break
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $gate_master} continue
+  incr gate_count
+  set registers [gated_registers $inst]
+  if {![llength $registers]} {
+    lappend gate_faults "[$inst getName] clocks no register"
+    continue
+  }
+  set x 0.0
+  set y 0.0
+  foreach register $registers {
+    lassign [cell_centre $register] register_x register_y
+    set x [expr {$x + $register_x}]
+    set y [expr {$y + $register_y}]
+  }
+  lassign [cell_centre $inst] gate_x gate_y
+  set distance [um [expr {abs($gate_x - $x / [llength $registers]) + abs($gate_y - $y / [llength $registers])}]]
+  if {$distance > $gate_worst} {
+    set gate_worst $distance
+    set gate_worst_name "[$inst getName], [llength $registers] registers"
+  }
+  if {$gate_held && $distance > $gate_reach} {
+    lappend gate_faults [format "%s lies %.1f um from its registers' centroid" [$inst getName] $distance]
+  }
+}
+set gate_text [expr {[llength $gate_faults] ?
+  "[llength $gate_faults] of $gate_count gates: [join [lrange $gate_faults 0 3] {; }]" :
+  [format "%d gates, largest distance from their registers' centroid %.1f um (%s)" $gate_count $gate_worst $gate_worst_name]}]
+if {$gate_held && $tree_built} {
+  verdict clock_gates [expr {![llength $gate_faults]}] "$gate_text, within $gate_reach um"
+} else {
+  puts [format "%-4s %-22s %s" N/A clock_gates "not held [expr {$tree_built ? {without GATE_REACH} : {before the clock tree}}]: $gate_text"]
+}
+
+# ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
 
