@@ -2,10 +2,12 @@
 # pin_table.py : pin table of the integration notes from the routed DEFs
 # ==============================================================================
 
-"""python3 scripts/pin_table.py A0.def B0.def [--check DOC]
+"""python3 scripts/pin_table.py [--compact] A0.def B0.def [--check DOC]
 
 Prints the table in reStructuredText. With --check, the table between the
 '.. pin table begin' and '.. pin table end' comments of DOC must equal it.
+With --compact the second layout is c0, the table gives its own places
+against a0's, and its markers are '.. compact pin table begin' and end.
 """
 
 import re
@@ -101,8 +103,45 @@ def rows(a0, b0):
     return table
 
 
-def render(table):
-    head = ["Pins", "Side", "Layer", "First bit, a0 (x, y)", "Last bit, a0 (x, y)", "Pitch", "y in b0"]
+def compact_rows(a0, c0):
+    if set(a0) != set(c0):
+        sys.exit(f"pin_table: a0 and c0 differ in pins: {sorted(set(a0) ^ set(c0))}")
+    along = {"west": 2, "east": 2, "north": 1, "south": 1}
+    table = []
+    for side in SIDES:
+        names = [name for name in c0 if side_of(name) == side]
+        names.sort(key=lambda name: c0[name][along[side]])
+        for base, members in groupby(names, key=lambda name: bus_key(name)[0]):
+            members = sorted(members, key=lambda name: bus_key(name)[1] or 0)
+            layers = {a0[name][0] for name in members} | {c0[name][0] for name in members}
+            if len(layers) != 1:
+                sys.exit(f"pin_table: {base} lies on {sorted(layers)}")
+            first, last = members[0], members[-1]
+            steps = {round(c0[after][along[side]] - c0[before][along[side]], 3)
+                     for before, after in zip(members, members[1:])}
+            if len(steps) > 1:
+                sys.exit(f"pin_table: {base} has pitches {sorted(steps)}")
+            if side == "south":
+                if any(a0[name] != c0[name] for name in members):
+                    sys.exit(f"pin_table: {base} (south) moves between a0 and c0")
+                against = "as a0"
+            elif side == "north":
+                if any(a0[name][:2] != c0[name][:2] for name in members):
+                    sys.exit(f"pin_table: {base} (north) moves in x between a0 and c0")
+                against = f"x as a0, a0 y {a0[first][2]:.2f}"
+            else:
+                against = f"a0 y {a0[first][2]:.2f}" + (f" to {a0[last][2]:.2f}" if len(members) > 1 else "")
+            label = f"{base}[{bus_key(last)[1]}:{bus_key(first)[1]}]" if len(members) > 1 else first
+            at = lambda name: f"{c0[name][1]:.2f}, {c0[name][2]:.2f}"
+            table.append([
+                f"``{label}``", side, layers.pop(), at(first), at(last) if len(members) > 1 else "",
+                f"{steps.pop():.2f}" if steps else "", against,
+            ])
+    return table
+
+
+def render(table, head=None):
+    head = head or ["Pins", "Side", "Layer", "First bit, a0 (x, y)", "Last bit, a0 (x, y)", "Pitch", "y in b0"]
     widths = [max(len(row[column]) for row in table + [head]) for column in range(len(head))]
     rule = "   " + "  ".join("=" * width for width in widths)
     line = lambda cells: ("   " + "  ".join(cell.ljust(width) for cell, width in zip(cells, widths))).rstrip()
@@ -113,20 +152,28 @@ def render(table):
 def main():
     arguments = sys.argv[1:]
     check = None
+    compact = "--compact" in arguments
+    if compact:
+        arguments.remove("--compact")
     if "--check" in arguments:
         at = arguments.index("--check")
         check = arguments[at + 1]
         del arguments[at:at + 2]
     if len(arguments) != 2:
         sys.exit(__doc__)
-    text = render(rows(read_pins(arguments[0]), read_pins(arguments[1])))
+    if compact:
+        text = render(compact_rows(read_pins(arguments[0]), read_pins(arguments[1])),
+                      ["Pins", "Side", "Layer", "First bit, c0 (x, y)", "Last bit, c0 (x, y)", "Pitch", "Against a0"])
+    else:
+        text = render(rows(read_pins(arguments[0]), read_pins(arguments[1])))
     if check is None:
         print(text)
         return
+    marker = "compact pin table" if compact else "pin table"
     with open(check) as doc:
-        match = re.search(r"\.\. pin table begin\n\n(.*?)\n\n\.\. pin table end", doc.read(), re.S)
+        match = re.search(rf"\.\. {marker} begin\n\n(.*?)\n\n\.\. {marker} end", doc.read(), re.S)
     if not match:
-        sys.exit(f"pin_table: {check} has no pin table between its markers")
+        sys.exit(f"pin_table: {check} has no {marker} between its markers")
     if match.group(1) != text:
         print(text)
         sys.exit(f"pin_table: the table in {check} differs from the DEFs")
