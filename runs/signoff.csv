@@ -59,6 +59,21 @@ sfsched-b1,setup_slack_ns,0.70406
 sfsched-b1,synth_cells,34144
 sfsched-b1,timed_endpoints,68773
 sfsched-b1,wire_length_um,2.24554e+06
+sfsched-compact-c0,bench_first_pick,279
+sfsched-compact-c0,bench_pick_interval,287
+sfsched-compact-c0,cell_area_um2,876114
+sfsched-compact-c0,core_area_um2,1.85967e+06
+sfsched-compact-c0,die_area_um2,1.99202e+06
+sfsched-compact-c0,excepted_endpoints,2912
+sfsched-compact-c0,exceptions,12
+sfsched-compact-c0,hold_slack_ns,0.082612
+sfsched-compact-c0,max_delays_ns,6.944
+sfsched-compact-c0,period_ns,6.944
+sfsched-compact-c0,power_mw,43.3796
+sfsched-compact-c0,setup_slack_ns,0.86394
+sfsched-compact-c0,synth_cells,32898
+sfsched-compact-c0,timed_endpoints,68881
+sfsched-compact-c0,wire_length_um,2.11674e+06
 sfsched-fast-a0,bench_first_pick,279
 sfsched-fast-a0,bench_pick_interval,287
 sfsched-fast-a0,cell_area_um2,892817
