@@ -554,3 +554,53 @@ The hold repair of a0 added 1,472 more cells than in release 1.0, because
 the gated branches arrive later than the free registers that feed them.
 They cost area and no measurable power, and a0's utilization (49.8% with
 the spares apart) stays under its limit.
+
+17. Compact outline c0
+======================
+
+Release 1.4 lays release 1.3 out in the compact outline c0, 2,124.96 x
+937.44 um (SFSCHED design specification, section 16), at about 68%
+utilization against a0's 50%. It closed on its first layout, compact-1,
+with one setting changed from release 1.3: the placement density target,
+raised from 0.60 to 0.70 because the cells take 58% of c0's free core
+before the tree and 61% routed.
+
+- The area of release 1.3's a0 was split by class before the plan was
+  written (``make area-classes``), and c0 was planned at a0's routed
+  standard-cell area, 885,785 um2, since the flops and trees are fixed by
+  the function and full scan.
+- The placed density map was read before the routed result was taken: the
+  band at 59.6%, the pin-edge strips at 51% and 53%, the centre column at
+  57% and the densest bin of 104 x 45 um at 80%. The trial global route
+  had no overflow, with 21.8% of the tracks used against 16.7% in a0.
+- Setup slack was +0.70 ns at placement with ideal clocks, +0.90 ns after
+  the tree and +0.87 ns routed, so detailed routing was started without a
+  change, and the router left no violation.
+- c0 routed with 9,671 um2 less than a0, most of it hold buffers (11,511
+  um2 less), on a shorter tree. Sizing down the cells with slack would have
+  saved 4,520 um2 more at placement, and was not taken, because the die is
+  fixed by the chip's strip and c0 already routes 1.1% under its budget.
+- Sign-off gave 43.4 mW on the workload, +0.864 ns of setup, +0.083 ns of
+  hold and a static drop of 0.075%, below a0's 0.10%, because c0's straps
+  run on less far past their last feed point than a0's.
+
+The worst figures of each step are listed below.
+
+.. table:: Closure of release 1.4
+
+   ==========  ======================================  ======================
+   Run         Change                                  c0
+   ==========  ======================================  ======================
+   compact-1   placement, density target 0.70          +0.702 ns (flow, ideal)
+   compact-1   after the tree                          +0.895 ns (flow)
+   compact-1   routed                                  +0.872 ns (flow)
+   compact-1   sign-off                                +0.864 ns, 43.4 mW
+   ==========  ======================================  ======================
+
+The repairs behind the tree move some clock gates off the centroid that
+they were placed at before it. In c0 the configuration copies' two gates
+end 127 and 151 um from their 1,443 registers' centroid, and in release
+1.3's b0 the ring's shift gate ends 392 um from its 1,456. The floorplan
+check holds c0's gates within 200 um, which a gate left where placement
+put it (265 to 675 um in c0) would fail. Release 1.3's layouts were signed
+off without the rule, and are left as they are.

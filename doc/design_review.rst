@@ -648,3 +648,73 @@ finding and what answers it are listed below.
          the loader can take it after the memory clear, after a core reset,
          after a ring reset and after both.
    ====  ========================================================================  ===============================
+
+8. Compact outline review
+=========================
+
+The plan of release 1.4 (SFSCHED design specification, section 16, in
+draft) was given to one reviewer who had not worked on it, with the
+specification and nothing else of the project: no runs, layouts, reports
+or other documents. The reviewer worked the outline on the row grid, the
+utilization window, the area budget by class, the band and centre-column
+densities, the pin spans and pitches, the capture distances and spare
+reach in the shorter band, the static drop against the feed points and
+the scan chains by hand, with the sizes of the kit's LEF and Liberty
+files. No layout, timing or sign-off step was run for the review. No case
+broke a limit. Two were rated medium: the band density, whose map had no
+limit, and the utilization window, which was stated for placement while
+the figure of 68% is the routed one. The findings are listed below with
+the test or run that covers each.
+
+.. table:: Findings of the compact outline review
+
+   ====  ==========================================  ========  ==========================================  ==============================
+   No.   Case worked                                 Severity  Fix in the plan                             Covered by
+   ====  ==========================================  ========  ==========================================  ==============================
+   C1    The height on the row grid against          holds     The basis text was corrected: the core is   sign-off's die-area goal
+         2,000,000 um2. 2,124.96 x 941.2 um is                 4,343 sites, section 8.1 gives the 22.68    (1,992,023 um2 in compact-1),
+         2,000,012 um2, so the height must be at               um margins of the south and north sides,    the floorplan check's
+         most 941.19 um. With a0's margins 236                 and the thinner margins are stated as off   die_area rule and its fault
+         rows fit: a die of 937.44 um, 1,992,023               the grid or under the least margin.         case one row taller
+         um2. A 237th row needs 941.22 um and is                                                           (941.22 um, 2,000,055 um2)
+         55 um2 over.
+   C2    a0's outline goal and utilization do not    holds     None. The c0 pins are checked against       the floorplan check held to
+         apply to c0. At 68% c0 fails a0's 52%                 a0's by place and order.                    c0's figures, its outline
+         ceiling and b0's 57%, so it needs its own                                                         fault case, compact-pins with
+         window, which the plan gives.                                                                     its swapped-pin fault case
+   C3    Band density of about 66%. The budget       medium    The comparison with a0 is made on the       the placed density map and
+         takes 66.4% of the band between the                   same basis (43.5%), the placement           the trial global route of
+         keep-outs and 62.1% of the free core.                 density of 0.70 is stated, and the map is   compact-1, read and committed
+         a0's band is 43.5% on the same basis,                 read in the centre column and along the     before detailed routing
+         not 41%. The ring and configuration                   pin edges together with the congestion.
+         copies alone would fill 80% of the                    A pass or fail limit on the map was not
+         centre column. The map has no limit.                  added: the map is read, beside the trial
+                                                               global route's overflow.
+   C4    The utilization window of 58% to 70% is     medium    Both figures are stated, about 66% placed   the floorplan check on c0's
+         stated before the tree, while 68% is the              and 68.6% routed, and the check holds the   placed layout in CI and on
+         routed figure. A layout at 69.9% placed               window on the routed layout too.            its routed layout at sign-off
+         would route near 72.5%.
+   C5    The static drop rises about 1.5 times       holds     The baseline is release 1.3's a0 (0.10%,    sign-off's IR check on c0 at
+         (0.15% from 0.10%). The 1.5 holds for the             0.12% on a full field), the 1.5 is stated   the workload and on the full
+         band's logic current only. The macros'                for the band, and the macros and strap      field
+         current is unchanged, and a strap's end               ends are named. A run with the feeds
+         beyond its last feed may hold the worst               shifted by 100 um was not made.
+         point.
+   C6    Scan chains of the built design: 9,063      holds     Section 11 restates the chains as built,    the scan flush on c0's final
+         flops, 7,600 in six core chains and 1,463             and section 16.6 names the flush on c0's    netlist with its own chain
+         in two ring chains of 732 and 731, 50.7 us            own chain list.                             list (compact-checks)
+         a pattern.
+   C7    Capture registers in the shorter band may   minor     None.                                       the floorplan check's capture
+         land in pin-edge strips at 66% density.                                                           rule on c0 (48.5 um at most)
+   C8    Spare reach in the shorter band: about      holds     The rule's section reference was            the floorplan check's spares
+         239 um in the band and 259 um in the                  corrected to section 8.6.                   rule (260 um at most)
+         gaps, under 300 um.
+   C9    The west and east pins at 12.18 um span     holds     The reason for the spreading is stated.     compact-pins and the views
+         597 and 402 um, centred on the band.                                                              check of the abstract's pins
+   C10   "Each read input pin keeps its antenna      minor     The rule is stated as the 61 inputs that    the floorplan check's
+         diode" was not defined in the                         reach a gate, each with its diode beside    port_diodes rule
+         specification.                                        the gate nearest to its pin.
+   C11   The area budget by class adds up. The       holds     The plan now says the routed area.          make area-classes on c0
+         plan said placed area where it meant the
+         routed one.
+   ====  ==========================================  ========  ==========================================  ==============================

@@ -372,8 +372,9 @@ is sized from the first synthesis as follows. ::
 
 The 0.396 mm2 is the area of the eight macros (8 x 416.64 x 118.78 um). The
 width is rounded up to whole sites (0.48 um) and the height to whole rows
-(3.78 um). The die lies 20.16 um outside the core on every side, a multiple
-of both track pitches. The outline is fixed from the placed area of the first
+(3.78 um). The die lies 20.16 um outside the core on the west and east
+sides and 22.68 um (six rows) on the south and north sides, multiples of
+both track pitches. The outline is fixed from the placed area of the first
 full pass, at RTL freeze. The planning figures give the core below.
 
 .. table:: Core size from the planning figures
@@ -1513,7 +1514,7 @@ takes the most rows that fit under 941.19 um, as listed below.
    ======================  ===========================  =============================================
    Quantity                Value                        Basis
    ======================  ===========================  =============================================
-   Die width               2,124.96 um                  a0's, 4,427 sites and two margins of 20.16 um
+   Die width               2,124.96 um                  a0's, a core of 4,343 sites and two margins
    Rows                    236                          (941.19 - 2 x 22.68) / 3.78, rounded down
    Core                    2,084.64 x 892.08 um         1,859,666 um2
    Die                     2,124.96 x 937.44 um         1,992,023 um2, 7,977 um2 under the limit
@@ -1521,12 +1522,21 @@ takes the most rows that fit under 941.19 um, as listed below.
    Utilization             about 68%                    cells and macros over the core, spares apart
    ======================  ===========================  =============================================
 
-Thinner margins on the row grid would give 238 rows and a die of
-939.96 um (1,997,377 um2). The two rows add 0.8% to the core, which does
-not change the plan, so c0 keeps a0's margins, track offsets and row grid.
+A 237th row would need a die of 941.22 um (2,000,055 um2), over the limit.
+Margins of five rows (18.90 um) would fit 238 rows in the same 937.44 um
+die, and margins of 20.16 um 238 rows in a die of 939.96 um
+(1,997,377 um2), off the row grid. Both are under the floorplan check's
+least margin of 20 um or off the grid, and the two rows add only 0.8% to
+the core, so c0 keeps a0's margins, track offsets and row grid.
+
 The floorplan check holds c0 to these figures: the die at a0's width, at
 most 941.19 um tall and at most 2,000,000 um2, and a utilization of 68%,
-within 58% to 70% before the tree. a0 and b0 are held to their own.
+within 58% and 70%. The utilization is about 66% placed and 68.6% routed
+on the budget of section 16.4, and the check holds the window on the
+placed layout in CI and on the routed layout at sign-off, so the routed
+figure keeps 1.4 points of headroom. The floor of 58% only guards against
+a wrong netlist, since the flops and logic alone take 63%. a0 and b0 are
+held to their own figures.
 
 16.2 Pins
 ---------
@@ -1535,7 +1545,10 @@ Every port keeps its name, side, layer and pin shape. The north and south
 pins keep their x, so the chip's vertical routes do not move, and the
 north pins lie on c0's lower north edge. The west and east pins keep their
 order from south to north, re-spaced over the shorter band at 29 Metal3
-tracks (12.18 um) and centred on the core, as listed below.
+tracks (12.18 um) and centred on the core, as listed below. The
+spreading lets the ports' wires enter the band over most of its height
+rather than in a bundle of 250 um beside the densest logic, and the worst
+port path keeps about 1 ns of slack at 6.944 ns for the longer wires.
 
 .. table:: Pins of c0 against a0
 
@@ -1562,15 +1575,18 @@ core's lower edge, and central gaps of 397.92 um for the north and south
 pins. The band between the rows is 652.34 um high (141.46 to 793.80 um),
 or 637.22 um between the macros' 7.56 um keep-outs, against 988.8 um in
 a0. Each capture register must lie within 150 um of its ``A_DOUT`` pin,
-each read input pin keeps its antenna diode, each clock gate is moved to
-its registers' centroid before the tree, and the spare groups must reach
-every register within about 300 um, by the scripts of release 1.3
-(section 15.6). The floorplan check holds each rule.
+each of the 61 inputs that reach a gate keeps its antenna diode beside the
+gate nearest to its pin, each clock gate is moved to its registers'
+centroid before the tree (section 15.6), and the spare groups must reach
+every register within about 300 um (section 8.6). The floorplan check
+holds each rule, the clock gates' within 200 um of their registers'
+centroid behind the tree.
 
 16.4 Area and density
 ---------------------
 
-c0 is planned at release 1.3's placed area, because two thirds of the
+c0 is planned at the standard-cell area of release 1.3's routed a0,
+because two thirds of the
 standard-cell area are the 9,063 scan flops and their trees, fixed by the
 function and full scan, and the fanout trees are sized by fanout, which
 the outline does not change. A recovery in the smaller outline (fewer or
@@ -1608,13 +1624,16 @@ The kit has no tap cell, so the taps class is empty. With the macros'
 with the spares apart as the floorplan check counts it.
 
 If every standard cell of the budget sat in the band between the
-keep-outs (1,334,200 um2 free), the band would be at 66%, against 41% in
-a0. Over all free core area (1,427,200 um2, the central gaps beside the
+keep-outs (1,334,200 um2 free), the band would be at 66%, against 43.5%
+in a0 on the same basis. Over all free core area (1,427,200 um2, the central gaps beside the
 macros included) the cells take 62%. The gaps hold the port registers of
 the north and south pins and the logic next to them, so the band takes
-somewhat less than 66% in practice. The density map of the placed layout is
-read at the macro pin edges, where the capture registers sit, and in the
-centre column between the inner macros.
+somewhat less than 66% in practice. The ring and the configuration
+copies hold 4,352 flops (about 276,000 um2), which would fill 80% of the
+centre column between the inner macros if they all sat there. The density
+map of the placed layout is therefore read at the macro pin edges, where
+the capture registers sit, and in that centre column, together with the
+global router's congestion, before detailed routing.
 
 16.5 Power grid and static drop
 -------------------------------
@@ -1625,8 +1644,11 @@ the macros. The drop is judged with feeds where the chip's TopMetal2 straps
 cross the TopMetal1 straps, every 200 um a net, so the span between feeds
 does not shrink with the die while the same power sits on 26% less area
 and the band's cell density rises about 1.5 times. The static drop is
-therefore expected about 1.5 times a0's, about 0.15% on the workload
-against 0.10%, far under 2%. The feed points of c0 lie at y = 100 to
+therefore expected about 1.5 times a0's in the band, about 0.15% on the
+workload against release 1.3's 0.10% (0.12% on a full field), far under
+2%. The macros' current does not change with the outline, and the worst
+point may lie over them or at a strap's end beyond its last feed, where
+c0 changes little. The feed points of c0 lie at y = 100 to
 900 um (``signoff/power_sources_compact.toml``), written from c0's straps
 by the script that writes those of a0 and b0.
 
@@ -1639,6 +1661,8 @@ with the base constraints and the settings of ``flow/compact`` on top of
 release 1.3's, and is signed off with ``signoff/sfsched_compact.toml``
 (name ``sfsched-compact-$rev``, rev c0), which includes c0's locked limits
 and its feed points and restates release 1.3's port budgets, scan
-insertion, allowances and crossings. The scan chains are built as in
-release 1.3: six core chains of about 1,267 flops and two ring chains of
-732 and 731 (section 11).
+insertion, allowances and crossings. Placement aims at a density of 0.70
+(``PLACE_DENSITY``), above the 62% that the cells take of the free core.
+The scan chains are built as in release 1.3 from c0's own placement: six
+core chains of about 1,267 flops and two ring chains of 732 and 731
+(section 11), flushed on c0's final netlist with its own chain list.
