@@ -8,17 +8,40 @@ the lowest predicted peak temperature, sends it east to the deflection
 sequencer and heats its 5 x 5 neighbourhood. Four predictor lanes, one for
 each bank of two 256x32 SRAMs, evaluate the field in 256 cycles per pick. The
 block is built in IHP SG13G2 at 144 MHz in two outline revisions, a0 and b0,
-from one netlist, and as a 166.7 MHz fast grade in the same two outlines.
+from one netlist, as a 166.7 MHz fast grade in the same two outlines, as a
+clock-gated low-power release in both, and in a compact outline, c0.
 
 ![Routed a0 layout](doc/layout_a0.png)
 
 The picture shows the routed a0 layout: the eight SRAMs in two rows with
 their pins facing the central band of logic, the TopMetal1 straps, and the
 west, east, north and south pins. `doc/layout_b0.png` shows b0,
-`doc/layout_fast_a0.png` and `doc/layout_fast_b0.png` the fast grade, and
-`doc/layout_low_power_a0.png` and `doc/layout_low_power_b0.png` release 1.3.
+`doc/layout_fast_a0.png` and `doc/layout_fast_b0.png` the fast grade,
+`doc/layout_low_power_a0.png` and `doc/layout_low_power_b0.png` release 1.3,
+and `doc/layout_c0.png` (routed) and `doc/placed_c0.png` (placed) release
+1.4 in the compact outline.
 
-## Status: release 1.3, the low-power release
+## Status: release 1.4, the compact outline
+
+Release 1.4 is release 1.3, its function, clock gates and power included,
+laid out in the compact outline c0 that a chip with a narrower strip gives
+the block: a0's width of 2,124.96 um and at most 941.19 um of height, so a
+die of at most 2,000,000 um2 (`signoff/sfsched_compact.limits.toml`).
+c0's die is 2,124.96 x 937.44 um, 1,992,023 um2, 26% below a0, at 68.1%
+utilization against a0's 50% (SFSCHED design specification, section 16).
+The RTL, design description and constraints are release 1.3's, unchanged;
+the layout runs release 1.3's flow in `build/compact/flow` with the settings
+of `flow/compact`, and is signed off with `signoff/sfsched_compact.toml`
+(name `sfsched-compact-$rev`, rev c0).
+
+The first layout (compact-1, `runs/compact-1.rst`) gave SIGNOFF PASS, 29
+checks passed, with its row recorded at `457d138`, and passed every own
+check. The plan was reviewed before the layout was taken (design review,
+section 8). The figures of release 1.4 below come from compact-1 unless
+another run is named, and the open items are listed at the end of its
+table.
+
+## Release 1.3, the low-power release
 
 Release 1.3 cuts the power of the workload run from 64.8 mW (a1) and
 65.3 mW (b1) to 44.1 mW in both outlines at 144 MHz, against the
@@ -81,7 +104,7 @@ signoff-6 and signoff-7 reproduced it from clean checkouts.
 
 Release 1.0 is commit `63df99d` and stays buildable: `make signoff` builds
 and signs off release 1.0 first, then release 1.1, then the fast grade, then
-release 1.3. From a clean checkout
+release 1.3, then release 1.4. From a clean checkout
 of `63df99d` with an empty `build/`, `make signoff SIGNOFF_FLAGS=--record`
 (signoff-5) and `signoff run --release` (release-2) gave SIGNOFF PASS on a0
 and b0, 30 checks passed each (`runs/release-2.rst`). A later clean
@@ -151,6 +174,92 @@ copy in `build/eco/src`, and its layout is the scripted stage
 change costs a1 0.16 ns of setup slack, most of it at the tap on bank 3's
 shot carry, and leaves b1's slightly better (`runs/eco-1.rst`).
 
+## Release 1.4 targets and results
+
+Release 1.4's targets are release 1.3's with c0's die area in place of
+a0's outline goal (`signoff/sfsched_compact.limits.toml`). Every figure
+below comes from compact-1 unless another run is named.
+
+| Item | Target | c0 | Run |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | compact-1 |
+| Sign-off verdict, release bars | SIGNOFF PASS | RELEASE_VERDICT | release-6 |
+| Die area | at most 2,000,000 um2, a0's width | 2,124.96 x 937.44 um, 1,992,023 um2 | goals check, floorplan check |
+| Outline | c0's own: at most 941.19 um tall, about 2.27:1 | 236 rows, core 2,084.64 x 892.08 um, die 2.27:1 | floorplan check |
+| Utilization (floorplan check, spares apart) | about 68%, 58% to 70% | 65.8% placed, 68.1% routed | floorplan check |
+| Power, workload run | at most 55.0 mW | 43.38 mW (release 1.3's a0: 44.10 mW) | compact-1 |
+| Power, full-field run | reported beside the workload | FULL_FIELD_POWER | `make full-field-power REV=compact-c0` |
+| Setup slack, every mode, slow corner, 5% OCV | 0 or more at 6.944 ns | +0.864 ns | compact-1 |
+| Hold slack, every mode and corner | 0 or more | +0.083 ns | compact-1 |
+| Clock skew, clock-pin slew | slew 150 ps | 0.112 ns, 63 ps | compact-1 |
+| Clock gating checks, slow setup and fast hold | met at both corners | 0.982 ns, 0.341 ns or more | `clock_gates.rpt`, slack check |
+| Static IR drop, workload and full field | 2% per rail | 0.075%, FULL_FIELD_IR | compact-1, full-field power |
+| DRC (main rules), LVS, router violations, antennas | none | 0, clean, 0, 0 | compact-1 |
+| DRC, the kit's extra rules | none | not run | |
+| Signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | as specified | pass | routing check, floorplan check |
+| Pins | every port's name and side; south and north x of a0; west and east order of a0 | 22 south pins as a0, 19 north pins at a0's x, 84 west and east pins in a0's order at 12.18 um | compact-pins, views check |
+| Capture registers at their `A_DOUT` pins | within 150 um | 48.5 um at most | floorplan check |
+| Clock gates at their registers' centroid | within 200 um behind the tree | 151.2 um at most | floorplan check |
+| Antenna diode at each read input pin | one a pin | 61 of 61 | floorplan check |
+| Spare cells | 26 groups | 416 cells, every register within 260 um | floorplan check |
+| Placed cells | at most 62,000 | 40,830 | compact-1 |
+| Pick interval within a field | at most 300 cycles | 287 | bench, compact-1 |
+| Field end to first pick | at most 300 cycles | 279 | bench, compact-1 |
+| Full 1,024-subfield field | | 294,166 cycles, 2.043 ms (release 1.3's RTL) | low-power-bench-long |
+| Coverage, lines and branches | 90% | 98.7%, 97.9% | compact-1 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | compact-1 |
+| Scan | full scan, eight chains | 9,063 flops, 5 x 1,267 + 1,265 and 732 + 731 from c0's placement, flushed; bit 25's clip leg captured | compact-checks |
+| Equivalence of the final netlist with release 1.3's RTL | proved | proved | compact-equivalence |
+| Hand-off views | usable by the chip | LEF, Liberty at three corners and SDC checked, abstract pins against a0's | compact-checks |
+
+The standard-cell area of c0 by class is given below against release
+1.3's a0, which was c0's budget (`make area-classes` on the routed
+layouts).
+
+| Class | a0, release 1.3 (budget) | c0 | Change |
+|---|---|---|---|
+| Logic | 208,083 um2 | 207,673 um2 | -410 um2 |
+| Flip-flops | 575,537 um2 | 575,537 um2 | 0 |
+| Clock gates | 1,080 um2 | 1,080 um2 | 0 |
+| Fanout repair buffers and inverters | 6,363 um2 | 12,256 um2 | +5,893 um2 |
+| Timing repair | 31,973 um2 | 30,859 um2 | -1,114 um2 |
+| Hold buffers | 21,637 um2 | 10,126 um2 | -11,511 um2 |
+| Clock tree | 27,581 um2 | 25,237 um2 | -2,344 um2 |
+| Spares | 6,463 um2 | 6,463 um2 | 0 |
+| Taps (the kit has none) | 0 | 0 | 0 |
+| Ties | 5,879 um2 | 5,719 um2 | -160 um2 |
+| Port buffers | 858 um2 | 827 um2 | -31 um2 |
+| Antenna diodes | 332 um2 | 338 um2 | +6 um2 |
+| Total | 885,785 um2 | 876,114 um2 | -9,671 um2 (-1.1%) |
+
+The layout closed on its first pass with the placement density target at
+0.70 (`doc/closure.rst`, section 17). The placed band was at 59.6% and its
+densest bin of 104 x 45 um at 80%, the trial global route had no overflow,
+and the router left no violation. Sizing the cells with slack down was
+priced at placement (4,520 um2, 0.12 mW of a vectorless figure, no slack
+lost) and not taken, because the die is fixed by the chip's strip.
+
+Open:
+- The kit's extra DRC rules were not run on c0, and the density rules not
+  at all, because the block has no fill.
+- The static drop came out below a0's (0.075% against 0.10%) where the
+  plan expected about 1.5 times a0's. The worst points of both layouts lie
+  where a strap runs on past its last feed, which c0's shorter straps
+  shorten; this was read from the feed points and the worst points, not
+  from a drop map.
+- The repairs behind the tree move some clock gates off their registers'
+  centroid: c0's two configuration copy gates by 127 and 151 um, and
+  release 1.3's b0 ring shift gate by 392 um. c0 is held to 200 um;
+  release 1.3 was signed off without the rule and is left as it is.
+- Review findings: no pass or fail limit was set on the density map
+  (C3), and no drop run with the feed points shifted by 100 um was made
+  (C5).
+- The sign-off mutant draw still counts mutant 92 a survivor. The new
+  `gate_activity` clock-gating test fails on it, but the draw runs only
+  the design description's bench, and an extra bench that reaches inside
+  the design does not build on the draw's flattened netlist.
+- CLEAN_RUN_STATUS
+
 ## Release 1.3 targets and results
 
 Release 1.3's targets are the specification's at 144 MHz with the power
@@ -207,9 +316,14 @@ Open:
 - The density rules were not run on release 1.3's layouts, because the
   block has no fill. The kit's extra DRC rules found no marker on them
   (drc-extra-5, `runs/drc-extra.rst`).
-- Mutant 92 (the neighbour gate's enable stuck at 1) survives because it
-  changes only power, and its proof stayed undecided. Survivors 14, 32, 98,
-  106, 109 and 111 are the kinds listed for release 1.0 (`runs/mutants.rst`).
+- Mutant 92 (the neighbour gate's enable stuck at 1) changes only power.
+  The clock-gating test `gate_activity` now holds every gate's open cycles
+  on the workload to the bound of the design specification's section 15.3
+  and fails on it (`make low-power-tests-fault`), but the sign-off draw,
+  run again on release 1.3, still counts it a survivor, because the draw
+  runs only the design description's bench (28 of 30 and 15 of 20, as
+  before). Survivors 14, 32, 98, 106, 109 and 111 are the kinds listed for
+  release 1.0 (`runs/mutants.rst`); 98 stays under the new bounds.
 - The review's findings L1 and L2 were declined: one gate per lane stage and
   a write-data gate of its own would save about 2 mW more on the workload
   and more on a full field (design review, section 7).
@@ -225,6 +339,9 @@ Open:
   figure. Both engines read the SRAMs' workload power 1.5 mW low, because
   they take the macro's read and write enables as independent (power-1), so
   release 1.3's workload power may lie near 45.6 mW, still under the goal.
+  The integration notes (section 13) give the chip's budget as sign-off's
+  figure with that correction, 45.6 mW on the workload and 64.3 mW on a
+  full field, and say why.
 
 ## Fast grade targets and results
 
@@ -310,16 +427,22 @@ release 1.1 sources patched in `build/eco/src` with their lock, design and
 bench checks, then the fast grade's design description with its lock,
 design and bench checks at 6.0 ns, then release 1.3's sources patched in
 `build/low_power/src` with their lock, design and bench checks and the
-clock-gating tests, and closes with a count of passed and failed steps.
+clock-gating tests, then release 1.4's lock and design checks and c0 from
+release 1.3's RTL through placement with the floorplan check at c0's own
+figures and its fault case on the outline, and closes with a count of
+passed and failed steps.
 
 | Target | What it does |
 |---|---|
-| `make signoff` | both revisions from RTL to GDS, the sign-off command on each, and the project's own checks, then release 1.1, then the fast grade, then release 1.3 |
+| `make signoff` | both revisions from RTL to GDS, the sign-off command on each, and the project's own checks, then release 1.1, then the fast grade, then release 1.3, then release 1.4 |
+| `make signoff-compact` | release 1.4 alone: c0 from release 1.3's RTL, equivalence, sign-off, the project's own checks with their fault cases and the full-field power |
+| `make compact-layout` | c0 to GDS; `make compact-stage COMPACT_STAGE=place` runs any flow target on it, `make compact-density` prints the placed density map |
+| `make area-classes AREA_DEF=...` | the standard-cell area of a layout by class; `make area-classes-fault` must fail on a cell that no class takes |
 | `make signoff-low-power` | release 1.3 alone: the clock-gating tests, a0 and b0 from its RTL, equivalence, sign-off, the project's own checks and the full-field power |
 | `make low-power-layout LOW_POWER_REV=a0` | one release 1.3 layout to GDS; `make low-power-stage LOW_POWER_STAGE=place` runs any flow target on it |
 | `make low-power-tests` | the clock-gating tests of `tests/low_power`; `make low-power-tests-fault` shows each failing on a bad input |
 | `make low-power-scan-capture LOW_POWER_REV=a0` | the scan capture of bit 25's clip leg on a release 1.3 netlist, with its fault case |
-| `make full-field-power REV=low-power-a0` | sign-off's power and static drop on the full-field run (a1, b1, low-power-a0 or low-power-b0) |
+| `make full-field-power REV=low-power-a0` | sign-off's power and static drop on the full-field run (a1, b1, low-power-a0, low-power-b0 or compact-c0) |
 | `make power-report POWER_REV=a1` | the flow's power report of a routed release 1.1 layout, with `make power-accesses` for the SRAM accesses by kind |
 | `make signoff-fast` | the fast grade alone: fast a0 and fast b0 from release 1.1's RTL, equivalence, sign-off and the project's own checks |
 | `make fast-layout FAST_REV=a0` | one fast grade layout to GDS; `make fast-stage FAST_STAGE=place` runs any flow target on the grade |
@@ -339,13 +462,14 @@ clock-gating tests, and closes with a count of passed and failed steps.
 | `make views-check REV=a0` | the hand-off LEF, Liberty and SDC of a revision against its routed layout |
 | `make spare-table` | the integration notes' spare-group table against the final DEFs |
 | `make count-cells REV=a0` | placed cells of the final layout by kind |
-| `make drc-extra REV=a0` | the kit's extra DRC rules alone (a0, b0, a1, b1, fast-a0, fast-b0, low-power-a0 or low-power-b0), two to five hours |
+| `make drc-extra REV=a0` | the kit's extra DRC rules alone (a0, b0, a1, b1, fast-a0, fast-b0, low-power-a0, low-power-b0 or compact-c0), two to five hours |
 | `make mutant-proofs` | the equivalence and bounded proofs of the mutant survivors, about three hours |
 
 The tools that run each step, and their versions, are given in
 `tools/README.rst`. The sign-off command `signoff` (configured in
 `signoff/sfsched.toml`, `signoff/sfsched_eco.toml`,
-`signoff/sfsched_fast.toml` and `signoff/sfsched_low_power.toml`) is needed for the project's sign-off. The
+`signoff/sfsched_fast.toml`, `signoff/sfsched_low_power.toml` and
+`signoff/sfsched_compact.toml`) is needed for the project's sign-off. The
 thread count of every layout step is fixed at 4 in the flow's make include,
 and make stops when another is given, so that every recorded run repeats. `build/` holds
 every result and is never committed.
@@ -359,7 +483,7 @@ every result and is never committed.
 | `tb/`, `tests/` | testbench, case files, scan shift, scan capture, four-state and clock-gating checks, power monitors |
 | `model/` | reference model and case generator |
 | `constraints/` | SDC by mode, and the fast grade's in `constraints/fast` |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and stage settings, the fast grade's in `flow/fast` and release 1.3's in `flow/low_power` |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and stage settings, the fast grade's in `flow/fast`, release 1.3's in `flow/low_power` and release 1.4's in `flow/compact` |
 | `signoff/` | sign-off configuration, locked limits and feed points |
 | `runs/` | table of runs and records of the runs that decided something |
 | `low_power/` | release 1.3's patch on release 1.1's RTL |
