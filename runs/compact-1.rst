@@ -36,8 +36,8 @@ was repeated with ``--record``, which wrote the row, and gave:
 
 The goals are both 300-cycle bounds (287 and 279 cycles), the die area
 (1,992,023 um2 against at most 2,000,000 um2) and the workload power
-(43.38 mW against at most 55.0 mW). The run took 16 min at four threads a
-tool, and its row was committed at ``457d138``.
+(43.38 mW against at most 55.0 mW). The run took 16 min, and its row was
+committed at ``457d138``.
 
 2. Placement
 ============

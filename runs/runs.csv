@@ -93,3 +93,9 @@ signoff-9-low-power-a0,169b4f1,clean-checkout make signoff,0.898,0.000,0.069,,0,
 signoff-9-low-power-b0,169b4f1,clean-checkout make signoff,0.908,0.000,0.064,,0,879278
 drc-extra-5-low-power-a0,169b4f1,extra DRC rules on release 1.3,,,,,0,
 drc-extra-5-low-power-b0,169b4f1,extra DRC rules on release 1.3,,,,,0,
+compact-1-c0,5e0f4c7,placement (c0),0.702,0.000,-0.217,0,,833677
+compact-1-c0,5e0f4c7,clock tree (c0),0.895,0.000,0.096,,,
+compact-1-c0,5e0f4c7,global route (c0),0.877,0.000,0.085,0,,
+compact-1-c0,5e0f4c7,routed (c0),0.872,0.000,0.090,,0,876114
+compact-1-c0,457d138,release 1.4 sign-off,0.864,0.000,0.083,0,0,876114
+release-6-c0,457d138,release 1.4 release bars,0.864,0.000,0.083,,0,876114
