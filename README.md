@@ -36,7 +36,9 @@ of `flow/compact`, and is signed off with `signoff/sfsched_compact.toml`
 
 The first layout (compact-1, `runs/compact-1.rst`) gave SIGNOFF PASS, 29
 checks passed, with its row recorded at `457d138`, and passed every own
-check. The plan was reviewed before the layout was taken (design review,
+check. `signoff run --release` on it (release-6, `runs/release-6.rst`)
+then gave SIGNOFF PASS, 30 checks passed, with the record check at 17 of
+17. The plan was reviewed before the layout was taken (design review,
 section 8). The figures of release 1.4 below come from compact-1 unless
 another run is named, and the open items are listed at the end of its
 table.
@@ -183,7 +185,7 @@ below comes from compact-1 unless another run is named.
 | Item | Target | c0 | Run |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | compact-1 |
-| Sign-off verdict, release bars | SIGNOFF PASS | RELEASE_VERDICT | release-6 |
+| Sign-off verdict, release bars | SIGNOFF PASS | PASS, 30 checks, record 17 of 17 | release-6 |
 | Die area | at most 2,000,000 um2, a0's width | 2,124.96 x 937.44 um, 1,992,023 um2 | goals check, floorplan check |
 | Outline | c0's own: at most 941.19 um tall, about 2.27:1 | 236 rows, core 2,084.64 x 892.08 um, die 2.27:1 | floorplan check |
 | Utilization (floorplan check, spares apart) | about 68%, 58% to 70% | 65.8% placed, 68.1% routed | floorplan check |
