@@ -1661,7 +1661,9 @@ with the base constraints and the settings of ``flow/compact`` on top of
 release 1.3's, and is signed off with ``signoff/sfsched_compact.toml``
 (name ``sfsched-compact-$rev``, rev c0), which includes c0's locked limits
 and its feed points and restates release 1.3's port budgets, scan
-insertion, allowances and crossings. Placement aims at a density of 0.70
+insertion, allowances and crossings. The repairs behind the tree and
+after global routing use sign-off's corner wire capacitance, as release
+1.3's do (section 15.6). Placement aims at a density of 0.70
 (``PLACE_DENSITY``), above the 62% that the cells take of the free core.
 The scan chains are built as in release 1.3 from c0's own placement: six
 core chains of about 1,267 flops and two ring chains of 732 and 731
