@@ -217,8 +217,15 @@ a strap runs on beyond its last feed, and the shorter overhang outweighs
 the denser band. This was read from the feed points and the reported
 worst points, not from a drop map.
 
+On the full-field run (``make full-field-power REV=compact-c0``, after
+release-6) sign-off's power check gives 63.35 mW with 0.11% of static drop,
+against 64.14 mW and 0.12% for release 1.3's a0 (signoff-9). The registers
+take 22.93 mW, the clock network 8.82 mW, the combinational logic 4.56 mW
+and the macros 27.04 mW. The clock network is 0.73 mW lower than a0's on
+the shorter tree, and the other groups are within 0.05 mW.
+
 6. Own checks
-=============
+==============
 
 On c0 the final netlist was proved equal to release 1.3's RTL
 (``compact-equivalence``). The south and north pins keep a0's x and the

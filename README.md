@@ -190,12 +190,12 @@ below comes from compact-1 unless another run is named.
 | Outline | c0's own: at most 941.19 um tall, about 2.27:1 | 236 rows, core 2,084.64 x 892.08 um, die 2.27:1 | floorplan check |
 | Utilization (floorplan check, spares apart) | about 68%, 58% to 70% | 65.8% placed, 68.1% routed | floorplan check |
 | Power, workload run | at most 55.0 mW | 43.38 mW (release 1.3's a0: 44.10 mW) | compact-1 |
-| Power, full-field run | reported beside the workload | FULL_FIELD_POWER | `make full-field-power REV=compact-c0` |
+| Power, full-field run | reported beside the workload | 63.35 mW (release 1.3's a0: 64.14 mW) | `make full-field-power REV=compact-c0` |
 | Setup slack, every mode, slow corner, 5% OCV | 0 or more at 6.944 ns | +0.864 ns | compact-1 |
 | Hold slack, every mode and corner | 0 or more | +0.083 ns | compact-1 |
 | Clock skew, clock-pin slew | slew 150 ps | 0.112 ns, 63 ps | compact-1 |
 | Clock gating checks, slow setup and fast hold | met at both corners | 0.982 ns, 0.341 ns or more | `clock_gates.rpt`, slack check |
-| Static IR drop, workload and full field | 2% per rail | 0.075%, FULL_FIELD_IR | compact-1, full-field power |
+| Static IR drop, workload and full field | 2% per rail | 0.075%, 0.11% | compact-1, full-field power |
 | DRC (main rules), LVS, router violations, antennas | none | 0, clean, 0, 0 | compact-1 |
 | DRC, the kit's extra rules | none | not run | |
 | Signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | as specified | pass | routing check, floorplan check |
@@ -260,7 +260,10 @@ Open:
   `gate_activity` clock-gating test fails on it, but the draw runs only
   the design description's bench, and an extra bench that reaches inside
   the design does not build on the draw's flattened netlist.
-- CLEAN_RUN_STATUS
+- `make signoff` with release 1.4 in it has not yet run to its end from a
+  clean checkout. One run (signoff-10) was started from a fresh clone of
+  `ebf169d` with an empty `build/`; until its record lands, release 1.4's
+  figures rest on compact-1 and release-6 in the working tree.
 
 ## Release 1.3 targets and results
 
