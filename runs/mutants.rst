@@ -263,3 +263,40 @@ sequential check as a hint or proved by hand, or a bounded search that gets
 past the scan, for example on a model where the unchanged lanes are taken
 from one design. The testbench gained no run from this work, since no
 difference was found.
+
+5. Release 1.3's draw with the gate-activity test
+=================================================
+
+Mutant 92 of release 1.3's draw holds the neighbour gate's enable at 1
+(``bank_port.sv:356``, ``request_update[0]`` stuck at 1 in
+``neighbour_valid | request_update[0]`` of bank 0). The gate then never
+closes, which changes power and no output, so no functional run can catch
+it. The clock-gating test ``gate_activity`` (``make low-power-tests``) runs
+the bench's workload case, counts the open cycles of every gated clock and
+holds each to the bound that section 15.3 of the design specification
+derives from its registers' loads. On the unchanged RTL every gate stays
+within its bound (bank 0's neighbour gate 479 cycles of 521, out of 21,452
+``core_clk`` cycles). On a copy with the enable term stuck at 1
+(``make low-power-tests-fault``) the test fails::
+
+  BENCH FAIL at 149240.448 ns: u_bank0.u_neighbour_gate opened in 21452 cycles, over its bound of 521
+
+Release 1.3's draw was run again on the RTL with the test in place
+(``signoff run signoff/sfsched_low_power.toml -D rev=a0 --only
+design,bench,mutants``, in a clone of ``7ae10ce`` with the test's commits,
+7 min 35 s). It gave the figures of lp-1: 28 of 30 caught (three replaced
+as proved equivalent) and 15 of 20 in control logic (one equivalent, one
+set aside), with survivors 14, 32, 92, 98, 106, 109 and 111. The draw runs
+only the design description's bench, so it cannot see the new test. The
+test was tried as an extra bench of the sign-off configuration, and the
+draw's build failed on it, because the draw builds the bench against a
+flattened netlist in which the test's hierarchical references to the gates
+do not exist::
+
+  ERROR mutants  the bench does not build: %Error: tests/low_power/clock_gates.svh:6:33:
+  Can't find definition of 'u_ring' in dotted scope/variable: 'dut.u_ring'
+
+The extra bench was therefore not kept, and mutant 92 stays a survivor of
+the draw, caught by the project's own test. Survivor 98
+(``!element_update`` stuck at 1) raised the lane minimum gates' counts by
+11 to 17 cycles and stayed under their bounds.
