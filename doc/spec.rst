@@ -1547,8 +1547,8 @@ north pins lie on c0's lower north edge. The west and east pins keep their
 order from south to north, re-spaced over the shorter band at 29 Metal3
 tracks (12.18 um) and centred on the core, as listed below. The
 spreading lets the ports' wires enter the band over most of its height
-rather than in a bundle of 250 um beside the densest logic, and the worst
-port path keeps about 1 ns of slack at 6.944 ns for the longer wires.
+rather than in a bundle of 250 um beside the densest logic. The longer
+port wires are timed with the port budgets by sign-off.
 
 .. table:: Pins of c0 against a0
 
@@ -1586,10 +1586,9 @@ centroid behind the tree.
 ---------------------
 
 c0 is planned at the standard-cell area of release 1.3's routed a0,
-because two thirds of the
-standard-cell area are the 9,063 scan flops and their trees, fixed by the
-function and full scan, and the fanout trees are sized by fanout, which
-the outline does not change. A recovery in the smaller outline (fewer or
+because two thirds of that area are the 9,063 scan flops and their trees,
+fixed by the function and full scan, and the fanout trees are sized by
+fanout, which the outline does not change. A recovery in the smaller outline (fewer or
 smaller repair cells on shorter wires, cells with slack sized down) is
 margin, not the way to fit, and is judged at placement by its area and
 its cost in slack and power.
