@@ -241,4 +241,5 @@ um, 2,000,055 um2) and on the final c0 with lane 0's pipeline gate moved
 400 um (``compact-gate-fault``).
 
 Not run in compact-1: the kit's extra DRC rules and the density rules
-(the block has no fill).
+(the block has no fill). The extra rules were run later on the same layout
+(drc-extra-6, ``runs/drc-extra.rst``, section 6) and found no marker.

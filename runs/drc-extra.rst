@@ -161,7 +161,35 @@ extra4   0           17,000 s     12,700 s
 extra5   0           2,600 s      2,800 s
 =======  ==========  ===========  ===========
 
-6. Not checked
+6. Release 1.4 layout (drc-extra-6)
+===================================
+
+``make drc-extra REV=compact-c0`` ran on c0 from 03:03, at the lowest
+scheduling priority beside signoff-10, in the working tree, whose final
+DEF is that of compact-1 and release-6. Every deck ended without a marker,
+and the check passed in 6,004 s::
+
+  PASS  drc          3 of 3 items passed, 6004 s
+  Rule LU.c: 0 error(s)
+  Rule LU.c1: 0 error(s)
+  Number of DRC errors for maximum rule set: 0
+
+The decks ended at about the times below, counted from the start and read
+from the dates of their logs. Release 1.3's a0 took 17,024 s in
+drc-extra-5, beside signoff-9 as c0 ran beside signoff-10.
+
+=======  ==========  ===========
+Deck     Markers     c0
+=======  ==========  ===========
+extra0   0           6,000 s
+extra1   0           950 s
+extra2   0           1,470 s
+extra3   0           2,080 s
+extra4   0           5,070 s
+extra5   0           2,140 s
+=======  ==========  ===========
+
+7. Not checked
 ==============
 
 The density rules were not run, because the layout has no fill.

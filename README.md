@@ -197,7 +197,7 @@ below comes from compact-1 unless another run is named.
 | Clock gating checks, slow setup and fast hold | met at both corners | 0.982 ns, 0.341 ns or more | `clock_gates.rpt`, slack check |
 | Static IR drop, workload and full field | 2% per rail | 0.075%, 0.11% | compact-1, full-field power |
 | DRC (main rules), LVS, router violations, antennas | none | 0, clean, 0, 0 | compact-1 |
-| DRC, the kit's extra rules | none | not run | |
+| DRC, the kit's extra rules | none | 0 | drc-extra-6 |
 | Signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | as specified | pass | routing check, floorplan check |
 | Pins | every port's name and side; south and north x of a0; west and east order of a0 | 22 south pins as a0, 19 north pins at a0's x, 84 west and east pins in a0's order at 12.18 um | compact-pins, views check |
 | Capture registers at their `A_DOUT` pins | within 150 um | 48.5 um at most | floorplan check |
@@ -242,8 +242,9 @@ priced at placement (4,520 um2, 0.12 mW of a vectorless figure, no slack
 lost) and not taken, because the die is fixed by the chip's strip.
 
 Open:
-- The kit's extra DRC rules were not run on c0, and the density rules not
-  at all, because the block has no fill.
+- The density rules were not run, because the block has no fill. The
+  kit's extra DRC rules found no marker on c0 (drc-extra-6,
+  `runs/drc-extra.rst`).
 - The static drop came out below a0's (0.075% against 0.10%) where the
   plan expected about 1.5 times a0's. The worst points of both layouts lie
   where a strap runs on past its last feed, which c0's shorter straps
