@@ -100,3 +100,12 @@ compact-1-c0,5e0f4c7,routed (c0),0.872,0.000,0.090,,0,876114
 compact-1-c0,457d138,release 1.4 sign-off,0.864,0.000,0.083,0,0,876114
 release-6-c0,457d138,release 1.4 release bars,0.864,0.000,0.083,,0,876114
 drc-extra-6-compact-c0,54b9605,extra DRC rules on release 1.4,,,,,0,
+signoff-10-a0,ebf169d,clean-checkout make signoff,0.782,0.000,0.068,,0,
+signoff-10-b0,ebf169d,clean-checkout make signoff,0.699,0.000,0.075,,0,
+signoff-10-a1,ebf169d,clean-checkout make signoff,0.619,0.000,0.068,,0,
+signoff-10-b1,ebf169d,clean-checkout make signoff,0.704,0.000,0.075,,0,
+signoff-10-fast-a0,ebf169d,clean-checkout make signoff,0.284,0.000,0.060,,0,
+signoff-10-fast-b0,ebf169d,clean-checkout make signoff,0.298,0.000,0.072,,0,
+signoff-10-low-power-a0,ebf169d,clean-checkout make signoff,0.898,0.000,0.069,,0,885785
+signoff-10-low-power-b0,ebf169d,clean-checkout make signoff,0.908,0.000,0.064,,0,879278
+signoff-10-compact-c0,ebf169d,clean-checkout make signoff,0.864,0.000,0.083,,0,876114

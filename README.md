@@ -34,6 +34,14 @@ the layout runs release 1.3's flow in `build/compact/flow` with the settings
 of `flow/compact`, and is signed off with `signoff/sfsched_compact.toml`
 (name `sfsched-compact-$rev`, rev c0).
 
+One `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of `ebf169d`
+with an empty `build/` (signoff-10, `runs/signoff-10.rst`) built releases
+1.0 to 1.4 from the RTL, gave SIGNOFF PASS on all nine layouts, passed
+every own check and exited 0 in 3 h 44 min. It rewrote `runs/signoff.csv`
+without a change, and its nine final DEFs equal the working tree's byte
+for byte, so every figure in the README's tables came out again as
+recorded. The commits after `ebf169d` change records and documents.
+
 The first layout (compact-1, `runs/compact-1.rst`) gave SIGNOFF PASS, 29
 checks passed, with its row recorded at `457d138`, and passed every own
 check. `signoff run --release` on it (release-6, `runs/release-6.rst`)
@@ -184,7 +192,7 @@ below comes from compact-1 unless another run is named.
 
 | Item | Target | c0 | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | compact-1 |
+| Sign-off verdict | SIGNOFF PASS | PASS | compact-1, signoff-10 |
 | Sign-off verdict, release bars | SIGNOFF PASS | PASS, 30 checks, record 17 of 17 | release-6 |
 | Die area | at most 2,000,000 um2, a0's width | 2,124.96 x 937.44 um, 1,992,023 um2 | goals check, floorplan check |
 | Outline | c0's own: at most 941.19 um tall, about 2.27:1 | 236 rows, core 2,084.64 x 892.08 um, die 2.27:1 | floorplan check |
@@ -261,10 +269,6 @@ Open:
   `gate_activity` clock-gating test fails on it, but the draw runs only
   the design description's bench, and an extra bench that reaches inside
   the design does not build on the draw's flattened netlist.
-- `make signoff` with release 1.4 in it has not yet run to its end from a
-  clean checkout. One run (signoff-10) was started from a fresh clone of
-  `ebf169d` with an empty `build/`; until its record lands, release 1.4's
-  figures rest on compact-1 and release-6 in the working tree.
 
 ## Release 1.3 targets and results
 
