@@ -32,20 +32,14 @@ set x0 [$core xMin]
 set y0 [$core yMin]
 set bin_width [expr {double([$core dx]) / $columns}]
 set bin_height [expr {double([$core dy]) / $rows}]
+source [file join [file dirname [file normalize [info script]]] spares.tcl]
+lassign [spares::band $block] - macro_south - macro_north
 set blocks {}
-set macro_south [$core yMin]
-set macro_north [$core yMax]
-set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   lappend blocks [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
     [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
-  if {[$box yMax] < $middle} {
-    set macro_south [expr {max($macro_south, [$box yMax])}]
-  } else {
-    set macro_north [expr {min($macro_north, [$box yMin])}]
-  }
 }
 
 proc free_area {left bottom right top} {

@@ -215,8 +215,8 @@ verdict keepouts [expr {![llength $intruders]}] \
 set capture_reach [expr {[info exists ::env(CAPTURE_REACH)] && $::env(CAPTURE_REACH) ne "" ? double($::env(CAPTURE_REACH)) : 150.0}]
 set capture_held [expr {[info exists ::env(CAPTURE_REACH)] && $::env(CAPTURE_REACH) ne ""}]
 
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
+proc box_centre {object} {
+  set box [$object getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
@@ -255,8 +255,8 @@ foreach register [all_registers -cells] {
   set pin [read_pin_of [$d getNet]]
   if {$pin eq {}} continue
   incr capture_count
-  lassign [pin_centre $d] x0 y0
-  lassign [pin_centre $pin] x1 y1
+  lassign [box_centre $d] x0 y0
+  lassign [box_centre $pin] x1 y1
   set distance [um [expr {abs($x0 - $x1) + abs($y0 - $y1)}]]
   set pin_name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
   if {$distance > $capture_worst} {
@@ -293,11 +293,6 @@ if {$capture_held} {
 set gate_master sg13g2_slgcp_1
 set gate_held [expr {[info exists ::env(GATE_REACH)] && $::env(GATE_REACH) ne ""}]
 set gate_reach [expr {$gate_held ? double($::env(GATE_REACH)) : 0.0}]
-
-proc cell_centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 
 proc gated_registers {gate} {
   set registers {}
@@ -345,11 +340,11 @@ foreach inst [$block getInsts] {
   set x 0.0
   set y 0.0
   foreach register $registers {
-    lassign [cell_centre $register] register_x register_y
+    lassign [box_centre $register] register_x register_y
     set x [expr {$x + $register_x}]
     set y [expr {$y + $register_y}]
   }
-  lassign [cell_centre $inst] gate_x gate_y
+  lassign [box_centre $inst] gate_x gate_y
   set distance [um [expr {abs($gate_x - $x / [llength $registers]) + abs($gate_y - $y / [llength $registers])}]]
   if {$distance > $gate_worst} {
     set gate_worst $distance

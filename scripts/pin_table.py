@@ -70,35 +70,48 @@ def bus_key(name):
     return (match.group(1), int(match.group(2))) if match else (name, None)
 
 
+def buses(pins, side):
+    """(base, members, layer, pitch) of each bus or single pin on a side, in
+    order along the edge; pitch is None for a single pin"""
+    along = {"west": 2, "east": 2, "north": 1, "south": 1}[side]
+    names = sorted((name for name in pins if side_of(name) == side), key=lambda name: pins[name][along])
+    for base, members in groupby(names, key=lambda name: bus_key(name)[0]):
+        members = sorted(members, key=lambda name: bus_key(name)[1] or 0)
+        layers = {pins[name][0] for name in members}
+        if len(layers) != 1:
+            sys.exit(f"pin_table: {base} lies on {sorted(layers)}")
+        steps = {round(pins[after][along] - pins[before][along], 3) for before, after in zip(members, members[1:])}
+        if len(steps) > 1:
+            sys.exit(f"pin_table: {base} has pitches {sorted(steps)}")
+        yield base, members, layers.pop(), steps.pop() if steps else None
+
+
+def label_of(base, members):
+    first, last = members[0], members[-1]
+    return f"{base}[{bus_key(last)[1]}:{bus_key(first)[1]}]" if len(members) > 1 else first
+
+
+def at(pins, name):
+    return f"{pins[name][1]:.2f}, {pins[name][2]:.2f}"
+
+
 def rows(a0, b0):
     if set(a0) != set(b0):
         sys.exit(f"pin_table: the revisions differ in pins: {sorted(set(a0) ^ set(b0))}")
-    along = {"west": 2, "east": 2, "north": 1, "south": 1}
     table = []
     for side in SIDES:
-        names = [name for name in a0 if side_of(name) == side]
-        names.sort(key=lambda name: a0[name][along[side]])
-        for base, members in groupby(names, key=lambda name: bus_key(name)[0]):
-            members = sorted(members, key=lambda name: bus_key(name)[1] or 0)
-            layers = {a0[name][0] for name in members} | {b0[name][0] for name in members}
-            if len(layers) != 1:
-                sys.exit(f"pin_table: {base} lies on {sorted(layers)}")
+        for base, members, layer, pitch in buses(a0, side):
+            if b0[members[0]][0] != layer:
+                sys.exit(f"pin_table: {base} lies on {sorted({layer, b0[members[0]][0]})}")
             for name in members:
                 same = a0[name] == b0[name] if side != "north" else a0[name][:2] == b0[name][:2]
                 if not same:
                     sys.exit(f"pin_table: {name} ({side}) is at {a0[name]} in a0 and {b0[name]} in b0")
-            first, last = members[0], members[-1]
-            steps = {round(a0[after][along[side]] - a0[before][along[side]], 3)
-                     for before, after in zip(members, members[1:])}
-            if len(steps) > 1:
-                sys.exit(f"pin_table: {base} has pitches {sorted(steps)}")
-            label = f"{base}[{bus_key(last)[1]}:{bus_key(first)[1]}]" if len(members) > 1 else first
-            at = lambda name, pins: f"{pins[name][1]:.2f}, {pins[name][2]:.2f}"
             table.append([
-                f"``{label}``", side, layers.pop(),
-                at(first, a0), at(last, a0) if len(members) > 1 else "",
-                f"{steps.pop():.2f}" if steps else "",
-                f"{b0[first][2]:.2f}" if side == "north" else "as a0",
+                f"``{label_of(base, members)}``", side, layer,
+                at(a0, members[0]), at(a0, members[-1]) if len(members) > 1 else "",
+                f"{pitch:.2f}" if pitch is not None else "",
+                f"{b0[members[0]][2]:.2f}" if side == "north" else "as a0",
             ])
     return table
 
@@ -106,21 +119,12 @@ def rows(a0, b0):
 def compact_rows(a0, c0):
     if set(a0) != set(c0):
         sys.exit(f"pin_table: a0 and c0 differ in pins: {sorted(set(a0) ^ set(c0))}")
-    along = {"west": 2, "east": 2, "north": 1, "south": 1}
     table = []
     for side in SIDES:
-        names = [name for name in c0 if side_of(name) == side]
-        names.sort(key=lambda name: c0[name][along[side]])
-        for base, members in groupby(names, key=lambda name: bus_key(name)[0]):
-            members = sorted(members, key=lambda name: bus_key(name)[1] or 0)
-            layers = {a0[name][0] for name in members} | {c0[name][0] for name in members}
-            if len(layers) != 1:
-                sys.exit(f"pin_table: {base} lies on {sorted(layers)}")
+        for base, members, layer, pitch in buses(c0, side):
             first, last = members[0], members[-1]
-            steps = {round(c0[after][along[side]] - c0[before][along[side]], 3)
-                     for before, after in zip(members, members[1:])}
-            if len(steps) > 1:
-                sys.exit(f"pin_table: {base} has pitches {sorted(steps)}")
+            if any(a0[name][0] != layer for name in members):
+                sys.exit(f"pin_table: {base} lies on other layers in a0 and c0")
             if side == "south":
                 if any(a0[name] != c0[name] for name in members):
                     sys.exit(f"pin_table: {base} (south) moves between a0 and c0")
@@ -131,11 +135,9 @@ def compact_rows(a0, c0):
                 against = f"x as a0, a0 y {a0[first][2]:.2f}"
             else:
                 against = f"a0 y {a0[first][2]:.2f}" + (f" to {a0[last][2]:.2f}" if len(members) > 1 else "")
-            label = f"{base}[{bus_key(last)[1]}:{bus_key(first)[1]}]" if len(members) > 1 else first
-            at = lambda name: f"{c0[name][1]:.2f}, {c0[name][2]:.2f}"
             table.append([
-                f"``{label}``", side, layers.pop(), at(first), at(last) if len(members) > 1 else "",
-                f"{steps.pop():.2f}" if steps else "", against,
+                f"``{label_of(base, members)}``", side, layer, at(c0, first), at(c0, last) if len(members) > 1 else "",
+                f"{pitch:.2f}" if pitch is not None else "", against,
             ])
     return table
 
