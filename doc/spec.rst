@@ -1588,10 +1588,10 @@ centroid behind the tree.
 c0 is planned at the standard-cell area of release 1.3's routed a0,
 because two thirds of that area are the 9,063 scan flops and their trees,
 fixed by the function and full scan, and the fanout trees are sized by
-fanout, which the outline does not change. A recovery in the smaller outline (fewer or
-smaller repair cells on shorter wires, cells with slack sized down) is
-margin, not the way to fit, and is judged at placement by its area and
-its cost in slack and power.
+fanout, which the outline does not change. A recovery in the smaller
+outline (fewer or smaller repair cells on shorter wires, cells with slack
+sized down) is margin, not the way to fit, and is judged at placement by
+its area and its cost in slack and power.
 
 The standard-cell area of release 1.3's a0, split by class with
 ``make area-classes`` on its placed and routed layouts, is listed below.

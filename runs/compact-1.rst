@@ -225,7 +225,7 @@ and the macros 27.04 mW. The clock network is 0.73 mW lower than a0's on
 the shorter tree, and the other groups are within 0.05 mW.
 
 6. Own checks
-==============
+=============
 
 On c0 the final netlist was proved equal to release 1.3's RTL
 (``compact-equivalence``). The south and north pins keep a0's x and the

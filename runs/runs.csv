@@ -99,7 +99,7 @@ compact-1-c0,5e0f4c7,global route (c0),0.877,0.000,0.085,0,,
 compact-1-c0,5e0f4c7,routed (c0),0.872,0.000,0.090,,0,876114
 compact-1-c0,457d138,release 1.4 sign-off,0.864,0.000,0.083,0,0,876114
 release-6-c0,457d138,release 1.4 release bars,0.864,0.000,0.083,,0,876114
-drc-extra-6-compact-c0,54b9605,extra DRC rules on release 1.4,,,,,0,
+drc-extra-6-compact-c0,ebf169d,extra DRC rules on release 1.4,,,,,0,
 signoff-10-a0,ebf169d,clean-checkout make signoff,0.782,0.000,0.068,,0,
 signoff-10-b0,ebf169d,clean-checkout make signoff,0.699,0.000,0.075,,0,
 signoff-10-a1,ebf169d,clean-checkout make signoff,0.619,0.000,0.068,,0,
