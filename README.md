@@ -40,7 +40,12 @@ with an empty `build/` (signoff-10, `runs/signoff-10.rst`) built releases
 every own check and exited 0 in 3 h 44 min. It rewrote `runs/signoff.csv`
 without a change, and its nine final DEFs equal the working tree's byte
 for byte, so every figure in the README's tables came out again as
-recorded. The commits after `ebf169d` change records and documents.
+recorded. The commits after `ebf169d` change records and documents, and
+one (`4a7bd2a`) merges repeated code in the floorplan check, the density
+map and the pin table. Their outputs came out byte for byte as before
+where they were run again: the pin tables of a0 with b0 and with c0, the
+floorplan check on c0 and on release 1.3's a0, and c0's density map. The
+whole `make signoff` was not run again after it.
 
 The first layout (compact-1, `runs/compact-1.rst`) gave SIGNOFF PASS, 29
 checks passed, with its row recorded at `457d138`, and passed every own
