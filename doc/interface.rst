@@ -408,6 +408,9 @@ address or resource.
    handshake                                     free (below)
    update write and scan read on one memory      never meet: each bank reads all neighbours of
                                                  an update before the first write returns
+   records of two banks complete in one cycle    both are summed and both subfields are
+                                                 ordered; a held write can put two banks'
+                                                 charge writes in one cycle
    core reset in any phase                       section 6
    ring reset in any phase, in each cycle of     section 6; a commit after the ring leaves
    the handshake                                 reset is taken normally

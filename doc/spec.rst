@@ -1667,3 +1667,169 @@ after global routing use sign-off's corner wire capacitance, as release
 The scan chains are built as in release 1.3 from c0's own placement: six
 core chains of about 1,267 flops and two ring chains of 732 and 731
 (section 11), flushed on c0's final netlist with its own chain list.
+
+17. Full-field power release (release 1.5)
+==========================================
+
+Release 1.5 brings the power of a full field, every subfield loaded and
+ordered to its end, to at most 55.0 mW at 144 MHz in a0 and b0. Release
+1.3 draws 64.1 mW in a0 and 64.0 mW in b0 there (section 15.7), of which
+27.0 mW is the SRAM macros and 23.0 mW the registers, and the chip's power
+budget takes the full field (integration notes, section 13). The function
+is release 1.3's exactly, and so are the outline, the pins, the eight bank
+macros' places, the spare plan and the power grid, so a chip can swap the
+layouts. The workload run's power must not rise above release 1.3's
+44.1 mW. Every other target is release 1.3's: ``core_clk`` at 6.944 ns
+with its uncertainty and 5% OCV, the port budgets, scan at 40 ns, both
+300-cycle bounds, 2% static drop, signals on Metal1 to Metal5 with the
+grid on Metal5 and TopMetal1, at most 62,000 cells, full scan in eight
+chains, the spare groups and the hand-off views. The RTL is release 1.3's
+patched copy with ``field_power/rtl.patch`` applied on top.
+
+17.1 Means
+----------
+
+Almost all of the macro power on a full field is scan reads, and on
+average half of each scan reads subfields that are already written, whose
+result the lane throws away. Three means of skipping those reads were
+priced from the typical views of the kit (256x32 read 26.0 pJ, 256x8 read
+10.2 pJ and write 13.5 pJ, a macro clocked with its enables low 0.3 pJ).
+
+.. table:: Means of skipping scan reads
+
+   ========================================  ==================  ===================================
+   Means                                     Full-field saving   Cost
+   ========================================  ==================  ===================================
+   Candidate map in one 256x8 SRAM           about 13 mW         17,547 um2 of macro, 0.7 to 0.8
+                                                                 points of utilization
+   1,024 candidate flags in flip-flops       about 13 mW         about 102,000 um2, a0 to 53.6% and
+                                                                 b0 to 58.9%, over 52% and 57%
+   Thermal RAM read first, charge RAM only   about 6.7 mW        one stage, 57.4 mW expected, short
+   for unwritten subfields                                       of the limit
+   ========================================  ==================  ===================================
+
+The map is taken, because it alone meets the limit inside the outlines.
+Section 17.7 gives its budget by group from the access counts of the RTL
+runs.
+
+17.2 Candidate map
+------------------
+
+The map (``candidate_map``) holds one 8-bit word at each of the 256 bank
+addresses, in one RM_IHPSG13_1P_256x8_c3_bm_bist behind the wrapper
+``sram_256x8``. Bits 3 to 0 are the loaded flags of banks 3 to 0 and bits
+7 to 4 their written flags. A subfield is a candidate when its bank's
+loaded flag is set and its written flag is clear, which is the lane's own
+test (s > 0 and W = 0, section 2) as long as the flags follow the
+memories. Each write is bit-masked, so a set touches one flag and leaves
+the rest of the word. The map has one port, and each phase of a field has
+one writer or reader on it, as listed below.
+
+.. table:: Map port by phase
+
+   ========  =====================================  ========================  ===========================
+   Phase     Request                                Address                   Mask and data
+   ========  =====================================  ========================  ===========================
+   CLEAR     write, each of the 256 cycles          sweep address             all bits, zero
+   LOAD      write, each record with shots > 0      record's bank address     loaded flag of its bank,
+             in the cycle its bank takes it                                   one
+   SCAN      read, counter 0 to 251                 counter + 4               none
+   PICK      write, with ``update_start``           pick's bank address       written flag of the pick's
+                                                                              bank, one
+   UPDATE    read, counter 15 to 18                 counter - 15 (0 to 3)     none
+   ========  =====================================  ========================  ===========================
+
+The loader presents one record a cycle, to one bank, so at most one loaded
+flag is set a cycle even where two banks complete their records in the
+same cycle (interface specification, section 7). A set issued with a
+bank's charge write instead would meet a second one whenever a held write
+(``write_held``) puts two banks' writes in one cycle, and one subfield
+would never be scanned. An assertion in ``candidate_map`` fails if two
+requests meet on the port.
+
+A bank skips a scan read only where the map word was read ahead and says
+the subfield is no candidate, and then the lane would have rejected it:
+
+- A clear loaded flag means that no record with shots has reached the
+  subfield since the clear, so s is 0.
+- A set written flag means that the subfield has been picked in this
+  field. Its W flag is set by the pick's update, which writes it back
+  before the next scan reads it (section 2).
+
+A flag that came late could only leave a read in place, never skip one a
+lane needs, except a late loaded flag. That flag is therefore set in the
+cycle the bank takes the record, hundreds of cycles before the field's
+first scan, and the written flag is set in the first cycle of the update,
+15 cycles before the next scan's first read of the map.
+
+17.3 Read ahead and skipped elements
+------------------------------------
+
+The map is read four cycles ahead of the bank ports, so no cycle is added
+to the pick loop and the drain count is unchanged. The stages of a read
+are listed below for a scan address issued by the sequencer in cycle n.
+
+.. table:: Map read ahead of the scan, address a
+
+   ======  =========================================================================
+   Cycle   Work
+   ======  =========================================================================
+   n - 4   sequencer issues a as the look-ahead address
+   n - 3   map request register, macro access at the end of the cycle
+   n - 2   map output, taken by the capture register ``word`` at the macro's pins
+   n - 1   candidate flags decoded, taken by each bank port's ``scan_candidate``
+   n       sweep address a, bank request registers load with the read enables
+   ======  =========================================================================
+
+The first four addresses of a scan are read ahead in the update's last
+four cycles. The first scan of a field follows the load phase, whose end
+no counter foretells, so its first four addresses are not read ahead. A
+word that was not read ahead sets every candidate flag, and the banks read
+those four addresses as release 1.3 does. An empty field therefore makes
+252 map reads and four bank reads in each bank.
+
+The bank port's scan read is ``scan_valid & scan_candidate``. It sets the
+charge and thermal read enables and the element's valid bit
+(``request_valid``), which travels with the address to the lane. A
+skipped element is an empty slot: the lane takes no step, no candidate
+flag is set and no stage loads, so the step gate, the pipeline gate and
+the bank's request gates stay closed in that cycle. The capture registers
+keep the previous word, which no stage reads. The lane minimum, the argmin
+unit and the pick are release 1.3's, and both 300-cycle bounds keep their
+287 and 279 cycles.
+
+17.4 Resets and scan
+--------------------
+
+The map's registers take the core reset, which also sends the sequencer
+to CLEAR, so every core reset passes through the clear of the whole map
+before a record is taken. The map's contents at power-up are therefore
+never read. A ring reset alone does not reach the map, the banks or the
+sequencer, and leaves the map as it is. The map's 30 registers and the
+four ``scan_candidate`` registers run on the free ``core_clk`` and join
+the core scan chains, and the macro stays out of them, as the banks do.
+Its A_BM and A_DIN inputs now carry data, so the macro has 27 timed inputs
+where a bank macro has 43.
+
+17.5 Floorplan
+--------------
+
+The map macro stands in the central band between the lower and the middle
+rows of spare groups, with its centre 1,270 um from the die's west edge
+and one third of the band's height above the band's bottom, about 471 um
+in a0 and 434 um in b0. There it lies between the sequencer, which issues
+its addresses, the argmin unit, which issues the pick, and the four bank
+ports, which take its flags, and clear of every spare group. It is placed
+MX, with its pins on the north edge, facing the band's centre. It keeps
+the bank macros' keep-out of 5.04 um at the sides and 7.56 um at the pin
+edges, and a macro grid of Metal5 straps of the banks' width and pitch
+crosses its Metal4 supply pins and joins the TopMetal1 straps above. Its
+eight capture registers are held within 150 um of its ``A_DOUT`` pins by
+the placement pull of section 15.6, and its inputs get hold delay from the
+flow's hold repair, as the bank macros' do (section 10.2). The bank
+macros, the pins, the spare groups and the grid's pitch and layers are
+release 1.3's.
+
+The map's read path has the bank macros' budget (section 10.1) with a
+clock to output of about 5.0 ns at the slow corner, which leaves about
+1.16 ns for the wire against the banks' 0.99 ns.
