@@ -98,5 +98,5 @@ signoff-9.
 =================
 
 This is the first ``make signoff`` from a clean checkout through all five
-releases. Release 1.4's figures in the README now rest on this run as well
-as on compact-1 and release-6.
+releases. Release 1.4's figures in the SFSCHED releases datasheet, section
+6, now rest on this run as well as on compact-1 and release-6.

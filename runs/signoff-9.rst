@@ -60,11 +60,12 @@ and record (with ``--record`` the figures are written, not compared).
 The run rewrote ``runs/signoff.csv`` at 23:47:52 with ``--record``, and
 ``git diff`` in the clone showed no change to it or to any other committed
 file: every recorded sign-off figure of the eight layouts, from which the
-README's tables are taken, came out as committed. The final DEFs of all
-eight layouts are byte for byte those in the working tree's build folder,
-and release 1.3's two are also those of signoff-8 (SHA-256 compared).
+tables of the SFSCHED releases datasheet, sections 2 to 5, are taken, came
+out as committed. The final DEFs of all eight layouts are byte for byte
+those in the working tree's build folder, and release 1.3's two are also
+those of signoff-8 (SHA-256 compared).
 
-The figures in the sign-off reports of the run, which the README's tables
+The figures in the sign-off reports of the run, which the datasheet's tables
 round:
 
 .. table:: Sign-off figures of signoff-9
