@@ -1798,6 +1798,25 @@ keep the previous word, which no stage reads. The lane minimum, the argmin
 unit and the pick are release 1.3's, and both 300-cycle bounds keep their
 287 and 279 cycles.
 
+In each scan a bank therefore reads exactly its candidates, the subfields
+loaded with shots and not yet picked in the field, and in the first scan
+of a field also those of its bank addresses 0 to 3 that are no candidates.
+The read-activity test counts each bank's scan reads in the workload run
+and in the full-field run and holds them to that count, formed from the
+case file's records and the words. Three gates of section 15.3 close on
+skipped elements, and their bounds become those below. The other gates
+keep their bounds.
+
+.. table:: Open cycles of the gates that skipping changes, release 1.5
+
+   ===============  ======================  ==========================================================
+   Module           Gate                    Open cycles at most
+   ===============  ======================  ==========================================================
+   bank_port        ``u_charge_gate``       256 a clear, 1 a scan read, and 2 a record of the bank
+   bank_port        ``u_thermal_gate``      256 a clear, 1 a scan read, and 2 a neighbour in the bank
+   predictor_lane   ``u_step_gate``         1 a scan read, and 1 a neighbour in the bank
+   ===============  ======================  ==========================================================
+
 17.4 Resets and scan
 --------------------
 
