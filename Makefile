@@ -30,6 +30,8 @@ help:
 	@echo "make low-power-tests-fault         the bad inputs that the clock-gating tests must reject"
 	@echo "make power-report POWER_REV=a1     routed power of a1 or b1 (POWER_TEST=workload or full_field)"
 	@echo "make power-accesses                SRAM accesses per pick of release 1.1's RTL"
+	@echo "make power-map-accesses            SRAM accesses and gate pulses, release 1.3 against 1.5"
+	@echo "make power-budget                  release 1.5's expected power by group from release 1.3's"
 	@echo "make area-classes AREA_DEF=...     standard-cell area of a layout by class (AREA_REV names it)"
 	@echo "make area-classes-fault            the same layout with a cell that area-classes must reject"
 
