@@ -1,5 +1,5 @@
 # ==============================================================================
-# power.mk : routed power and SRAM access counts of release 1.1
+# power.mk : routed power and SRAM access counts
 # ==============================================================================
 
 POWER_BUILD    ?= $(abspath build)/power
@@ -16,7 +16,8 @@ POWER_BENCH     = build/eco/src/tb/sfsched_tb.sv
 POWER_DESIGN    = build/eco/design.json
 POWER_JOBS     := 4
 
-.PHONY: power-cells power-gate power-activity power-report power-accesses power-tables
+.PHONY: power-cells power-gate power-activity power-report power-accesses power-tables \
+        power-map-accesses power-budget
 
 # ------------------------------------------------------------------------------
 # Gate-level activity of the routed netlist
@@ -86,3 +87,60 @@ power-accesses: $(POWER_DESIGN)
 	  grep -q '^BENCH PASS' $(POWER_ACCESS_DIR)/$$test.log || { echo "$$test failed"; exit 1; }; \
 	done
 	python3 scripts/sram_accesses.py --json $(POWER_ACCESS_DIR)/accesses.json $(POWER_ACCESS_DIR)/workload.log $(POWER_ACCESS_DIR)/full_field.log
+
+# ------------------------------------------------------------------------------
+# SRAM accesses and gate pulses, release 1.3 against release 1.5
+# ------------------------------------------------------------------------------
+
+# Release 1.5's RTL is patched into a copy of release 1.3's for these runs
+POWER_MAP_DIR     = $(POWER_BUILD)/map
+POWER_MAP_SRC     = $(POWER_MAP_DIR)/src
+POWER_MAP_PATCHES = $(sort $(wildcard field_power/*.patch))
+POWER_MAP_SRAM    = $(POWER_SRAM) $(POWER_SRAM_DIR)/RM_IHPSG13_1P_256x8_c3_bm_bist.v
+POWER_MAP_LIST    = python3 -c 'import json, os, sys; d = json.load(open(os.path.join(sys.argv[1], "design.json"))); \
+  print("\n".join(os.path.join(sys.argv[1], f) for f in d["files"] + d["bench"]["files"]))'
+
+$(POWER_MAP_SRC)/design.json: build/low_power/design.json $(POWER_MAP_PATCHES)
+	rm -rf $(POWER_MAP_SRC) && mkdir -p $(POWER_MAP_DIR)
+	cp -r build/low_power/src $(POWER_MAP_SRC)
+	for patch in $(POWER_MAP_PATCHES); do \
+	  patch -d $(POWER_MAP_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+
+# power_map_files: list, source folder, extra defines
+define power_map_files
+{ printf '%s\n' --timescale 1ns/1ps +define+FUNCTIONAL $(3) +incdir+$(CURDIR)/tests/low_power \
+    $(CURDIR)/tb/sg13g2_cell_models.sv $(POWER_MAP_SRAM); \
+  $(POWER_MAP_LIST) $(2); echo $(CURDIR)/tests/power/map_access_top.sv; } > $(1)
+endef
+
+# The bench reads its case files from the folder it starts in
+power-map-accesses: $(POWER_MAP_SRC)/design.json
+	$(call power_map_files,$(POWER_MAP_DIR)/release_1.3.f,$(abspath build/low_power/src),)
+	$(call power_map_files,$(POWER_MAP_DIR)/release_1.5.f,$(POWER_MAP_SRC),+define+CANDIDATE_MAP)
+	for release in 1.3 1.5; do \
+	  src=$(abspath build/low_power/src); test $$release = 1.5 && src=$(POWER_MAP_SRC); \
+	  for test in workload full_field; do \
+	    log=$(POWER_MAP_DIR)/release_$${release}_$$test.log; \
+	    (cd $$src && $(POPPY) sim -f $(POWER_MAP_DIR)/release_$$release.f --top map_access_top --threads 1 \
+	      --seed $(SIM_SEED) +test=$$test +seed=$(SIM_SEED) +period_ns=$(CORE_PERIOD)) > $$log 2>&1 \
+	      || { tail -20 $$log; exit 1; }; \
+	    grep -q '^BENCH PASS' $$log || { echo "$$log: no BENCH PASS"; exit 1; }; \
+	  done; \
+	done
+	python3 scripts/sram_accesses.py --json $(POWER_MAP_DIR)/accesses.json \
+	  --release 1.3 $(POWER_MAP_DIR)/release_1.3_workload.log $(POWER_MAP_DIR)/release_1.3_full_field.log \
+	  --release 1.5 $(POWER_MAP_DIR)/release_1.5_workload.log $(POWER_MAP_DIR)/release_1.5_full_field.log
+
+# Release 1.3's signed power by group is the budget's base
+POWER_SIGNOFF    ?= $(abspath build)/signoff
+POWER_LP_LAYOUTS ?= $(abspath build)/low_power/flow/results/ihp-sg13g2/sfsched
+
+power-budget: power-map-accesses
+	python3 scripts/power_tables.py --json $(POWER_MAP_DIR)/signed.json \
+	  $(foreach rev,a0 b0,--run $(rev)-full_field $(POWER_LP_LAYOUTS)/$(rev)/6_final.v \
+	    $(POWER_SIGNOFF)/full_field_power_low-power-$(rev)/power/instances.tsv \
+	    --run $(rev)-workload $(POWER_LP_LAYOUTS)/$(rev)/6_final.v \
+	    $(POWER_SIGNOFF)/sfsched_low_power_$(rev)/power/instances.tsv)
+	python3 scripts/power_budget.py --accesses $(POWER_MAP_DIR)/accesses.json --signed $(POWER_MAP_DIR)/signed.json \
+	  --json $(POWER_MAP_DIR)/budget.json
