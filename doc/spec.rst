@@ -1709,7 +1709,7 @@ priced from the typical views of the kit (256x32 read 26.0 pJ, 256x8 read
    ========================================  ==================  ===================================
 
 The map is taken, because it alone meets the limit inside the outlines.
-Section 17.7 gives its budget by group from the access counts of the RTL
+Section 17.6 gives its budget by group from the access counts of the RTL
 runs.
 
 17.2 Candidate map
@@ -1852,3 +1852,69 @@ release 1.3's.
 The map's read path has the bank macros' budget (section 10.1) with a
 clock to output of about 5.0 ns at the slow corner, which leaves about
 1.16 ns for the wire against the banks' 0.99 ns.
+
+17.6 Power budget and area
+--------------------------
+
+The SRAM accesses per pick were counted in the RTL runs of release 1.3 and
+release 1.5 (``make power-budget``), with each scanned element classed
+from the macro contents in its request cycle. Both releases take the same
+1,024 picks and 297,227 cycles on the full field and 57 picks and 20,067
+cycles on the workload. The counts are listed below, two macro accesses to
+a scanned element.
+
+.. table:: SRAM accesses per pick, release 1.3 and release 1.5
+
+   ===================================  ========  ========  ==========  ==========  =========
+   Access                               Workload  Workload  Full field  Full field  Energy
+                                        1.3       1.5       1.3         1.5         each (pJ)
+   ===================================  ========  ========  ==========  ==========  =========
+   Scan read of a written subfield      17.75     0         1,025.00    0           26.006
+   Scan read of an empty subfield       2,192.14  2.67      0           0           26.006
+   Scan read of a candidate             17.75     17.75     1,025.00    1,025.00    26.006
+   Update read and write, each          21.75     21.75     23.16       23.16       26.0, 33.4
+   Record read and write, each          1.82      1.82      1.50        1.50        26.0, 33.4
+   Clear write                          181.19    181.19    2.09        2.09        33.450
+   Bank macro clocked with enables low  360.56    2,567.79  220.68      1,245.68    0.302
+   Map read                             none      278.11    none        256.25      10.206
+   Map write, record, pick and clear    none      25.45     none        2.76        13.507
+   ===================================  ========  ========  ==========  ==========  =========
+
+No candidate was skipped and no written subfield was read. The 2.67 empty
+reads a pick on the workload are the first four addresses of each field's
+first scan. The step gates of the lanes are open in 46.1% of the full
+field's cycles against 90.3% in release 1.3, and the banks' charge and
+thermal request gates in 44.5% and 48.2% against 88.6% and 92.4%. The
+other gates open as often as in release 1.3.
+
+The expected power by group is given below, from release 1.3's signed
+groups. The macros move by the counts above, weighed as the power engine
+weighs the macro's clock states. The registers and clock network move by
+6.2 uW a register and 1.7 uW of clock network for each cycle that a gate
+newly stays closed (section 15.2), and the 34 new registers on the free
+clock add 0.27 mW.
+
+.. table:: Power by group, release 1.3 signed and release 1.5 expected (mW)
+
+   ===================  ========  ========  ========  ========  ========  ========  ========  ========
+   Group                a0 full   a0 full   b0 full   b0 full   a0        a0        b0        b0
+                        field     field     field     field     workload  workload  workload  workload
+                        1.3       1.5       1.3       1.5       1.3       1.5       1.3       1.5
+   ===================  ========  ========  ========  ========  ========  ========  ========  ========
+   Registers            22.97     21.45     22.91     21.39     10.96     8.10      10.97     8.11
+   Clock network        9.54      9.13      9.53      9.11      7.25      6.47      7.26      6.48
+   Combinational logic  4.58      4.58      4.56      4.56      0.61      0.61      0.58      0.58
+   SRAM macros          27.04     15.36     27.04     15.36     25.27     4.15      25.27     4.15
+   Total                64.14     50.52     64.04     50.42     44.10     19.33     44.09     19.32
+   ===================  ========  ========  ========  ========  ========  ========  ========  ========
+
+The full field is thus expected about 4.5 mW under the limit, and the
+workload at less than half of release 1.3's figure. The estimate leaves out
+the map's wires, clock pin and hold cells, and the lanes' combinational
+logic and capture registers, which toggle less on skipped elements.
+
+The map macro adds 17,547 um2, 0.69 points of a0's core and 0.75 points
+of b0's, and its 34 registers and decode about 2,500 um2 with the hold
+cells of its inputs. a0 is thus expected at about 50.6% and b0 at about
+55.5%, under the floorplan check's 52% and 57%. The synthesized netlist
+grows by the map's logic and one macro.
