@@ -91,8 +91,8 @@ compact-pins:
 # Floorplan, scan flush, four-state run, views and scan capture
 # ------------------------------------------------------------------------------
 
-# The repairs behind the tree move some gates off the centroid that they were
-# placed at, c0's configuration copy gates by up to 151 um. A gate that was
+# The clock tree builder moves some gates off the centroid that they were
+# placed at, c0's configuration copy gates by up to 152 um. A gate that was
 # never moved lay 265 to 675 um from its registers' centroid in c0's
 # placement, so the check holds each gate within 200 um.
 COMPACT_GATE_REACH := 200
