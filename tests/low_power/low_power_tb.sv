@@ -480,6 +480,7 @@ module low_power_tb;
   int neighbours_in [BANKS];
   int windows_in    [BANKS];
   int candidates_in [BANKS];
+  int scan_reads_in [BANKS];
 
   function automatic int bank_of(logic [9:0] index);
     return int'({index[5], index[0]});
@@ -521,7 +522,43 @@ module low_power_tb;
         end
       end
     end
+`ifdef RELEASE_1_5
+    tally_scan_reads(field);
+`endif
   endtask
+
+`ifdef RELEASE_1_5
+  // Release 1.5 reads only candidates in a scan, and in a field's first scan
+  // also bank addresses 0 to 3 of each bank, whose map words are not read
+  // ahead. Bank address {y[4:1], x[4:1]} below 4 means y < 2 and x < 8.
+  task automatic tally_scan_reads(int field);
+    logic [47:0] record;
+    logic [31:0] word;
+    bit          waiting [1024];
+    int          candidates [BANKS];
+    for (int i = 0; i < 1024; i++) waiting[i] = 1'b0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      candidates[bank]     = 0;
+      scan_reads_in[bank] += 4;
+    end
+    for (int r = 0; r < record_count(field); r++) begin
+      record = field_record(field, r);
+      if (record[23:16] != 0 && !waiting[record[33:24]]) begin
+        waiting[record[33:24]] = 1'b1;
+        candidates[bank_of(record[33:24])]++;
+        if (record[33:29] < 2 && record[28:24] < 8) scan_reads_in[bank_of(record[33:24])]--;
+      end
+    end
+    for (int w = 0; w < word_count(field); w++) begin
+      word = field_word(field, w);
+      for (int bank = 0; bank < BANKS; bank++) scan_reads_in[bank] += candidates[bank];
+      if (!word[31] && waiting[word[9:0]]) begin
+        waiting[word[9:0]] = 1'b0;
+        candidates[bank_of(word[9:0])]--;
+      end
+    end
+  endtask
+`endif
 
   // Every scan ends in one word, and a clear follows each core reset and each
   // end word. Each frame is committed once.
@@ -530,6 +567,7 @@ module low_power_tb;
     int     number;
     longint scans;
     longint sweeps;
+    longint clears;
     gate   = name;
     number = 0;
     for (int i = 0; i < name.len(); i++) begin
@@ -540,6 +578,7 @@ module low_power_tb;
     end
     scans  = words_total;
     sweeps = core_resets + fields_ended + scans;
+    clears = core_resets + fields_ended;
     case (gate)
       "u_shift_gate":     return FRAME_BYTES * frames_sent;
       "u_copy_gate":      return frames_sent;
@@ -549,10 +588,16 @@ module low_power_tb;
       "u_pick_gate":      return scans;
       "u_entry_gate":     return 2 * words_total;
       "u_record_gate":    return 5 * records_in[number];
+`ifdef RELEASE_1_5
+      "u_charge_gate":    return SWEEP_CYCLES * clears + scan_reads_in[number] + 2 * records_in[number];
+      "u_thermal_gate":   return SWEEP_CYCLES * clears + scan_reads_in[number] + 2 * neighbours_in[number];
+      "u_step_gate":      return scan_reads_in[number] + neighbours_in[number];
+`else
       "u_charge_gate":    return SWEEP_CYCLES * sweeps + 2 * records_in[number];
       "u_thermal_gate":   return SWEEP_CYCLES * sweeps + 2 * neighbours_in[number];
-      "u_neighbour_gate": return windows_in[number];
       "u_step_gate":      return SWEEP_CYCLES * scans + neighbours_in[number];
+`endif
+      "u_neighbour_gate": return windows_in[number];
       "u_pipeline_gate":  return 4 * candidates_in[number] + 5 * neighbours_in[number];
       "u_minimum_gate":   return scans + candidates_in[number];
       default:            return -1;
