@@ -162,6 +162,7 @@ field-power-tests-fault: field-power-design eco-src
 	@echo "-- scan read enables held on, the bank port's scan read taken as scan_valid alone"
 	@$(call fp_fault_rtl,$(FP_FAULT_DIR)/held_reads,bank_port.sv,s/assign scan_read = scan_valid && scan_candidate;/assign scan_read = scan_valid;/)
 	@$(call fp_expect_fail,$(FP_FAULT_DIR)/held_reads,field_power,read_activity_workload,field_power_tb,+test=read_activity +case=workload,BENCH PASS)
+	@$(call fp_expect_fail,$(FP_FAULT_DIR)/held_reads,field_power,read_activity_full_field,field_power_tb,+test=read_activity +case=full_field,BENCH PASS)
 	@$(call fp_expect_fail,$(FP_FAULT_DIR)/held_reads,low_power,gate_activity,low_power_tb,+test=gate_activity +period_ns=6.944,BENCH PASS)
 	@grep -q 'FAIL.*u_bank0.u_charge_gate' $(FP_FAULT_DIR)/held_reads/gate_activity.log \
 	  || { echo "$(FP_FAULT_DIR)/held_reads: u_bank0.u_charge_gate stayed within its bound"; exit 1; }
