@@ -1700,15 +1700,20 @@ priced from the typical views of the kit (256x32 read 26.0 pJ, 256x8 read
    ========================================  ==================  ===================================
    Means                                     Full-field saving   Cost
    ========================================  ==================  ===================================
-   Candidate map in one 256x8 SRAM           about 13 mW         17,547 um2 of macro, 0.7 to 0.8
+   Candidate map in one 256x8 SRAM           about 13.6 mW       17,547 um2 of macro, 0.7 to 0.8
                                                                  points of utilization
-   1,024 candidate flags in flip-flops       about 13 mW         about 102,000 um2, a0 to 53.6% and
-                                                                 b0 to 58.9%, over 52% and 57%
+   1,024 candidate flags in flip-flops       about 13.6 mW,      about 102,000 um2, a0 to 53.6% and
+                                             less the flags'     b0 to 58.9%, over 52% and 57%
+                                             clock
    Thermal RAM read first, charge RAM only   about 6.7 mW        one stage, 57.4 mW expected, short
    for unwritten subfields                                       of the limit
    ========================================  ==================  ===================================
 
 The map is taken, because it alone meets the limit inside the outlines.
+The savings of the map and the flags are those of section 17.6, where the
+scan reads removed save 13.2 mW, the map's own accesses cost 1.3 mW and the
+gates that close on skipped elements save 2.2 mW. Section 15.4 gave the
+flags 11 mW before the accesses were counted.
 Section 17.6 gives its budget by group from the access counts of the RTL
 runs.
 
@@ -1717,7 +1722,9 @@ runs.
 
 The map (``candidate_map``) holds one 8-bit word at each of the 256 bank
 addresses, in one RM_IHPSG13_1P_256x8_c3_bm_bist behind the wrapper
-``sram_256x8``. Bits 3 to 0 are the loaded flags of banks 3 to 0 and bits
+``sram_256x8``. The wrapper ties A_DLY to 1 and the BIST inputs off, as
+``sram_256x32`` does, drives A_REN as the inverse of A_WEN, and takes the
+bit mask on A_BM. Bits 3 to 0 are the loaded flags of banks 3 to 0 and bits
 7 to 4 their written flags. A subfield is a candidate when its bank's
 loaded flag is set and its written flag is clear, which is the lane's own
 test (s > 0 and W = 0, section 2) as long as the flags follow the
@@ -1734,8 +1741,8 @@ one writer or reader on it, as listed below.
    LOAD      write, each record with shots > 0      record's bank address     loaded flag of its bank,
              in the cycle its bank takes it                                   one
    SCAN      read, counter 0 to 251                 counter + 4               none
-   PICK      write, with ``update_start``           pick's bank address       written flag of the pick's
-                                                                              bank, one
+   PICK      write, with ``update_start``, the      pick's bank address       written flag of the pick's
+             phase's last cycle                                               bank, one
    UPDATE    read, counter 15 to 18                 counter - 15 (0 to 3)     none
    ========  =====================================  ========================  ===========================
 
@@ -1757,9 +1764,12 @@ the subfield is no candidate, and then the lane would have rejected it:
   before the next scan reads it (section 2).
 
 A flag that came late could only leave a read in place, never skip one a
-lane needs, except a late loaded flag. That flag is therefore set in the
-cycle the bank takes the record, hundreds of cycles before the field's
-first scan, and the written flag is set in the first cycle of the update,
+lane needs, except a late loaded flag. That flag is therefore set from the
+loader's output register in the cycle the bank takes the record, and the
+macro holds it at the end of the next cycle. The field's first scan starts
+only once every bank's record stages are idle, at least four cycles after
+its last record is taken, and its first read of the map comes a cycle
+later. The written flag is written at the end of the update's first cycle,
 15 cycles before the next scan's first read of the map.
 
 17.3 Read ahead and skipped elements
@@ -1781,8 +1791,12 @@ are listed below for a scan address issued by the sequencer in cycle n.
    n       sweep address a, bank request registers load with the read enables
    ======  =========================================================================
 
-The first four addresses of a scan are read ahead in the update's last
-four cycles. The first scan of a field follows the load phase, whose end
+The sequencer's update phase always lasts 19 cycles (counter 0 to 18),
+and the scan starts in the cycle after its last, so the first four
+addresses of a scan are read ahead in counter 15 to 18, four cycles before
+the scan starts. The loop waits for ``pick_ready`` only in the pick phase,
+before ``update_start``, and never during the update or the scan, so the
+read ahead and the sweep never part. The first scan of a field follows the load phase, whose end
 no counter foretells, so its first four addresses are not read ahead. A
 word that was not read ahead sets every candidate flag, and the banks read
 those four addresses as release 1.3 does. An empty field therefore makes
@@ -1791,8 +1805,9 @@ those four addresses as release 1.3 does. An empty field therefore makes
 The bank port's scan read is ``scan_valid & scan_candidate``. It sets the
 charge and thermal read enables and the element's valid bit
 (``request_valid``), which travels with the address to the lane. A
-skipped element is an empty slot: the lane takes no step, no candidate
-flag is set and no stage loads, so the step gate, the pipeline gate and
+skipped element is an empty slot. The lane's candidate test takes the
+valid bit (section 2), so no candidate flag is set, no step is taken and
+no stage loads, so the step gate, the pipeline gate and
 the bank's request gates stay closed in that cycle. The capture registers
 keep the previous word, which no stage reads. The lane minimum, the argmin
 unit and the pick are release 1.3's, and both 300-cycle bounds keep their
@@ -1840,8 +1855,8 @@ in a0 and 434 um in b0. There it lies between the sequencer, which issues
 its addresses, the argmin unit, which issues the pick, and the four bank
 ports, which take its flags, and clear of every spare group. It is placed
 MX, with its pins on the north edge, facing the band's centre. It keeps
-the bank macros' keep-out of 5.04 um at the sides and 7.56 um at the pin
-edges, and a macro grid of Metal5 straps of the banks' width and pitch
+the bank macros' keep-out of 5.04 um at the sides and 7.56 um at the
+north and south edges, and a macro grid of Metal5 straps of the banks' width and pitch
 crosses its Metal4 supply pins and joins the TopMetal1 straps above. Its
 eight capture registers are held within 150 um of its ``A_DOUT`` pins by
 the placement pull of section 15.6, and its inputs get hold delay from the
@@ -1914,7 +1929,7 @@ the map's wires, clock pin and hold cells, and the lanes' combinational
 logic and capture registers, which toggle less on skipped elements.
 
 The map macro adds 17,547 um2, 0.69 points of a0's core and 0.75 points
-of b0's, and its 34 registers and decode about 2,500 um2 with the hold
-cells of its inputs. a0 is thus expected at about 50.6% and b0 at about
-55.5%, under the floorplan check's 52% and 57%. The synthesized netlist
+of b0's, and its 34 registers, decode and the hold cells of its 27 timed
+inputs about 3,600 um2. a0 is thus expected at about 50.6% and b0 at about
+55.7%, under the floorplan check's 52% and 57%. The synthesized netlist
 grows by the map's logic and one macro.
