@@ -4,14 +4,19 @@
 
 # Run by openroad -exit. Words by environment: DEF (the placed layout), REV
 # (a0, b0 or c0) and FLOW_CONFIG (the flow's settings, whose keep-outs, routing
-# layers and grid are held to the targets too). Each rule prints PASS or FAIL
-# with its figure; any FAIL ends with exit 1.
+# layers and grid are held to the targets too), and BAND_MACROS, the masters
+# of any macro that a release places in the band between the SRAM rows. Each
+# rule prints PASS or FAIL with its figure; any FAIL ends with exit 1.
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $sram_lef
+set band_masters [expr {[info exists ::env(BAND_MACROS)] ? $::env(BAND_MACROS) : {}}]
+foreach master $band_masters {
+  read_lef [file join [file dirname $sram_lef] $master.lef]
+}
 read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_def $::env(DEF)
 
@@ -129,8 +134,13 @@ verdict utilization [expr {$utilization >= $utilization_low && $utilization <= $
 
 set row_faults {}
 set placed {}
+set band_macros {}
 foreach inst $macros {
   set name [$inst getName]
+  if {[[$inst getMaster] getName] in $band_masters} {
+    lappend band_macros $inst
+    continue
+  }
   if {![regexp {u_bank(\d)\.u_(charge|thermal)_ram\.} $name -> bank kind]} {
     lappend row_faults "$name belongs to no bank"
     continue
@@ -139,8 +149,9 @@ foreach inst $macros {
 }
 set slot_order {north {0 charge 0 thermal 1 thermal 1 charge} south {2 charge 2 thermal 3 thermal 3 charge}}
 set gaps {}
-if {[llength $macros] != 8} {
-  lappend row_faults "[llength $macros] macros, not 8"
+set bank_count [expr {[llength $macros] - [llength $band_macros]}]
+if {$bank_count != 8} {
+  lappend row_faults "$bank_count macros, not 8"
 } else {
   dict for {row slots} $slot_order {
     set orientation [dict get {north R0 south MX} $row]
@@ -245,6 +256,7 @@ proc read_pin_of {net} {
 }
 
 set capture_count 0
+set capture_by_macro {}
 set capture_faults {}
 set capture_worst 0.0
 set capture_worst_name {}
@@ -259,6 +271,7 @@ foreach register [all_registers -cells] {
   lassign [box_centre $pin] x1 y1
   set distance [um [expr {abs($x0 - $x1) + abs($y0 - $y1)}]]
   set pin_name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  dict lappend capture_by_macro [[$pin getInst] getName] $distance
   if {$distance > $capture_worst} {
     set capture_worst $distance
     set capture_worst_name "[$inst getName] from $pin_name"
@@ -278,6 +291,63 @@ if {$capture_held} {
   verdict capture_registers [expr {![llength $capture_faults]}] $capture_text
 } else {
   puts [format "%-4s %-22s %s" N/A capture_registers "not held without CAPTURE_REACH: $capture_text"]
+}
+
+# ------------------------------------------------------------------------------
+# Macros in the band
+# ------------------------------------------------------------------------------
+
+# A macro of BAND_MACROS is turned MX, so that its pins face north like the
+# south row's, stands on the core's site and row grid, keeps its keep-out
+# clear of both SRAM rows and has capture registers on its read pins. The
+# rule is left out of layouts without such masters.
+if {[llength $band_masters]} {
+  set band_faults {}
+  set band_text {}
+  set south_top [$core yMin]
+  set north_bottom [$core yMax]
+  foreach inst $macros {
+    if {$inst in $band_macros} continue
+    set box [$inst getBBox]
+    if {[$box yMin] == [$core yMin]} {
+      set south_top [expr {max($south_top, [$box yMax])}]
+    } else {
+      set north_bottom [expr {min($north_bottom, [$box yMin])}]
+    }
+  }
+  set site [expr {round(0.48 * $dbu)}]
+  set row [expr {round(3.78 * $dbu)}]
+  set band_found [lmap inst $band_macros { [$inst getMaster] getName }]
+  foreach master $band_masters {
+    if {$master ni $band_found} {
+      lappend band_faults "no $master placed"
+    }
+  }
+  foreach inst $band_macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getOrient] ne "MX"} {
+      lappend band_faults "$name is [$inst getOrient], not MX"
+    }
+    if {([$box xMin] - [$core xMin]) % $site || ([$box yMin] - [$core yMin]) % $row} {
+      lappend band_faults "$name is off the site and row grid"
+    }
+    set below [um [expr {[$box yMin] - $south_top}]]
+    set above [um [expr {$north_bottom - [$box yMax]}]]
+    if {$below < 2 * $keepout_y || $above < 2 * $keepout_y} {
+      lappend band_faults [format "%s stands %.2f um above the south row and %.2f um below the north row" $name $below $above]
+    }
+    set distances [expr {[dict exists $capture_by_macro $name] ? [dict get $capture_by_macro $name] : {}}]
+    if {![llength $distances]} {
+      lappend band_faults "$name drives no capture register"
+    }
+    lassign [box_centre $inst] x y
+    lappend band_text [format "%s %s at centre (%.2f, %.2f) um, %.2f um above the south row, %d capture registers up to %.1f um" \
+      $name [$inst getOrient] [um $x] [um $y] $below [llength $distances] \
+      [expr {[llength $distances] ? [tcl::mathfunc::max {*}$distances] : 0.0}]]
+  }
+  verdict band_macros [expr {![llength $band_faults]}] \
+    [expr {[llength $band_faults] ? [join $band_faults {; }] : [join $band_text {; }]}]
 }
 
 # ------------------------------------------------------------------------------
