@@ -50,6 +50,12 @@ FLOW_SCRIPTS := $(filter-out $(LATE_SCRIPTS) flow/report_%.tcl flow/check_%.tcl 
 CONSTRAINTS  := $(sort $(wildcard constraints/*.sdc)) $(GRADE_INPUTS)
 comma        := ,
 
+# A release with macros beyond the banks names a preamble that reads their
+# views and then sources the script given in SCRIPT. Without one, each report
+# script runs as it is (tool, script).
+SCRIPT_PREAMBLE ?=
+run_script = $(if $(SCRIPT_PREAMBLE),SCRIPT=$(2) $(1) $(SCRIPT_PREAMBLE),$(1) $(2))
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(DESIGN_SETTINGS) REV=$(REV) WORK_HOME=$(FLOW_BUILD) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) SKIP_REPORT_METRICS=1 \
@@ -187,7 +193,7 @@ mode-timing: $(RESULTS)/$(TIMING_STAGE).odb
 	mkdir -p $(REPORTS)
 	for mode in func shift capture; do \
 	  ODB=$< SDC=$(MODE_SDC_DIR)/$$mode.sdc MODE=$$mode WIRES=$(TIMING_WIRES) \
-	    REPORT=$(REPORTS)/$(TIMING_STAGE)_$${mode}_timing.rpt $(LAYPNR) -threads $(THREADS) -exit flow/report_modes.tcl \
+	    REPORT=$(REPORTS)/$(TIMING_STAGE)_$${mode}_timing.rpt $(call run_script,$(LAYPNR) -threads $(THREADS) -exit,flow/report_modes.tcl) \
 	    > $(REPORTS)/$(TIMING_STAGE)_$${mode}_timing.log 2>&1 || { tail -20 $(REPORTS)/$(TIMING_STAGE)_$${mode}_timing.log; exit 1; }; \
 	  head -4 $(REPORTS)/$(TIMING_STAGE)_$${mode}_timing.rpt; \
 	done
@@ -212,7 +218,7 @@ $(RESULTS)/3_place.v: $(RESULTS)/3_place.def
 layout-picture: $(PICTURE)
 
 $(PICTURE): $(RESULTS)/3_place.def flow/picture.tcl
-	DEF=$(RESULTS)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit flow/picture.tcl \
+	DEF=$(RESULTS)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen $(call run_script,openroad -threads $(THREADS) -exit,flow/picture.tcl) \
 	  > $(RESULTS)/picture.log 2>&1 || (tail -20 $(RESULTS)/picture.log; false)
 
 ROUTED_PICTURE = $(FLOW_BUILD)/sfsched_$(REV)_routed.png
@@ -221,20 +227,20 @@ DOC_PICTURE    = doc/layout_$(REV).png
 routed-picture: $(ROUTED_PICTURE)
 
 $(ROUTED_PICTURE): $(RESULTS)/6_final.def flow/picture.tcl
-	DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit flow/picture.tcl \
+	DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen $(call run_script,openroad -threads $(THREADS) -exit,flow/picture.tcl) \
 	  > $(RESULTS)/picture_routed.log 2>&1 || (tail -20 $(RESULTS)/picture_routed.log; false)
 
 # A small copy for the documents, 640 pixels wide
 doc-picture: $(DOC_PICTURE)
 
 $(DOC_PICTURE): $(RESULTS)/6_final.def flow/picture.tcl
-	DEF=$< PICTURE=$@ PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit flow/picture.tcl \
+	DEF=$< PICTURE=$@ PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen $(call run_script,openroad -threads $(THREADS) -exit,flow/picture.tcl) \
 	  > $(RESULTS)/picture_doc.log 2>&1 || (tail -20 $(RESULTS)/picture_doc.log; false)
 
 timing-report: $(RESULTS)/3_place.odb
 	mkdir -p $(REPORTS)
 	ODB=$< SDC=$(MODE_SDC_DIR)/func.sdc REPORT=$(REPORTS)/3_place_func_timing.rpt \
-	  $(LAYPNR) -exit flow/report_timing.tcl > $(REPORTS)/3_place_func_timing.log 2>&1 \
+	  $(call run_script,$(LAYPNR) -exit,flow/report_timing.tcl) > $(REPORTS)/3_place_func_timing.log 2>&1 \
 	  || (tail -20 $(REPORTS)/3_place_func_timing.log; false)
 	head -2 $(REPORTS)/3_place_func_timing.rpt
 
@@ -246,7 +252,7 @@ MODES := flow func shift capture
 
 check-constraints: $(RESULTS)/3_place.odb
 	for mode in $(MODES); do \
-	  ODB=$< SDC=$(MODE_SDC_DIR)/$$mode.sdc MODE=$$mode $(LAYPNR) -exit flow/check_constraints.tcl \
+	  ODB=$< SDC=$(MODE_SDC_DIR)/$$mode.sdc MODE=$$mode $(call run_script,$(LAYPNR) -exit,flow/check_constraints.tcl) \
 	    > $(RESULTS)/check_$$mode.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL)' -A20 $(RESULTS)/check_$$mode.log || tail -5 $(RESULTS)/check_$$mode.log; \
 	  test $$status -eq 0 || exit 1; \

@@ -7,7 +7,10 @@ lassign $argv netlist stages reports sdc file_list
 
 set platform $::env(PLATFORM_DIR)
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set macro RM_IHPSG13_1P_256x32_c2_bm_bist
+set macros RM_IHPSG13_1P_256x32_c2_bm_bist
+if {[info exists ::env(SYNTH_MACROS)] && $::env(SYNTH_MACROS) ne ""} {
+  set macros $::env(SYNTH_MACROS)
+}
 file mkdir $stages $reports
 
 # ------------------------------------------------------------------------------
@@ -24,13 +27,15 @@ set dont_use {
 
 set_thread_count $::env(NUM_CORES)
 
-# The macro's Liberty comes last, since the first file sets the units
+# The macros' Liberty comes last, since the first file sets the units
 read_liberty -dont_use $dont_use \
   $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $sram/lib/${macro}_slow_1p08V_125C.lib
+  {*}[lmap macro $macros { file join $sram lib ${macro}_slow_1p08V_125C.lib }]
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $sram/lef/$macro.lef
+foreach macro $macros {
+  read_lef $sram/lef/$macro.lef
+}
 flow_source $platform/setRC.tcl
 
 set_tie_cells -per_port -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
