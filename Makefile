@@ -25,6 +25,8 @@ help:
 	@echo "make signoff-fast                  the 166.7 MHz grade (fast a0, fast b0) from release 1.1's RTL"
 	@echo "make signoff-low-power             release 1.3 at 144 MHz (low-power a0, b0) with its clock gates"
 	@echo "make signoff-compact               release 1.4, release 1.3 in the compact outline c0"
+	@echo "make signoff-field-power           release 1.5 at 144 MHz (field-power a0, b0) with the candidate map"
+	@echo "make field-power-bench             release 1.5's RTL, every testbench run"
 	@echo "make low-power-bench               release 1.3's clock-gated RTL, every testbench run"
 	@echo "make low-power-tests               clock-gating tests on LOW_POWER_DESIGN (release 1.3 by default)"
 	@echo "make low-power-tests-fault         the bad inputs that the clock-gating tests must reject"
@@ -138,6 +140,7 @@ signoff:
 	$(MAKE) signoff-fast
 	$(MAKE) signoff-low-power
 	$(MAKE) signoff-compact
+	$(MAKE) signoff-field-power
 
 # ------------------------------------------------------------------------------
 # Release 1.1, the metal-only change on the release 1.0 layouts
@@ -260,6 +263,35 @@ signoff-compact:
 	$(MAKE) full-field-power REV=compact-c0
 
 # ------------------------------------------------------------------------------
+# Release 1.5, release 1.3 with the candidate map
+# ------------------------------------------------------------------------------
+
+# Release 1.5's bench, both outlines from its RTL to GDS, each final netlist
+# proved equal to that RTL, the sign-off command on each, whose power check
+# takes the full-field run, then the project's own checks: every pin equal to
+# release 1.3's layout of the same revision, the supply feed points, the
+# floorplan rules with the map in the band and the capture distance of all
+# nine SRAMs and its fault case, the scan flush with the clip flags in the
+# chains, the scan capture of the clip leg, the four-state run, the views,
+# the full-field run, and sign-off's power on the workload run
+.PHONY: signoff-field-power
+signoff-field-power:
+	$(MAKE) field-power-src
+	$(MAKE) field-power-bench
+	$(MAKE) field-power-layout FIELD_POWER_REV=a0
+	$(MAKE) field-power-layout FIELD_POWER_REV=b0
+	$(MAKE) field-power-equivalence FIELD_POWER_REV=a0
+	$(MAKE) field-power-equivalence FIELD_POWER_REV=b0
+	signoff run signoff/sfsched_field_power.toml -D rev=a0 --out build/signoff/sfsched_field_power_a0 $(SIGNOFF_FLAGS)
+	signoff run signoff/sfsched_field_power.toml -D rev=b0 --out build/signoff/sfsched_field_power_b0 $(SIGNOFF_FLAGS)
+	$(MAKE) field-power-pins
+	$(MAKE) field-power-checks FIELD_POWER_REV=a0
+	$(MAKE) field-power-checks FIELD_POWER_REV=b0
+	$(MAKE) field-power-capture-fault FIELD_POWER_REV=a0
+	$(MAKE) field-power-bench-long
+	$(MAKE) workload-power REV=field-power-a0
+
+# ------------------------------------------------------------------------------
 # The kit's extra DRC rules
 # ------------------------------------------------------------------------------
 
@@ -269,10 +301,11 @@ signoff-compact:
 # time-out (about two hours on a0, most of it in the latch-up rules on one
 # core). Release 1.1's a1 and b1 take their own configuration and base.
 # The fast grade's layouts are REV=fast-a0 and REV=fast-b0, release 1.3's
-# REV=low-power-a0 and REV=low-power-b0, and release 1.4's REV=compact-c0.
-EXTRA_GRADE  = $(if $(filter fast-%,$(REV)),signoff/sfsched_fast.toml,$(if $(filter low-power-%,$(REV)),signoff/sfsched_low_power.toml,$(if $(filter compact-%,$(REV)),signoff/sfsched_compact.toml,signoff/sfsched.toml)))
+# REV=low-power-a0 and REV=low-power-b0, release 1.4's REV=compact-c0, and
+# release 1.5's REV=field-power-a0 and REV=field-power-b0.
+EXTRA_GRADE  = $(if $(filter fast-%,$(REV)),signoff/sfsched_fast.toml,$(if $(filter low-power-%,$(REV)),signoff/sfsched_low_power.toml,$(if $(filter compact-%,$(REV)),signoff/sfsched_compact.toml,$(if $(filter field-power-%,$(REV)),signoff/sfsched_field_power.toml,signoff/sfsched.toml))))
 EXTRA_SOURCE = $(if $(filter a1 b1,$(REV)),signoff/sfsched_eco.toml,$(EXTRA_GRADE))
-EXTRA_VARS   = -D rev=$(patsubst compact-%,%,$(patsubst low-power-%,%,$(REV:fast-%=%))) $(if $(filter a1 b1,$(REV)),-D base=$(REV:1=0))
+EXTRA_VARS   = -D rev=$(patsubst field-power-%,%,$(patsubst compact-%,%,$(patsubst low-power-%,%,$(REV:fast-%=%)))) $(if $(filter a1 b1,$(REV)),-D base=$(REV:1=0))
 EXTRA_CONFIG = build/snap/sfsched_extra_$(REV).toml
 
 .PHONY: drc-extra
@@ -301,3 +334,26 @@ full-field-power:
 	{ sed -e '0,/^name /s/^name .*/&\npatience = 20/' $(FULL_FIELD_SOURCE); \
 	  printf '\n[power]\nworkload = "+test=full_field"\n'; } > $(FULL_FIELD_CONFIG)
 	signoff run $(FULL_FIELD_CONFIG) $(FULL_FIELD_VARS) --only power,ir --out build/signoff/full_field_power_$(REV)
+
+# ------------------------------------------------------------------------------
+# Sign-off's power on the workload run
+# ------------------------------------------------------------------------------
+
+# Release 1.5's limits take the full-field run for power, and an included
+# file's setting can't be overridden, so a copy of the limits names the
+# bench's workload run and a copy of the configuration includes that copy.
+# REV is field-power-a0 or field-power-b0.
+WORKLOAD_SOURCE = signoff/sfsched_field_power.toml
+WORKLOAD_LIMITS = signoff/sfsched_field_power.limits.toml
+WORKLOAD_VARS   = -D rev=$(REV:field-power-%=%)
+WORKLOAD_CONFIG = build/snap/sfsched_workload_$(REV).toml
+WORKLOAD_COPY   = build/snap/sfsched_workload_$(REV).limits.toml
+
+.PHONY: workload-power
+workload-power:
+	mkdir -p $(dir $(WORKLOAD_CONFIG))
+	sed -e 's|^workload = .*|workload = "+test=workload"|' $(WORKLOAD_LIMITS) > $(WORKLOAD_COPY)
+	test "$$(grep -c '^workload = "+test=workload"$$' $(WORKLOAD_COPY))" = 1
+	sed -e 's|"$(WORKLOAD_LIMITS)"|"$(WORKLOAD_COPY)"|' $(WORKLOAD_SOURCE) > $(WORKLOAD_CONFIG)
+	grep -q '"$(WORKLOAD_COPY)"' $(WORKLOAD_CONFIG)
+	signoff run $(WORKLOAD_CONFIG) $(WORKLOAD_VARS) --only power,ir --out build/signoff/workload_power_$(REV)
