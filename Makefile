@@ -278,6 +278,8 @@ signoff-compact:
 signoff-field-power:
 	$(MAKE) field-power-src
 	$(MAKE) field-power-bench
+	$(MAKE) field-power-tests
+	$(MAKE) field-power-tests-fault
 	$(MAKE) field-power-layout FIELD_POWER_REV=a0
 	$(MAKE) field-power-layout FIELD_POWER_REV=b0
 	$(MAKE) field-power-equivalence FIELD_POWER_REV=a0
@@ -288,8 +290,10 @@ signoff-field-power:
 	$(MAKE) field-power-checks FIELD_POWER_REV=a0
 	$(MAKE) field-power-checks FIELD_POWER_REV=b0
 	$(MAKE) field-power-capture-fault FIELD_POWER_REV=a0
+	$(MAKE) field-power-gate-fault FIELD_POWER_REV=a0
 	$(MAKE) field-power-bench-long
 	$(MAKE) workload-power REV=field-power-a0
+	$(MAKE) workload-power REV=field-power-b0
 
 # ------------------------------------------------------------------------------
 # The kit's extra DRC rules

@@ -34,3 +34,14 @@ export PDN_TCL             = $(FIELD_POWER_SETTINGS)/pdn.tcl
 # The spare groups keep release 1.3's places, so their band is bounded by the
 # two SRAM rows alone and not by the map
 export POST_DETAIL_PLACE_TCL = $(FIELD_POWER_SETTINGS)/place_spares.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The tree builder moves clock gates off the centroid that they were placed
+# at (release 1.3's b0 ring shift gate by 388 um), so each gate stays FIRM
+# from its move until global routing has been repaired
+export PRE_CTS_TCL           = $(FIELD_POWER_SETTINGS)/cts_gates.tcl
+export POST_CTS_TCL          = $(FIELD_POWER_SETTINGS)/cts_repair.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FIELD_POWER_SETTINGS)/global_route.tcl
