@@ -23,7 +23,7 @@ FIELD_POWER_MAKE = $(MAKE) --no-print-directory REV=$(FIELD_POWER_REV) FLOW_BUIL
   SLOW_LIBS="$(FIELD_POWER_LIBS)" SCRIPT_PREAMBLE=$(FIELD_POWER_PREAMBLE)
 
 .PHONY: field-power-stage field-power-layout field-power-classes field-power-equivalence field-power-pins \
-        field-power-checks field-power-capture-fault
+        field-power-checks field-power-capture-fault field-power-gate-fault field-power-ci-flow
 
 # ------------------------------------------------------------------------------
 # Layout
@@ -83,8 +83,12 @@ field-power-pins:
 # the banks', and the map held to the band by the floorplan check
 FIELD_POWER_MODEL = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(FIELD_POWER_MAP).v
 FIELD_POWER_VIEW  = $(SRAM_LIB_DIR)/$(FIELD_POWER_MAP)
+# Each clock gate is held in place through the tree and its repairs, and
+# ends within 9.2 um of its registers' centroid in the trial layouts of a0,
+# b0 and c0, so the floorplan check holds it within 20 um behind the tree.
+FIELD_POWER_GATE_REACH := 20
 FIELD_POWER_FLOOR = $(MAKE) --no-print-directory check-floorplan REV=$(FIELD_POWER_REV) \
-  CAPTURE_REACH=$(LOW_POWER_CAPTURE_REACH) BAND_MACROS=$(FIELD_POWER_MAP)
+  CAPTURE_REACH=$(LOW_POWER_CAPTURE_REACH) BAND_MACROS=$(FIELD_POWER_MAP) GATE_REACH=$(FIELD_POWER_GATE_REACH)
 
 FIELD_POWER_CHECKS = $(MAKE) --no-print-directory REV=$(FIELD_POWER_REV) FLOW_BUILD=$(FIELD_POWER_FLOW) \
   GRADE_INPUTS="$(FIELD_POWER_INPUTS)" CHECK_RESULTS=$(FIELD_POWER_RESULTS) NETLIST_STAGE=6_final \
@@ -133,3 +137,30 @@ field-power-capture-fault: field-power-src
 	    cat $$fault.check; echo "check_floorplan failed, but not on the register moved from $$macro"; exit 1; \
 	  fi; \
 	done
+
+# The floorplan check must fail on the final layout with lane 0's pipeline
+# gate moved 400 um from its registers
+field-power-gate-fault: field-power-src
+	$(FIELD_POWER_MAKE) views
+	DEF_IN=$(FIELD_POWER_RESULTS)/6_final.def DEF_OUT=$(FIELD_POWER_RESULTS)/fault_clock_gate.def \
+	  SCRIPT=tests/cases/floorplan_fault/move_clock_gate.tcl openroad -exit $(FIELD_POWER_PREAMBLE) \
+	  > $(FIELD_POWER_RESULTS)/fault_clock_gate.log 2>&1 || { tail -20 $(FIELD_POWER_RESULTS)/fault_clock_gate.log; exit 1; }
+	if $(FIELD_POWER_FLOOR) PLACED_DEF=$(FIELD_POWER_RESULTS)/fault_clock_gate.def > $(FIELD_POWER_RESULTS)/fault_clock_gate.check; then \
+	  cat $(FIELD_POWER_RESULTS)/fault_clock_gate.check; echo "check_floorplan passed a clock gate far from its registers"; exit 1; \
+	elif grep -q '^FAIL clock_gates .*u_lane0.u_pipeline_gate.u_cell lies' $(FIELD_POWER_RESULTS)/fault_clock_gate.check; then \
+	  grep '^FAIL' $(FIELD_POWER_RESULTS)/fault_clock_gate.check; \
+	  echo "check_floorplan failed on the moved clock gate, as it must"; \
+	else \
+	  cat $(FIELD_POWER_RESULTS)/fault_clock_gate.check; echo "check_floorplan failed, but not on the clock gate"; exit 1; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# a0 through placement with the floorplan check on the placed layout, the map
+# held to the band
+field-power-ci-flow: field-power-src
+	$(FIELD_POWER_MAKE) place
+	$(FIELD_POWER_MAKE) views
+	$(FIELD_POWER_FLOOR) PLACED_DEF=$(FIELD_POWER_RESULTS)/3_place.def
