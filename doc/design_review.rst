@@ -718,3 +718,98 @@ the test or run that covers each.
          plan said placed area where it meant the
          routed one.
    ====  ==========================================  ========  ==========================================  ==============================
+
+9. Full-field power review
+==========================
+
+The plan of release 1.5 (SFSCHED design specification, section 17, in
+draft) was given to one reviewer who had not worked on it, with the design
+and interface specifications and nothing else of the project: no RTL,
+runs, layouts or reports. The reviewer worked the map's port by phase, the
+read ahead cycle by cycle, the skip rules, resets, the power budget and
+the floorplan by hand, with the kit's LEF, Liberty and SRAM models. No
+simulation, layout or sign-off step was run for the review. No case broke
+the function or a limit. Four were rated medium, all for what the plan
+left unstated: the cycle in which the scan starts after the update, where
+the loop stalls, which scripts must take the ninth macro, and the missing
+build and sign-off subsection. The findings are listed below with the test
+or run that covers each.
+
+.. table:: Findings of the full-field power review
+
+   ====  ==========================================  ========  ==========================================  ==============================
+   No.   Case worked                                 Severity  Fix in the plan                             Covered by
+   ====  ==========================================  ========  ==========================================  ==============================
+   P1    Two loader sets meet on the map's port.     holds     The plan now says that the set comes from   the own test two_banks (a
+         Records to bank 0, bank 1, none and bank              the loader's output register.               held write meets another
+         0 are taken in cycles t, t + 1 and t + 3.                                                         bank's charge write in every
+         The last read holds bank 0's first write                                                          field, 43 cycles), its fault
+         to t + 5, where bank 1 also writes. Sets                                                          copy that sets the flag with
+         issued with the charge write would meet                                                           the charge write, the map's
+         there and lose a flag. Sets issued at the                                                         port assertion in every run;
+         take come one a cycle.                                                                            the locked bench reaches the
+                                                                                                           case in 11 of its 12 runs
+   P2    The saving is about 13.6 mW, neither 13.0   holds     The saving is given as 13.6 mW with its     sign-off's power check on the
+         nor 13.4. Scan reads removed save 13.22               parts, and the map's idle cycles are        full-field run, by group, and
+         mW, idle banks cost 0.15 mW, the map's                listed.                                     on the workload run
+         reads 1.30 mW, its writes and idle 0.02
+         mW. The gates save 2.21 mW and 34 new
+         registers cost 0.27 mW. Expected 50.52
+         and 50.42 mW, 4.5 mW under 55.0 mW, and
+         19.33 mW on the workload.
+   P3    The four-cycle read ahead, worked cycle     holds     None. A tag carried with the flag in        the read-activity test (each
+         by cycle for addresses 0, 3, 4, 252 and               simulation was proposed and not added,      bank's scan reads equal the
+         255. Each flag reaches scan_candidate in              since the tests below fail on a flag one    count of section 17.3 on the
+         the cycle its address is swept, and the               cycle off.                                  workload and a full field),
+         drain stays at 10 cycles, so a lowest                                                             stale_words with tied
+         peak at addresses 253 to 255 is picked                                                            candidates at the last bank
+         right.                                                                                            addresses and its fault copy
+                                                                                                           with the flag a cycle early
+   P4    A skipped element can never become the      holds     The plan states that the lane's candidate   stale_words and its fault
+         minimum, provided that the candidate test             test takes the valid bit.                   copy that skips the read at
+         takes the valid bit.                                                                              bank address 0
+   P5    The written flag is written 15 cycles       holds     None.                                       the read-activity test on a
+         before the next scan's first map read.                                                            full field (no written
+                                                                                                           subfield read)
+   P6    Every core reset passes through the         holds     None.                                       late_enable and gate_clocks
+         clear, and a ring reset leaves the map.                                                           on release 1.5, the bench's
+                                                                                                           reset runs
+   P7    The first scan of a field reads bank        holds     None.                                       the workload run and the
+         addresses 0 to 3 in full, 152 macro                                                               read-activity test (2.67
+         reads on the workload.                                                                            empty reads a pick)
+   P8    The loaded flag's margin is about five      minor     The argument is given from the scan's       the read-activity and
+         cycles for a field's last record, not                 start, once the record stages are idle.     two_banks tests; no case of
+         hundreds.                                                                                         its own with the field-end
+                                                                                                           record alone carrying shots
+   P9    The reads of addresses 0 to 3 in update     medium    The plan states the update's 19 cycles      the read-activity test, whose
+         cycles 15 to 18 are right only if the                 and that the scan starts after them, four   counts fail on a flag one
+         scan starts in update cycle 19, which the             cycles after the first read ahead.          cycle off (stale_words fault)
+         plan did not state.
+   P10   A stall between update cycle 15 and scan    medium    The plan states that the loop waits for     the bench's backpressure run
+         cycle 3 would misplace flags, and the                 pick_ready only before update_start.        with pick_ready low, on
+         plan did not say where the loop stalls.                                                           release 1.5's RTL
+   P11   Scripts that find the SRAM master or        medium    The spare script finds the band from the    the floorplan check's
+         count eight macros would miss the map or              two SRAM rows alone, the capture rule       band_macros rule, its capture
+         move the spare groups.                                takes 264 registers, and the floorplan      rule (264 registers) with a
+                                                               check holds the map to the band.            fault case on the map
+   P12   No build and sign-off subsection, no        medium    Section 17.7 was added.                     make signoff-field-power
+         check named for 55.0 and 44.1 mW.
+   P13   The map's new paths cross 0.6 to 1.44 mm    holds     None.                                       sign-off's timing check
+         of the band with several ns to spare.
+   P14   The map's place clears the spare groups     minor     The keep-out at the north and south edges   the floorplan check's
+         by 102 to 128 um, and its south keep-out              is given. The density near bank 3 in b0     keep-out rule, the placed
+         was not given.                                        is read at placement.                       density map of fp-1
+   P15   The map's logic is about 3,600 um2, not     minor     The figures were corrected.                 the floorplan check's
+         2,500, and b0 comes to about 55.7%.                                                               utilization on fp-1
+   P16   Idle banks with A_REN high cost 0.15 mW     minor     The wrapper's ties are stated. Driving      sign-off's power by group
+         on a full field, and the map wrapper's                A_REN only when enabled was not taken.
+         ties were not stated.
+   P17   The map's read path leaves 1.16 ns after    holds     None.                                       sign-off's timing check
+         a clock to output of 5.28 ns, and each of
+         its 27 inputs needs one delay cell.
+   P18   Scan grows to 9,097 flops, chains of        minor     Section 11's table is brought up to date.   the scan flush on release
+         about 1,273, and sections 11 and 12 were                                                          1.5's final netlists
+         not updated.
+   P19   The flags were priced at 11 mW in section   minor     Section 17.1 gives one basis and names      none
+         15.4 and about 13 mW in section 17.1.                 the earlier figure.
+   ====  ==========================================  ========  ==========================================  ==============================

@@ -1933,3 +1933,36 @@ of b0's, and its 34 registers, decode and the hold cells of its 27 timed
 inputs about 3,600 um2. a0 is thus expected at about 50.6% and b0 at about
 55.7%, under the floorplan check's 52% and 57%. The synthesized netlist
 grows by the map's logic and one macro.
+
+17.7 Build and sign-off
+-----------------------
+
+Release 1.5's RTL is release 1.3's patched copy with
+``field_power/rtl.patch`` applied on top, in ``build/field_power/src``, and
+its design description ``build/field_power/design.json`` lists the two new
+files and both macros. The files that releases 1.0 to 1.4 build from are
+not changed, and their layouts do not move. The release runs release 1.3's
+flow in its own build folder (``build/field_power/flow``) with the base
+constraints and the settings of ``flow/field_power`` on top of release
+1.3's: the map's views, its place and macro grid, the spare groups found
+from the two SRAM rows alone, and the clock gates held in place. The tree
+builder moves clock gates off the centroid that they were placed at
+(release 1.3's b0 ring shift gate by 388 um), so each gate is held FIRM
+from its move before the tree until global routing has been repaired,
+and the floorplan check holds each gate within 20 um of its registers'
+centroid behind the tree.
+
+The release is signed off with ``signoff/sfsched_field_power.toml`` (name
+``sfsched-field-power-$rev``, rev a0 and b0), whose locked limits take the
+full-field run as the power workload, so sign-off's power figure is the
+full field's, at most 55.0 mW. The workload run's power is measured by
+sign-off's power check on a copy of the configuration that takes the
+workload instead (``make workload-power``), and must not exceed release
+1.3's 44.1 mW. The own tests of section 15.8 run on release 1.5's RTL, and
+three more in ``tests/field_power`` cover what the bench does not hold:
+the read-activity test of section 17.3 on the workload and a full field,
+two banks' records completing in one cycle under a held write
+(``two_banks``), and ``gate_activity`` with the bounds of section 17.3.
+``make field-power-tests`` runs them and ``make field-power-tests-fault``
+shows each failing on a bad input, the read-activity test on a copy whose
+scan reads are held on.
