@@ -101,6 +101,15 @@ if {$::env(REV) eq "c0"} {
 # Utilization
 # ------------------------------------------------------------------------------
 
+# A layout with signal wires is the routed one
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
 # Spare cells are left out of the planning figure and given apart
 set cell_area 0
 set macro_area 0
@@ -125,8 +134,9 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 verdict utilization [expr {$utilization >= $utilization_low && $utilization <= $utilization_high}] \
-  [format "%.1f%% (cells %.0f um2, macros %.0f um2; %s target %.0f%%, allowed %.0f to %.0f%% before the tree; spares %.0f um2 apart)" \
-    $utilization $cell_area $macro_area $::env(REV) $utilization_target $utilization_low $utilization_high $spare_area]
+  [format "%.1f%% (cells %.0f um2, macros %.0f um2; %s target %.0f%%, allowed %.0f to %.0f%% on the %s layout; spares %.0f um2 apart)" \
+    $utilization $cell_area $macro_area $::env(REV) $utilization_target $utilization_low $utilization_high \
+    [expr {$routed ? "routed" : "placed"}] $spare_area]
 
 # ------------------------------------------------------------------------------
 # Macro rows
@@ -478,13 +488,6 @@ verdict pins [expr {![llength $pin_faults]}] \
 # net, within reach of the gate nearest to the pin, since the chip's router
 # sees no gate behind the pin. The diodes are put in before global routing,
 # so a layout without signal wires has none yet and the rule does not apply.
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
 set diode_reach 30.0
 set diode_faults {}
 set diode_count 0
