@@ -19,7 +19,8 @@ help:
 	@echo "make bench | bench-long            testbench runs, and the full-field run"
 	@echo "make scan-shift | four-state       scan flush and unknown-output checks"
 	@echo "make ci                            every check run at a landing"
-	@echo "make signoff                       both revisions to GDS, sign-off and own checks"
+	@echo "make signoff                       releases 1.0 to 1.5 in turn, each to GDS with sign-off and own checks"
+	@echo "make signoff-base                  release 1.0 (a0, b0) to GDS, sign-off and own checks"
 	@echo "make views-handoff REV=a0          GDS, LEF, Liberty, netlist, SPEF and SDC of a revision"
 	@echo "make signoff-eco                   release 1.1 (a1, b1) from the release 1.0 layouts"
 	@echo "make signoff-fast                  the 166.7 MHz grade (fast a0, fast b0) from release 1.1's RTL"
@@ -115,8 +116,19 @@ area-classes-fault:
 # ordering time, and the hand-off views with their checks
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff
+# The releases can also be taken in parts, each part from a clean checkout
+# of its own: make signoff-base signoff-eco signoff-fast signoff-compact, and
+# make signoff-low-power signoff-field-power.
+.PHONY: signoff signoff-base
 signoff:
+	$(MAKE) signoff-base
+	$(MAKE) signoff-eco
+	$(MAKE) signoff-fast
+	$(MAKE) signoff-low-power
+	$(MAKE) signoff-compact
+	$(MAKE) signoff-field-power
+
+signoff-base:
 	$(MAKE) layout REV=a0
 	$(MAKE) layout REV=b0
 	python3 scripts/power_sources.py $(call FINAL_DEF,a0) $(call FINAL_DEF,b0) | cmp - signoff/power_sources.toml
@@ -136,11 +148,6 @@ signoff:
 	$(MAKE) views-check REV=a0
 	$(MAKE) views-check REV=b0
 	$(MAKE) spare-table
-	$(MAKE) signoff-eco
-	$(MAKE) signoff-fast
-	$(MAKE) signoff-low-power
-	$(MAKE) signoff-compact
-	$(MAKE) signoff-field-power
 
 # ------------------------------------------------------------------------------
 # Release 1.1, the metal-only change on the release 1.0 layouts
