@@ -48,6 +48,13 @@ step low-power-tests make low-power-tests
 step compact-function signoff run signoff/sfsched_compact.toml --only lock,design --out build/ci/compact_function
 step compact-flow make compact-ci-flow
 
+# Release 1.5: its patched sources, locked limits and design, its own tests,
+# and a0 through placement with the floorplan check and the map in the band
+step field-power-sources make field-power-src
+step field-power-function signoff run signoff/sfsched_field_power.toml --only lock,design --out build/ci/field_power_function
+step field-power-tests make field-power-tests
+step field-power-flow make field-power-ci-flow
+
 [ -n "$failures" ] && echo "failed steps:$failures"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
