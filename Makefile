@@ -298,6 +298,7 @@ signoff-field-power:
 	$(MAKE) field-power-checks FIELD_POWER_REV=b0
 	$(MAKE) field-power-capture-fault FIELD_POWER_REV=a0
 	$(MAKE) field-power-gate-fault FIELD_POWER_REV=a0
+	$(MAKE) field-power-floorplan-faults FIELD_POWER_REV=a0
 	$(MAKE) field-power-bench-long
 	$(MAKE) workload-power REV=field-power-a0
 	$(MAKE) workload-power REV=field-power-b0
