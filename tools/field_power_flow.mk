@@ -23,7 +23,7 @@ FIELD_POWER_MAKE = $(MAKE) --no-print-directory REV=$(FIELD_POWER_REV) FLOW_BUIL
   SLOW_LIBS="$(FIELD_POWER_LIBS)" SCRIPT_PREAMBLE=$(FIELD_POWER_PREAMBLE)
 
 .PHONY: field-power-stage field-power-layout field-power-classes field-power-equivalence field-power-pins \
-        field-power-checks field-power-capture-fault field-power-gate-fault field-power-ci-flow
+        field-power-checks field-power-capture-fault field-power-gate-fault field-power-floorplan-faults field-power-ci-flow
 
 # ------------------------------------------------------------------------------
 # Layout
@@ -74,6 +74,7 @@ field-power-pins:
 	! cmp -s <($(call PINS_OF,$(call LOW_POWER_DEF,b0))) <($(call PINS_OF,$(call FIELD_POWER_DEF,a0)))
 	tclsh scripts/compare_pins.tcl $(call FIELD_POWER_DEF,a0) $(call FIELD_POWER_DEF,b0)
 	python3 scripts/power_sources.py $(call FIELD_POWER_DEF,a0) $(call FIELD_POWER_DEF,b0) | cmp - signoff/power_sources.toml
+	python3 scripts/spare_table.py $(call FIELD_POWER_DEF,a0) $(call FIELD_POWER_DEF,b0) --check doc/integration.rst "field power spare table"
 
 # ------------------------------------------------------------------------------
 # Floorplan, scan flush, four-state run, views and scan capture
@@ -153,6 +154,33 @@ field-power-gate-fault: field-power-src
 	else \
 	  cat $(FIELD_POWER_RESULTS)/fault_clock_gate.check; echo "check_floorplan failed, but not on the clock gate"; exit 1; \
 	fi
+
+# The floorplan check must fail on each of these release 1.5 layouts: a cell
+# inside the map's keep-out and a spare group without its mux (placed), and a
+# port without its diode and a signal wire on TopMetal1 (routed). Each fault
+# script reads the map's LEF through the report preamble.
+FIELD_POWER_FAULT_CASES = \
+  enter_map_keepout:3_place:keepouts.*u_map.word \
+  drop_spare_mux:3_place:spares.*group.r1c3.has.0.sg13g2_mux2_1 \
+  drop_port_diode:6_final:port_diodes.*chg_valid.has.0.diodes \
+  lift_signal_wire:6_final:routing_layers.*chg_ready.is.routed.on.TopMetal1
+
+field-power-floorplan-faults: field-power-src
+	$(FIELD_POWER_MAKE) views
+	for case in $(FIELD_POWER_FAULT_CASES); do \
+	  name=$${case%%:*}; rest=$${case#*:}; stage=$${rest%%:*}; expected=$${rest#*:}; \
+	  fault=$(FIELD_POWER_RESULTS)/fault_$$name; \
+	  DEF_IN=$(FIELD_POWER_RESULTS)/$$stage.def DEF_OUT=$$fault.def \
+	    SCRIPT=tests/cases/floorplan_fault/$$name.tcl openroad -exit $(FIELD_POWER_PREAMBLE) \
+	    > $$fault.log 2>&1 || { tail -20 $$fault.log; exit 1; }; \
+	  if $(FIELD_POWER_FLOOR) PLACED_DEF=$$fault.def > $$fault.check; then \
+	    cat $$fault.check; echo "check_floorplan passed the $$name fault"; exit 1; \
+	  elif grep -q "^FAIL $$expected" $$fault.check; then \
+	    grep '^FAIL' $$fault.check; echo "check_floorplan failed on the $$name fault, as it must"; \
+	  else \
+	    cat $$fault.check; echo "check_floorplan failed, but not on the $$name fault"; exit 1; \
+	  fi; \
+	done
 
 # ------------------------------------------------------------------------------
 # Continuous integration
