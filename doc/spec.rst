@@ -662,14 +662,17 @@ that uses one leaves it unscanned.
 The chains of the built design are listed below. Release 1.0 has 9,059
 flops in them, 7,596 in the core domain and 1,463 in the ring domain, so
 the core chains are longer than the average of about 1,130. Releases 1.3
-and 1.4 add the four clip flags to the core chains, 9,063 flops in all.
+and 1.4 add the four clip flags to the core chains, 9,063 flops in all,
+and release 1.5 the candidate map's 30 registers and the four bank ports'
+``scan_candidate``, 9,097 flops in all.
 
 .. table:: Scan chains of the built design
 
    ========  ============  ==========================================
    Chains    Domain        Flops each
    ========  ============  ==========================================
-   0 to 5    core_clk      1,266 (release 1.0), 1,265 to 1,267 (1.3)
+   0 to 5    core_clk      1,266 (release 1.0), 1,265 to 1,267 (1.3),
+                           1,269 to 1,273 (1.5)
    6 and 7   ring_clk      732 and 731
    ========  ============  ==========================================
 
@@ -1839,7 +1842,9 @@ The map's registers take the core reset, which also sends the sequencer
 to CLEAR, so every core reset passes through the clear of the whole map
 before a record is taken. The map's contents at power-up are therefore
 never read. A ring reset alone does not reach the map, the banks or the
-sequencer, and leaves the map as it is. The map's 30 registers and the
+sequencer, and leaves the map as it is. The own test ``late_enable``
+takes the first record and the first pick after a core reset, a ring
+reset and both, and the bench's reset runs pass on release 1.5. The map's 30 registers and the
 four ``scan_candidate`` registers run on the free ``core_clk`` and join
 the core scan chains, and the macro stays out of them, as the banks do.
 Its A_BM and A_DIN inputs now carry data, so the macro has 27 timed inputs

@@ -104,6 +104,36 @@ sfsched-fast-b0,setup_slack_ns,0.297917
 sfsched-fast-b0,synth_cells,34146
 sfsched-fast-b0,timed_endpoints,68785
 sfsched-fast-b0,wire_length_um,2.32222e+06
+sfsched-field-power-a0,bench_first_pick,279
+sfsched-field-power-a0,bench_pick_interval,287
+sfsched-field-power-a0,cell_area_um2,878832
+sfsched-field-power-a0,core_area_um2,2.56098e+06
+sfsched-field-power-a0,die_area_um2,2.7069e+06
+sfsched-field-power-a0,excepted_endpoints,2912
+sfsched-field-power-a0,exceptions,12
+sfsched-field-power-a0,hold_slack_ns,0.039143
+sfsched-field-power-a0,max_delays_ns,6.944
+sfsched-field-power-a0,period_ns,6.944
+sfsched-field-power-a0,power_mw,45.4325
+sfsched-field-power-a0,setup_slack_ns,0.851285
+sfsched-field-power-a0,synth_cells,33137
+sfsched-field-power-a0,timed_endpoints,69268
+sfsched-field-power-a0,wire_length_um,2.27564e+06
+sfsched-field-power-b0,bench_first_pick,279
+sfsched-field-power-b0,bench_pick_interval,287
+sfsched-field-power-b0,cell_area_um2,893255
+sfsched-field-power-b0,core_area_um2,2.32458e+06
+sfsched-field-power-b0,die_area_um2,2.46593e+06
+sfsched-field-power-b0,excepted_endpoints,2912
+sfsched-field-power-b0,exceptions,12
+sfsched-field-power-b0,hold_slack_ns,0.057964
+sfsched-field-power-b0,max_delays_ns,6.944
+sfsched-field-power-b0,period_ns,6.944
+sfsched-field-power-b0,power_mw,45.5956
+sfsched-field-power-b0,setup_slack_ns,0.882395
+sfsched-field-power-b0,synth_cells,33137
+sfsched-field-power-b0,timed_endpoints,69268
+sfsched-field-power-b0,wire_length_um,2.2813e+06
 sfsched-low-power-a0,bench_first_pick,279
 sfsched-low-power-a0,bench_pick_interval,287
 sfsched-low-power-a0,cell_area_um2,885785
