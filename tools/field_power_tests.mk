@@ -171,6 +171,11 @@ field-power-tests-fault: field-power-design eco-src
 	@$(call fp_expect_fail,$(FP_FAULT_DIR)/open_gate,low_power,gate_activity,low_power_tb,+test=gate_activity +period_ns=6.944,BENCH PASS)
 	@grep -q 'FAIL.*u_bank0.u_neighbour_gate' $(FP_FAULT_DIR)/open_gate/gate_activity.log \
 	  || { echo "$(FP_FAULT_DIR)/open_gate: u_bank0.u_neighbour_gate stayed within its bound"; exit 1; }
+	@echo "-- update elements of lane 3 taken as candidates, so its minimum gate opens on their results"
+	@$(call fp_fault_rtl,$(FP_FAULT_DIR)/update_candidate,predictor_lane.sv,s/element_valid && !element_update$$/element_valid \&\& (BANK == 2'\''d3 || !element_update)/)
+	@$(call fp_expect_fail,$(FP_FAULT_DIR)/update_candidate,low_power,gate_activity,low_power_tb,+test=gate_activity +period_ns=6.944,BENCH PASS)
+	@grep -q 'FAIL.*u_lane3.u_minimum_gate' $(FP_FAULT_DIR)/update_candidate/gate_activity.log \
+	  || { echo "$(FP_FAULT_DIR)/update_candidate: u_lane3.u_minimum_gate stayed within its bound"; exit 1; }
 	@echo "-- the loaded flag set with the charge write, so a held write loses one"
 	@$(call fp_fault_patch,$(FP_FAULT_DIR)/flag_on_write,$(FP_TESTS_DIR)/faults/flag_on_write.patch)
 	@$(call fp_expect_fail,$(FP_FAULT_DIR)/flag_on_write,field_power,two_banks,field_power_tb,+test=two_banks,BENCH PASS)
