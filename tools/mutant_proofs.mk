@@ -14,7 +14,11 @@ MUTANT_JOBS    ?= tests/mutant_proofs/jobs.csv
 MUTANT_LIBS     = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                   $(SRAM_LIB_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: mutant-proofs mutant-sequential mutant-bounded mutant-induction mutant-rtl
+# The bounded and induction jobs read design.json and rtl/ from MUTANT_SOURCE,
+# the repository's own when it is empty. The sequential job always takes rtl/.
+MUTANT_SOURCE ?=
+
+.PHONY: mutant-proofs mutant-sequential mutant-bounded mutant-induction mutant-rtl mutant-proofs-field-power
 
 # ------------------------------------------------------------------------------
 # Mutant RTL and netlists
@@ -97,7 +101,7 @@ MUTANT_SECONDS ?= 1500
 mutant-bounded:
 	rm -rf $(MUTANT_DIR)/$(MUTANT)/bounded && mkdir -p $(MUTANT_DIR)/$(MUTANT)
 	start=$$(date +%s); \
-	  tests/mutant_proofs/bounded.sh $(MUTANT) $(MUTANT_FRAMES) $(MUTANT_DIR)/$(MUTANT)/bounded $(MUTANT_SECONDS); \
+	  MUTANT_SOURCE=$(MUTANT_SOURCE) tests/mutant_proofs/bounded.sh $(MUTANT) $(MUTANT_FRAMES) $(MUTANT_DIR)/$(MUTANT)/bounded $(MUTANT_SECONDS); \
 	  status=$$?; mkdir -p $(MUTANT_DIR)/$(MUTANT)/bounded; echo $$status > $(MUTANT_DIR)/$(MUTANT)/bounded/exit_code; \
 	  echo "mutant $(MUTANT): bounded exit $$status in $$(( $$(date +%s) - start )) s"
 
@@ -105,7 +109,7 @@ MUTANT_BASE ?= 8
 
 mutant-induction:
 	rm -rf $(MUTANT_DIR)/$(MUTANT)/induction && mkdir -p $(MUTANT_DIR)/$(MUTANT)
-	start=$$(date +%s); tests/mutant_proofs/induction.sh $(MUTANT) $(MUTANT_DIR)/$(MUTANT)/induction $(MUTANT_BASE); \
+	start=$$(date +%s); MUTANT_SOURCE=$(MUTANT_SOURCE) tests/mutant_proofs/induction.sh $(MUTANT) $(MUTANT_DIR)/$(MUTANT)/induction $(MUTANT_BASE); \
 	  status=$$?; mkdir -p $(MUTANT_DIR)/$(MUTANT)/induction; echo $$status > $(MUTANT_DIR)/$(MUTANT)/induction/exit_code; \
 	  echo "mutant $(MUTANT): induction exit $$status in $$(( $$(date +%s) - start )) s"
 
@@ -140,3 +144,9 @@ mutant-proofs:
 	done 3< $(MUTANT_JOBS); \
 	echo "mutant-proofs: $$((count - failed)) of $$count jobs gave their recorded answer, $$undecided of them undecided"; \
 	test $$count -gt 0 && test $$failed -eq 0
+
+# Release 1.5's survivors, on its patched copy, in a folder of their own
+# because the draws reuse mutant numbers
+mutant-proofs-field-power: field-power-src
+	$(MAKE) --no-print-directory mutant-proofs MUTANT_SOURCE=$(abspath build/field_power/src) \
+	  MUTANT_JOBS=tests/mutant_proofs/jobs_field_power.csv MUTANT_DIR=$(shell realpath -m build)/mutant_proofs_field_power
