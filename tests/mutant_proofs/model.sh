@@ -4,12 +4,14 @@
 # ==============================================================================
 
 # Arguments: mutant number, result folder. Writes gold.ys and mutant.ys there.
+# MUTANT_SOURCE names the folder holding design.json and rtl/ (the
+# repository's own if not set), so that a patched release can be proved.
 set -euo pipefail
 
 mutant=$1
 out=$2
 here=$(cd "$(dirname "$0")" && pwd)
-root=$(cd "$here/../.." && pwd)
+root=$(cd "${MUTANT_SOURCE:-$here/../..}" && pwd)
 files=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 rm -rf "$out"
@@ -22,6 +24,7 @@ for side in gold mutant; do
   for edit in "$here"/model.*.sed; do
     target=$(basename "$edit" .sed)
     target=${target#model.}
+    [ -f "$root/rtl/$target.sv" ] || continue
     sed -f "$edit" "$root/rtl/$target.sv" > "$out/$side/rtl/$target.sv"
   done
 done
@@ -50,6 +53,7 @@ memory
 setundef -zero
 chformal -remove
 expose -evert t:RM_IHPSG13_1P_256x32_c2_bm_bist
+expose -evert t:RM_IHPSG13_1P_256x8_c3_bm_bist
 rename sfsched $side
 YOSYS
 done
