@@ -742,6 +742,8 @@ The make targets are listed below.
                                                                  compact-c0), two to five hours
    ``make mutant-proofs``                                        the equivalence and bounded proofs of the mutant
                                                                  survivors, about three hours
+   ``make mutant-proofs-field-power``                            the induction proofs of release 1.5's survivors on its
+                                                                 patched copy, about 20 minutes
    ============================================================  ========================================================
 
 The sign-off command ``signoff`` is configured in ``signoff/sfsched.toml``,

@@ -300,3 +300,213 @@ The extra bench was therefore not kept, and mutant 92 stays a survivor of
 the draw, caught by the project's own test. Survivor 98
 (``!element_update`` stuck at 1) raised the lane minimum gates' counts by
 11 to 17 cycles and stayed under their bounds.
+
+6. Release 1.5's draw
+=====================
+
+The sign-off of release 1.5's a0 (``sfsched-field-power-a0``) draws its
+mutants from release 1.5's patched RTL and runs the bench's twelve runs on
+each. Its mutant check took 518 s. The bench covered 98.8% of the lines and
+98.0% of the branches. The figures are listed below against those of
+release 1.3's draw in lp-1 (section 5).
+
+=====================================  ==================  ==================
+Figure                                 lp-1, release 1.3   a0, release 1.5
+=====================================  ==================  ==================
+Mutants caught, all                    28 of 30            29 of 30 (96.7%)
+Mutants caught, control                15 of 20            16 of 20 (80%)
+Proved equivalent and redrawn, all     3                   3
+Proved equivalent, control             1                   1
+Set aside, control                     1                   1
+=====================================  ==================  ==================
+
+Both figures are above the check's limits of 85% and 70%. Mutant 15 survived
+in the whole draw, and 92, 99, 107 and 110 in the control draw. Mutant 106
+was set aside (section 6.4).
+
+6.1 Survivors against release 1.5's own tests
+---------------------------------------------
+
+Each survivor was made as a copy of ``build/field_power/src`` with the one
+change, confined to the instance that the draw names. The lane mutants test
+the lane's ``BANK`` parameter. Where a module has no such parameter, the
+copy holds a second module with the change, and only the named instance
+uses it (``bank_port`` for ``u_bank0``, ``sync_2ff`` for
+``u_shadow.u_request_sync``). A design description was written for each copy
+by ``scripts/eco_design.py``, and ``make field-power-tests`` was run with
+``FIELD_POWER_DESIGN`` pointing at it. The copies are not kept. The edits
+of 92 (on all four bank ports) and 99 are fault cases of ``make
+field-power-tests-fault``, and those of 107 and 110 are in
+``tests/mutant_proofs``. The outcomes are listed below.
+
+====  =========================================  ==========================================
+No.   Mutant                                     Outcome
+====  =========================================  ==========================================
+15    ``u_shadow.u_request_sync.first_stage``    Every test passes. Open, a commit
+      never reset                                request is seen one cycle sooner after
+                                                 a core reset (section 6.2).
+92    ``request_update[0]`` stuck at 1 in the    ``gate_activity`` fails.
+      enable of bank 0's neighbour gate
+99    ``!element_update`` stuck at 1 in lane     ``gate_activity`` fails.
+      3's ``step_candidate``
+107   ``u_lane0.result_candidate`` never reset   Every test passes. Equivalent from reset,
+                                                 proved in mutant-proof-13 (section 6.3).
+110   ``u_lane0.partial_update`` never reset     Every test passes. Equivalent from reset,
+                                                 proved in mutant-proof-14 (section 6.3).
+====  =========================================  ==========================================
+
+The two failures were these::
+
+  BENCH FAIL at 149240.448 ns: u_bank0.u_neighbour_gate opened in 21452 cycles, over its bound of 521
+  BENCH FAIL at 149240.448 ns: u_lane3.u_minimum_gate opened in 234 cycles, over its bound of 172
+
+The open cycles of the two gates in the workload run are given below.
+
+============================  =====  =============  ======
+Gate                          Bound  Unchanged RTL  Mutant
+============================  =====  =============  ======
+``u_bank0.u_neighbour_gate``  521    479            21,452
+``u_lane3.u_minimum_gate``    172    139            234
+============================  =====  =============  ======
+
+Mutant 92 is release 1.3's survivor 92 at its new line, and it fails as in
+section 5. With the change in bank 0 alone, the other three neighbour gates
+stay within their bounds (471, 467 and 459 cycles). The fault case of
+``make field-power-tests-fault`` changes all four bank ports and fails on
+bank 0's gate, as before.
+
+Mutant 99 marks lane 3's update elements as candidates. Their results then
+reach the lane minimum's comparison, and each one lower than the minimum
+opens ``u_minimum_gate``, which the RTL opens only at ``scan_start`` and for
+scanned candidates. The minimum itself is cleared at the next
+``scan_start``, so no word changes (section 3). Section 5 records a rise of
+11 to 17 cycles in the lane minimum gates for the same term on release 1.3,
+under the bounds. Here lane 3's gate opens 95 more times, and why the rise
+is larger was not examined. ``make field-power-tests-fault`` now also runs
+``gate_activity`` on a copy with this change and requires the failure of
+``u_lane3.u_minimum_gate``.
+
+Both mutants stay survivors of the draw, which runs only the design
+description's bench (section 5).
+
+6.2 Survivor 15
+---------------
+
+The synchronizer takes the ring's commit ``request`` into the core domain
+and is reset by the synchronized core reset. The mutant is release 1.0's
+survivor 12 under a new number. The reasoning below was worked out from the
+RTL. The bench's twelve runs with the probe (``make
+field-power-bench-probe``) printed the same lines on the mutant as on the
+RTL, and no run was made that holds a request through a core reset alone.
+
+The core clock runs through every core reset (SFSCHED interface
+specification, section 6), so the unreset first stage loads ``request`` at
+every edge of the reset. At power-up both resets are low with both clocks
+running, and the ring reset holds ``request`` at 0, so the stage is known
+from the first ``core_clk`` edge. ``gate_clocks`` therefore passes. The two
+designs differ only where ``request`` is high through a core reset alone,
+which the interface allows for a commit under way. In the RTL
+``request_synced`` rises on the second edge after the synchronized reset
+releases, and in the mutant on the first. The acknowledge, the pending copy
+and the fall of ``ring_busy`` then come one ``core_clk`` cycle sooner, which
+moves ``ring_busy`` by at most one ``ring_clk`` cycle. The copy takes the same
+frame, because the ring holds its bytes while busy. The interface bounds the
+commit at 8 ``ring_clk`` cycles (section 4.2) and does not fix the cycle, so
+a test that caught the mutant would be tighter than the specification.
+
+No proof was run. The models of section 4 hold both resets low together
+from power-up, where the two designs agree, so they cannot reach the one
+case that differs. Survivor 15 stays open, as 12 did.
+
+6.3 Survivors 107 and 110
+-------------------------
+
+Both flags are on the free ``core_clk`` and load the previous stage's flag
+at every edge, ``result_candidate`` from ``product_candidate`` and
+``partial_update`` from ``factor_update``. Their sources keep the
+asynchronous reset. ``result_candidate`` is read only by the enable of
+``u_minimum_gate``, and ``partial_update`` only by ``product_update`` and the
+enable of ``u_pipeline_gate``. ``product_update`` and every register behind
+those gates keep their asynchronous reset. The flag's value in each cycle of
+a core reset is listed below.
+
+=======================================  ==============================  ==============================
+Cycle                                    RTL flag                        Mutant flag
+=======================================  ==============================  ==============================
+First cycle of the synchronized reset    0                               the source's value before
+                                                                         the reset
+Each later cycle of the reset, seven     0                               0, loaded from the cleared
+or more                                                                  source
+Each cycle after release                 the source's value one cycle    the source's value one cycle
+                                         before                          before
+=======================================  ==============================  ==============================
+
+The mutant flag thus differs in one cycle inside the reset, when every
+register that it reaches is held by its reset, and a gate that opens then
+loads nothing. At power-up the synchronized reset takes effect on the
+second ``core_clk`` edge, and the flag is known from the third, well
+before the core reset releases. ``gate_clocks`` checks from the third edge
+after release and passes. From the second cycle of a reset on, every
+register of the two designs agrees, and both mutants are equivalent to the
+RTL.
+
+The induction of section 4 proved both on release 1.5's RTL. The proof
+scripts now take a source folder (``MUTANT_SOURCE``), the map macro's pins
+and a model edit that removes the map's port assertion, whose
+``$onehot0`` the proof's front end does not read. ``make
+mutant-proofs-field-power`` runs the jobs of
+``tests/mutant_proofs/jobs_field_power.csv`` on ``build/field_power/src``.
+Release 1.0's mutant 1, the ring reset synchronizer never reset, is
+unchanged in release 1.5 and serves as the fault case. The three jobs ran
+side by side, each on one thread, with the results below.
+
+================  ======  ==========  ==========  ====  ======  ===================================
+Run               Mutant  Check       Limit       Exit  Time    Result
+================  ======  ==========  ==========  ====  ======  ===================================
+mutant-proof-12   1       induction   8 cycles    1     249 s   registers differ in cycle 1
+mutant-proof-13   107     induction   8 cycles    0     469 s   equivalent
+mutant-proof-14   110     induction   8 cycles    0     495 s   equivalent
+================  ======  ==========  ==========  ====  ======  ===================================
+
+mutant-proof-13 and mutant-proof-14 each ended with these lines::
+
+  No output asserted in 8 frames.
+  Found 30905 $equiv cells in proof_top:
+    Of those cells 30905 are proven and 0 are unproven.
+    Equivalence successfully proven!
+
+``make mutant-proofs-field-power`` then ran the three jobs one after another
+in 19 min and gave each its recorded answer (234, 426 and 454 s)::
+
+  mutant-proofs: 3 of 3 jobs gave their recorded answer, 0 of them undecided
+
+The proof holds under the model of section 4.1, and three of its
+assumptions matter here. Every register powers up at 0, so the power-up
+cycle rests on the reasoning above. The resets fall only once, so a later
+core reset is covered by the table above and not by the proof. The 32
+gates of releases 1.3 and 1.5 are not modelled as enables, so both
+designs load their gated registers at every cycle alike, and the proof does
+not cover the gates' timing. The mutated flags themselves are on the free
+clock.
+
+6.4 Set-aside mutant 106
+------------------------
+
+Mutant 106 ties ``A_REN`` of bank 2's charge RAM high, so the macro also
+reads during writes. It is release 1.0's 105 (section 3.1), which the draw
+now sets aside by its rule, without proof, as a change to a RAM's idle pins
+or unused reads. Both enables high is the macro's defined
+write-through (SFSCHED design specification, section 5.1). On a copy with
+the change in bank 2 alone every own test passes. ``read_activity`` still
+counts 582 scan reads on the workload, because it counts the bank port's
+read requests, and a write cycle is never a scan read. It stays listed.
+
+6.5 Open
+--------
+
+- Survivor 15 stays open, with the reasoning of section 6.2 and no proof.
+- Survivors 92 and 99 are caught by ``gate_activity`` but stay survivors of
+  the draw, which runs only the design description's bench.
+- Mutant 106 stays listed as in release 1.0.
+- The equivalence of 107 and 110 holds under the proof's model. The
+  power-up cycle and later core resets rest on the reasoning of section 6.3.
