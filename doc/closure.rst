@@ -597,10 +597,59 @@ The worst figures of each step are listed below.
    compact-1   sign-off                                +0.864 ns, 43.4 mW
    ==========  ======================================  ======================
 
-The repairs behind the tree move some clock gates off the centroid that
-they were placed at before it. In c0 the configuration copies' two gates
+The clock tree builder moves some clock gates off the centroid that
+they were placed at before it (found in release 1.5, section 18). In c0 the configuration copies' two gates
 end 127 and 151 um from their 1,443 registers' centroid, and in release
 1.3's b0 the ring's shift gate ends 392 um from its 1,456. The floorplan
 check holds c0's gates within 200 um, which a gate left where placement
 put it (265 to 675 um in c0) would fail. Release 1.3's layouts were signed
 off without the rule, and are left as they are.
+
+18. Full-field power release
+============================
+
+Release 1.5 adds a candidate map to release 1.3, one 256x8 SRAM in the
+band that lets each bank read only the subfields that can still be picked
+(SFSCHED design specification, section 17). It closed on its first
+layouts, fp-1, at 45.4 mW (a0) and 45.6 mW (b0) on the full field against
+the limit of 55.0 mW, with no change after the plan's review.
+
+- The SRAM accesses of both releases were counted in the RTL runs first
+  (power-2), and the plan was priced from release 1.3's signed groups at
+  50.5 mW. The macros came out at the budgeted 15.36 mW. The rest came
+  out 5.1 mW lower than budgeted, because the lanes' and banks' registers
+  and logic stop toggling on skipped elements, which the budget left out.
+- The map stands between the lower and middle rows of spare groups,
+  1,270 um from the west edge. Its read path has +0.99 ns and its other
+  paths several ns. The spare-cell script would have taken the map for
+  the south SRAM row and moved every group, so release 1.5 finds the band
+  from the two rows alone and keeps release 1.3's grid.
+- The clock gates that release 1.3 and 1.4 saw far from their registers
+  were traced to the tree builder, which moves them while it builds the
+  tree (gates-1). Release 1.5 holds every gate FIRM from its move before
+  the tree until global routing has been repaired. The gates end within
+  10.3 um of their registers' centroid, against up to 392 um in release
+  1.3's b0, and the floorplan check holds them within 20 um.
+- Setup slack was +0.898 and +0.651 ns at placement with ideal clocks,
+  +0.885 and +0.706 ns after the tree and +0.886 and +0.858 ns at global
+  route, with no overflow, so detailed routing was started at once.
+
+The worst figures of each step are listed below.
+
+.. table:: Closure of release 1.5
+
+   ========  ======================================  ==================  ==================
+   Run       Change                                  a0                  b0
+   ========  ======================================  ==================  ==================
+   power-2   access counts and budget                50.5 mW (budget)    50.4 mW (budget)
+   fp-1      placement, ideal clocks                 +0.898 ns (flow)    +0.651 ns (flow)
+   fp-1      after the tree                          +0.885 ns (flow)    +0.706 ns (flow)
+   fp-1      routed                                  +0.861 ns (flow)    +0.884 ns (flow)
+   fp-1      sign-off                                +0.851 ns, 45.4 mW  +0.882 ns, 45.6 mW
+   ========  ======================================  ==================  ==================
+
+Sign-off's hold slack is +0.039 ns in a0 and +0.058 ns in b0, in the shift
+and capture modes at the fast corner, against +0.069 and +0.064 ns in
+release 1.3. The repairs keep the flow's hold margin of 0.1 ns at the
+fast corner with the flow's extraction, and sign-off reads the scan
+paths lower. No repair was made, since both are positive.

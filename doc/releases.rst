@@ -633,10 +633,12 @@ lost) and not taken, because the die is fixed by the chip's strip.
   expected about 1.5 times a0's. The worst points of both layouts lie where a
   strap runs on past its last feed, which c0's shorter straps shorten. This
   was read from the feed points and the worst points, not from a drop map.
-- The repairs behind the tree move some clock gates off their registers'
+- The clock tree builder moves some clock gates off their registers'
   centroid, c0's two configuration copy gates by 127 and 151 um and release
-  1.3's b0 ring shift gate by 392 um. c0 is held to 200 um. Release 1.3 was
-  signed off without the rule and is left as it is.
+  1.3's b0 ring shift gate by 392 um (gates-1, which found that the builder
+  and not the repairs moves them). c0 is held to 200 um. Release 1.3 was
+  signed off without the rule and is left as it is. Release 1.5 holds its
+  gates in place through the tree.
 - No pass or fail limit was set on the density map (SFSCHED design review,
   section 8, finding C3), and no drop run with the feed points shifted by
   100 um was made (finding C5).

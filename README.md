@@ -79,7 +79,7 @@ both a0 and b0, which share one netlist.
 - The sign-off mutant draw counts mutant 92 a survivor in releases 1.3 and 1.4 (datasheet, sections 5.3 and 6.3).
 - Release 1.3 is judged by sign-off's power, which the flow's own report read 11.5 mW lower on release 1.1, and findings L1 and L2 were declined (datasheet, section 5.3).
 - The reason for c0's low static drop was read without a drop map, and review findings C3 and C5 are left open (datasheet, section 6.3).
-- The clock gates that the repairs move are held to 200 um in c0 alone (datasheet, section 6.3).
+- The clock gates that the tree builder moves are held to 200 um in c0 alone, and release 1.5 holds its gates in place (datasheet, section 6.3).
 
 ## Building and testing
 
