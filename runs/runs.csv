@@ -109,3 +109,15 @@ signoff-10-fast-b0,ebf169d,clean-checkout make signoff,0.298,0.000,0.072,,0,
 signoff-10-low-power-a0,ebf169d,clean-checkout make signoff,0.898,0.000,0.069,,0,885785
 signoff-10-low-power-b0,ebf169d,clean-checkout make signoff,0.908,0.000,0.064,,0,879278
 signoff-10-compact-c0,ebf169d,clean-checkout make signoff,0.864,0.000,0.083,,0,876114
+power-2,9381967,RTL access counts and budget of release 1.5,,,,,,
+gates-1,b9f59a2,trial layouts of release 1.3 and c0 with the gates held,,,,,0,
+fp-1-a0,7330ebe,placement (release 1.5 a0),0.898,0.000,-0.207,0,,
+fp-1-a0,7330ebe,clock tree (release 1.5 a0),0.885,0.000,0.091,,,
+fp-1-a0,7330ebe,global route (release 1.5 a0),0.886,0.000,0.073,0,,
+fp-1-a0,7330ebe,routed (release 1.5 a0),0.861,0.000,0.082,,0,
+fp-1-a0,72205a2,release 1.5 sign-off,0.851,0.000,0.039,0,0,878832
+fp-1-b0,7330ebe,placement (release 1.5 b0),0.651,0.000,-0.210,0,,
+fp-1-b0,7330ebe,clock tree (release 1.5 b0),0.706,0.000,0.089,,,
+fp-1-b0,7330ebe,global route (release 1.5 b0),0.858,0.000,0.078,0,,
+fp-1-b0,7330ebe,routed (release 1.5 b0),0.884,0.000,0.061,,0,
+fp-1-b0,72205a2,release 1.5 sign-off,0.882,0.000,0.058,0,0,893255
