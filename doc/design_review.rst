@@ -792,7 +792,7 @@ or run that covers each.
          count eight macros would miss the map or              two SRAM rows alone, the capture rule       band_macros rule, its capture
          move the spare groups.                                takes 264 registers, and the floorplan      rule (264 registers) with a
                                                                check holds the map to the band.            fault case on the map
-   P12   No build and sign-off subsection, no        medium    Section 17.7 was added.                     make signoff-field-power
+   P12   No build and sign-off subsection, no        medium    Section 17.8 was added.                     make signoff-field-power
          check named for 55.0 and 44.1 mW.
    P13   The map's new paths cross 0.6 to 1.44 mm    holds     None.                                       sign-off's timing check
          of the band with several ns to spare.

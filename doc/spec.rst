@@ -1939,7 +1939,33 @@ inputs about 3,600 um2. a0 is thus expected at about 50.6% and b0 at about
 55.7%, under the floorplan check's 52% and 57%. The synthesized netlist
 grows by the map's logic and one macro.
 
-17.7 Build and sign-off
+17.7 Measured power
+-------------------
+
+The first layouts of release 1.5 (fp-1) met the limit in both revisions.
+Sign-off's power by group on the full field is given below beside release
+1.3's layouts of the same revision.
+
+.. table:: Full-field power, release 1.3 and release 1.5 (mW)
+
+   =====================  =======  =======  =======  =======
+   Group                  1.3 a0   1.5 a0   1.3 b0   1.5 b0
+   =====================  =======  =======  =======  =======
+   Registers              22.97    19.17    22.91    19.20
+   Clock network          9.54     8.01     9.53     8.18
+   SRAM macros            27.04    15.36    27.04    15.36
+   Combinational logic    4.59     2.89     4.56     2.86
+   Total                  64.14    45.43    64.04    45.60
+   =====================  =======  =======  =======  =======
+
+The macros came out as section 17.6 expected, and the rest 5.1 mW below
+it, because the lanes' registers and logic and the banks' capture
+registers also stop toggling on skipped elements, which the budget left
+out. Both layouts end 9.4 mW under 55.0 mW. The workload run draws
+17.66 mW in a0 and 17.79 mW in b0 against release 1.3's 44.1 mW, with the
+macros at 4.14 mW.
+
+17.8 Build and sign-off
 -----------------------
 
 Release 1.5's RTL is release 1.3's patched copy with
