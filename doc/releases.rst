@@ -652,7 +652,99 @@ lost) and not taken, because the die is fixed by the chip's strip.
 7. Release 1.5, full-field power
 ================================
 
-Release 1.5 is in progress.
+7.1 Status
+----------
+
+Release 1.5 brings the power of a full field, every subfield loaded and
+ordered to its end, from release 1.3's 64.1 mW to 45.4 mW in a0 and
+45.6 mW in b0 at 144 MHz, under the limit of 55.0 mW
+(``signoff/sfsched_field_power.limits.toml``, whose power workload is the
+full-field run). A candidate map, one 256x8 SRAM in the central band, holds
+a loaded and a written flag for each subfield and is read four cycles
+ahead of the scan, so that each bank reads only the subfields that can
+still be picked (SFSCHED design specification, section 17). The function
+is release 1.3's exactly, and the outline, the pins, the eight bank
+macros' places, the spare plan and the power grid are release 1.3's, so a
+chip can swap the layouts. The workload run draws 17.7 and 17.8 mW against
+release 1.3's 44.1 mW. The RTL is release 1.3's patched copy with
+``field_power/rtl.patch``, laid out in ``build/field_power/flow`` with the
+settings of ``flow/field_power`` and signed off with
+``signoff/sfsched_field_power.toml`` (name ``sfsched-field-power-$rev``,
+rev a0 and b0).
+
+The SRAM accesses were counted and the plan priced before the RTL was laid
+out (power-2), and the plan was reviewed (SFSCHED design review, section
+9). The first layouts (fp-1) gave SIGNOFF PASS on both revisions, 29
+checks each, with their rows recorded at ``72205a2``, and passed every own
+check. ``signoff run --release`` on them (release-7) then gave SIGNOFF
+PASS, 30 checks each, with the record check at 17 of 17. The clock gates
+are held at their registers' centroid through the tree, which the tree
+builder moved in releases 1.3 and 1.4 (gates-1). The figures of release 1.5
+come from fp-1 unless another run is named.
+
+7.2 Targets and results
+-----------------------
+
+Release 1.5's targets are release 1.3's with the power limit taken on the
+full field, and the workload held to release 1.3's 44.1 mW.
+
+.. table:: Release 1.5 targets and results
+
+   =======================================  ============================  ==========================  ==========================  ====================
+   Item                                     Target                        a0                          b0                          Run
+   =======================================  ============================  ==========================  ==========================  ====================
+   Sign-off verdict                         SIGNOFF PASS                  PASS, 29 checks             PASS, 29 checks             fp-1
+   Sign-off verdict, release bars           SIGNOFF PASS                  PASS, 30 checks, record     PASS, 30 checks, record     release-7
+                                                                          17 of 17                    17 of 17
+   Power, full-field run                    at most 55.0 mW               45.43 mW (1.3: 64.14 mW)    45.60 mW (1.3: 64.04 mW)    fp-1
+   Power, workload run                      at most 44.1 mW               17.66 mW (1.3: 44.10 mW)    17.79 mW (1.3: 44.09 mW)    ``make workload-power``
+   Setup slack, slow corner                 0 or more at 6.944 ns, every  +0.851 ns                   +0.882 ns                   fp-1
+                                            mode, 5% OCV
+   Hold slack, every mode and corner        0 or more                     +0.039 ns                   +0.058 ns                   fp-1
+   Clock skew, clock-pin slew               slew 150 ps                   0.156 ns, 61 ps             0.175 ns, 61 ps             fp-1
+   Static IR drop, full field and workload  2% per rail                   0.084%, 0.055%              0.090%, 0.060%              fp-1
+   DRC, LVS, router violations, antennas    none, DRC on the main rules   0, clean, 0, 0              0, clean, 0, 0              fp-1
+   Die                                      release 1.3's                 2,124.96 x 1,273.86 um      2,124.96 x 1,160.46 um      fp-1
+   Utilization, spares apart                a0 40% to 52%, b0 45% to 57%  50.2% routed                55.9% routed                floorplan check
+   Placed cells                             at most 62,000                40,784                      42,650                      fp-1
+   Pins, bank macros, spare plan, grid      release 1.3's                 equal                       equal                       field-power-pins
+   Map macro                                in the band, MX, within its   centre (1,269.92, 471.75)   centre (1,269.92, 433.95)   floorplan check
+                                            keep-out, under the straps    um                          um
+   Capture registers to ``A_DOUT``          within 150 um                 43.9 um at most, map 24.3   67.9 um at most (the map)   floorplan check
+                                                                          um
+   Clock gates to registers' centroid       within 20 um behind the tree  7.2 um at most              10.3 um at most             floorplan check
+   Pick interval, field end to first pick   at most 300 cycles            287, 279                    287, 279                    bench
+   Full 1,024-subfield field                                              294,166 cycles, 2.043 ms    294,166 cycles              field-power-bench-long
+   Coverage, lines and branches             90%                           98.8%, 98.0%                98.8%, 98.0%                fp-1
+   Mutants caught                           26 of 30, 14 of 20            29 of 30, 16 of 20          29 of 30, 16 of 20          fp-1
+   Scan                                     full scan, eight chains       9,097 flops, 5 x 1,273 +    as a0, from b0's            field-power-checks
+                                                                          1,269 and 732 + 731,        placement
+                                                                          flushed
+   Equivalence, final netlist and RTL       proved                        proved                      proved                      field-power-equivalence
+   Hand-off views                           usable by the chip            checked, pins against       checked                     field-power-checks
+                                                                          release 1.0's
+   =======================================  ============================  ==========================  ==========================  ====================
+
+The power by group and the SRAM accesses per pick against release 1.3 are
+given in the SFSCHED design specification, sections 17.6 and 17.7, and in
+the power-2 and fp-1 records.
+
+7.3 Open items
+--------------
+
+- The density rules were not run, because the block has no fill.
+- The sign-off mutant draw counts survivors 15, 92, 99, 107 and 110. 92 and
+  99 fail the own test ``gate_activity``, and 107 and 110 are proved
+  equivalent from reset (mutant proofs 13 and 14), but the draw runs only
+  the design description's bench. Survivor 15 (the commit request
+  synchronizer's first stage without reset) stays open without a proof, as
+  release 1.0's survivor 12 (mutants record, section 6).
+- Review finding P8 has no test of its own: a field whose last record is
+  the only one with shots (SFSCHED design review, section 9).
+- The tag assertion of finding P3 was not added. The read-activity test
+  and the stale-word fault case fail on a flag a cycle off instead.
+- The density map's band rows take the map's top edge as the band's bottom
+  in release 1.5, so the band was read from the bins (fp-1).
 
 8. Build targets
 ================

@@ -121,3 +121,5 @@ fp-1-b0,7330ebe,clock tree (release 1.5 b0),0.706,0.000,0.089,,,
 fp-1-b0,7330ebe,global route (release 1.5 b0),0.858,0.000,0.078,0,,
 fp-1-b0,7330ebe,routed (release 1.5 b0),0.884,0.000,0.061,,0,
 fp-1-b0,72205a2,release 1.5 sign-off,0.882,0.000,0.058,0,0,893255
+release-7-a0,72205a2,release 1.5 release bars,0.851,0.000,0.039,,0,878832
+release-7-b0,72205a2,release 1.5 release bars,0.882,0.000,0.058,,0,893255
