@@ -118,7 +118,9 @@ SIGNOFF_FLAGS ?=
 
 # The releases can also be taken in parts, each part from a clean checkout
 # of its own: make signoff-base signoff-eco signoff-fast signoff-compact, and
-# make signoff-low-power signoff-field-power.
+# make signoff-low-power signoff-field-power. Release 1.5's pins are compared
+# with release 1.3's layouts, which signoff-field-power builds if they are
+# missing.
 .PHONY: signoff signoff-base
 signoff:
 	$(MAKE) signoff-base
@@ -293,6 +295,8 @@ signoff-field-power:
 	$(MAKE) field-power-equivalence FIELD_POWER_REV=b0
 	signoff run signoff/sfsched_field_power.toml -D rev=a0 --out build/signoff/sfsched_field_power_a0 $(SIGNOFF_FLAGS)
 	signoff run signoff/sfsched_field_power.toml -D rev=b0 --out build/signoff/sfsched_field_power_b0 $(SIGNOFF_FLAGS)
+	$(MAKE) low-power-layout LOW_POWER_REV=a0
+	$(MAKE) low-power-layout LOW_POWER_REV=b0
 	$(MAKE) field-power-pins
 	$(MAKE) field-power-checks FIELD_POWER_REV=a0
 	$(MAKE) field-power-checks FIELD_POWER_REV=b0
