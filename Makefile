@@ -119,9 +119,10 @@ SIGNOFF_FLAGS ?=
 # The releases can also be taken in parts, each part from a clean checkout
 # of its own: make signoff-base signoff-eco signoff-fast signoff-compact, and
 # make signoff-low-power signoff-field-power. The views checks of releases
-# 1.3 and 1.5 compare their abstracts' pins with release 1.0's views, so the
-# second part needs build/views/a0 and build/views/b0 of the first, copied
-# in or built there. Release 1.5's pins are compared with release 1.3's
+# 1.3 and 1.5 compare their abstracts' pins with release 1.0's views and
+# final DEFs, so the second part needs build/views/a0, build/views/b0 and
+# the two 6_final.def of build/flow from the first, copied in or built
+# there. Release 1.5's pins are compared with release 1.3's
 # layouts, which signoff-field-power builds if they are missing.
 .PHONY: signoff signoff-base
 signoff:
