@@ -682,6 +682,13 @@ are held at their registers' centroid through the tree, which the tree
 builder moved in releases 1.3 and 1.4 (gates-1). The figures of release 1.5
 come from fp-1 unless another run is named.
 
+signoff-11 built releases 1.0 to 1.5 again from the RTL, in three parts
+from clean clones of ``4800153`` and ``00012bc``, because one run would
+have taken over five hours. Every final DEF equals the working tree's,
+``runs/signoff.csv`` came out unchanged, and every sign-off run and own
+check passed. Part of release 1.5's run was resumed by hand after a missing
+input from another part stopped it (signoff-11 record).
+
 7.2 Targets and results
 -----------------------
 
@@ -732,7 +739,9 @@ the power-2 and fp-1 records.
 7.3 Open items
 --------------
 
-- The density rules were not run, because the block has no fill.
+- The density rules were not run, because the block has no fill. The kit's
+  extra DRC rules were started on a0 and stopped after 1 h 54 min, before
+  their end, to free memory for signoff-11, and were not run on b0.
 - The sign-off mutant draw counts survivors 15, 92, 99, 107 and 110. 92 and
   99 fail the own test ``gate_activity``, and 107 and 110 are proved
   equivalent from reset (mutant proofs 13 and 14), but the draw runs only

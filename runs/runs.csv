@@ -123,3 +123,6 @@ fp-1-b0,7330ebe,routed (release 1.5 b0),0.884,0.000,0.061,,0,
 fp-1-b0,72205a2,release 1.5 sign-off,0.882,0.000,0.058,0,0,893255
 release-7-a0,72205a2,release 1.5 release bars,0.851,0.000,0.039,,0,878832
 release-7-b0,72205a2,release 1.5 release bars,0.882,0.000,0.058,,0,893255
+signoff-11-a,4800153,clean-checkout make signoff (releases 1.0 to 1.2 and 1.4),,,,,0,
+signoff-11-b,00012bc,clean-checkout make signoff (release 1.3),,,,,0,
+signoff-11-c,00012bc,clean-checkout make signoff (release 1.5),0.851,0.000,0.039,,0,878832

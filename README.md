@@ -31,15 +31,13 @@ results and open items are given in full in the
 | 1.4, compact outline | c0 | SIGNOFF PASS | compact-1, release-6 | `457d138` | section 6 |
 | 1.5, full-field power | a0, b0 with the candidate map | SIGNOFF PASS | fp-1, release-7 | `72205a2` | section 7 |
 
-Releases 1.0 to 1.4 are signed off, and what stays open in them is listed
-under Open items below. One `make signoff` from a clean clone of
-`ebf169d` (signoff-10) built all five from the RTL, gave SIGNOFF PASS on
-all nine layouts, and reproduced every recorded sign-off figure and final
-DEF. The figures in this README are those of the commits in the table, as
-reproduced at `ebf169d`. Later commits change records and documents, and
-one (`4a7bd2a`) merges repeated code in the floorplan check, the density
-map and the pin table. Their outputs came out as before where they were run
-again, but the whole `make signoff` was not run after it.
+Releases 1.0 to 1.5 are signed off, and what stays open in them is listed
+under Open items below. The figures in this README are those of the commits
+in the table. signoff-11 built every release again from the RTL in parts
+from clean clones of `4800153` and `00012bc` (releases 1.0 to 1.2 and 1.4,
+release 1.3, release 1.5). Every final DEF equals the working tree's,
+`runs/signoff.csv` came out unchanged, and every sign-off run and own check
+that the parts reached passed, 17 layouts' sign-off runs among them (runs/signoff-11.rst).
 
 ## Targets and results
 
@@ -61,7 +59,7 @@ datasheet, section 6.2.
 | Clock skew, clock-pin slew | slew 150 ps | 0.136 ns, 58 ps | 0.122 ns, 62 ps | 0.156 ns, 61 ps | 0.175 ns, 61 ps |
 | Static IR drop | 2% per rail | 0.10% (workload) | 0.08% (workload) | 0.084% (full field) | 0.090% (full field) |
 | DRC (main rules), LVS, router violations, antennas | none | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 |
-| DRC, the kit's extra rules | none | 0 | 0 | not run yet | not run yet |
+| DRC, the kit's extra rules | none | 0 | 0 | not run to its end | not run |
 | Die | a0 at most 2,707,000 um2 | 2,124.96 x 1,273.86 um | 2,124.96 x 1,160.46 um | as 1.0 | as 1.0 |
 | Utilization, spares apart | 50% a0, 55% b0 | 49.6% | 54.5% | 50.2% routed | 55.9% routed |
 | Placed cells | at most 62,000 | 41,707 | 41,350 | 40,784 | 42,650 |
@@ -74,7 +72,7 @@ datasheet, section 6.2.
 
 ## Open items
 
-- The density rules were never run, because the block has no fill. The kit's extra DRC rules found no marker on any signed-off layout (datasheet, sections 2.3 to 6.3).
+- The density rules were never run, because the block has no fill. The kit's extra DRC rules found no marker on the layouts of releases 1.0 to 1.4, and their run on release 1.5 was stopped before its end to free memory (datasheet, sections 2.3 to 7.3).
 - Mutants 98 and 99 of release 1.0 stay undecided, and six more survivors are explained but not proved (datasheet, sections 2.3 and 3.3).
 - The hand-off SPEF corners are sign-off's scaled nominal extraction (datasheet, section 2.3).
 - Release 1.1 leaves the clip flags unscanned, and the fast grade's bit 25 clip leg has no scan pattern (datasheet, sections 3.3 and 4.3).
