@@ -37,7 +37,7 @@ in the table. signoff-11 built every release again from the RTL in parts
 from clean clones of `4800153` and `00012bc` (releases 1.0 to 1.2 and 1.4,
 release 1.3, release 1.5). Every final DEF equals the working tree's,
 `runs/signoff.csv` came out unchanged, and every sign-off run and own check
-that the parts reached passed, 17 layouts' sign-off runs among them (runs/signoff-11.rst).
+that the parts reached passed, the sign-off runs of all 11 layouts among them (signoff-11).
 
 ## Targets and results
 
