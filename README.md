@@ -86,7 +86,7 @@ datasheet, section 6.2.
 ## Building and testing
 
 - `make ci` is the test command that `.ci/run` calls. It runs the lock and design checks of every release, the bench checks of releases 1.0 to 1.3 and the own tests of releases 1.3 and 1.5, takes a0, b0, c0 and release 1.5's a0 through placement with their floorplan checks, and ends with a count of passed and failed steps (datasheet, section 8).
-- `make signoff` builds releases 1.0 to 1.5 from the RTL to GDS in that order and signs off each layout with the project's own checks. Its parts can run from two clean checkouts: `make signoff-base signoff-eco signoff-fast signoff-compact` and `make signoff-low-power signoff-field-power`.
+- `make signoff` builds releases 1.0 to 1.5 from the RTL to GDS in that order and signs off each layout with the project's own checks. Its parts can run from two clean checkouts, `make signoff-base signoff-eco signoff-fast signoff-compact` and `make signoff-low-power signoff-field-power`, the second with release 1.0's views and final DEFs copied in from the first, which its views checks read (the Makefile's note on `signoff`).
 - The sign-off command `signoff` is needed for the project's sign-off, and only SIGNOFF PASS signs a layout off. Its configuration is in `signoff/`.
 - The tools that run each step, and their versions, are given in `tools/README.rst`.
 - The other make targets are listed in the datasheet, section 8. `build/` holds every result and is never committed.
