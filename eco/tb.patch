@@ -1,5 +1,5 @@
 diff --git a/tb/sfsched_tb.sv b/tb/sfsched_tb.sv
-index 88357b4..935ce16 100644
+index d0f81ac..16d8214 100644
 --- a/tb/sfsched_tb.sv
 +++ b/tb/sfsched_tb.sv
 @@ -169,14 +169,27 @@ module sfsched_tb;
@@ -82,7 +82,7 @@ index 88357b4..935ce16 100644
    int     file_checked      = 0;
    int     model_only        = 0;
    int     last_word_tag     = -1;
-@@ -838,6 +854,7 @@ module sfsched_tb;
+@@ -834,6 +850,7 @@ module sfsched_tb;
  
      if (expected[31]) begin
        fields_done++;
@@ -90,7 +90,7 @@ index 88357b4..935ce16 100644
        if (field_end_at.exists(tag)) begin
          field_order_cycles = core_cycle - field_end_at[tag];
        end
-@@ -1346,6 +1363,121 @@ module sfsched_tb;
+@@ -1342,6 +1359,121 @@ module sfsched_tb;
      ready_percent = 100;
      for (int f = 0; f < case_field_count; f++) send_case_field(f, 0, 0);
      wait_all_done();

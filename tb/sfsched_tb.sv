@@ -682,12 +682,8 @@ module sfsched_tb;
   int ready_run     = 0;
   bit ready_level   = 1'b1;
 
-  // Ready stays low until the power-up reset has acted, because gate-level
-  // runs start with every register at random and a stray pick_valid
   always @(negedge core_clk) begin
-    if (!powered) begin
-      pick_ready <= 1'b0;
-    end else if (ready_bursty) begin
+    if (ready_bursty) begin
       if (ready_run == 0) begin
         ready_level = !ready_level;
         ready_run   = ready_level ? random_range(1, 20) : random_range(1, 60);
