@@ -1,6 +1,6 @@
 --- a/rtl/bank_port.sv
 +++ b/rtl/bank_port.sv
-@@ -37,7 +37,10 @@
+@@ -42,7 +42,10 @@
    output logic [15:0] element_weight,
    output logic        element_centre,
    output logic [31:0] charge_word,
@@ -12,7 +12,7 @@
  );
  
    // ==========================================================================
-@@ -119,6 +122,26 @@
+@@ -124,6 +127,26 @@
      end
    end
  
@@ -61,7 +61,7 @@
  endmodule
 --- a/rtl/sfsched.sv
 +++ b/rtl/sfsched.sv
-@@ -160,6 +160,8 @@
+@@ -173,6 +173,8 @@
    logic        update_start;
    logic        push;
    logic [31:0] word;
@@ -70,7 +70,7 @@
    logic        full;
  
    logic        pick_found;
-@@ -168,6 +170,10 @@
+@@ -181,6 +183,10 @@
    logic [19:0] pick_charge;
    logic [11:0] pick_shots;
  
@@ -81,7 +81,7 @@
    field_sequencer u_sequencer (
      .clk           (core_clk),
      .rst_n         (core_reset_n),
-@@ -188,7 +194,8 @@
+@@ -201,7 +207,8 @@
      .update_start  (update_start),
      .push          (push),
      .word          (word),
@@ -91,7 +91,7 @@
    );
  
    // ==========================================================================
-@@ -237,7 +244,8 @@
+@@ -251,7 +258,8 @@
      .element_weight    (element_weight[0]),
      .element_centre    (element_centre[0]),
      .charge_word       (charge_word[0]),
@@ -101,7 +101,7 @@
    );
  
    bank_port u_bank1 (
-@@ -265,7 +273,8 @@
+@@ -280,7 +288,8 @@
      .element_weight    (element_weight[1]),
      .element_centre    (element_centre[1]),
      .charge_word       (charge_word[1]),
@@ -111,7 +111,7 @@
    );
  
    bank_port u_bank2 (
-@@ -293,7 +302,8 @@
+@@ -309,7 +318,8 @@
      .element_weight    (element_weight[2]),
      .element_centre    (element_centre[2]),
      .charge_word       (charge_word[2]),
@@ -121,7 +121,7 @@
    );
  
    bank_port u_bank3 (
-@@ -321,7 +331,8 @@
+@@ -338,7 +348,8 @@
      .element_weight    (element_weight[3]),
      .element_centre    (element_centre[3]),
      .charge_word       (charge_word[3]),

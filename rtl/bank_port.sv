@@ -5,6 +5,11 @@
 module bank_port (
   input  logic        clk,
   input  logic        rst_n,
+  // The port reset serves the checks alone, so that they start once the
+  // core reset has acted
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        port_rst_n,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Sweep from the sequencer
   input  logic        clear_valid,
@@ -194,11 +199,11 @@ module bank_port (
   end
 
   // Single port: a read and a write never share a cycle
-  charge_port_shared : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  charge_port_shared : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
     !(charge_read_request && charge_write_request))
     else $error("charge RAM read and write requested together");
 
-  thermal_port_shared : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  thermal_port_shared : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
     !(thermal_read_request && thermal_write_request))
     else $error("thermal RAM read and write requested together");
 

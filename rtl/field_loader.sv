@@ -5,6 +5,7 @@
 module field_loader (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        chg_valid,
   output logic        chg_ready,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -54,6 +55,8 @@ module field_loader (
   logic        output_free;
   logic        output_load;
 
+  logic        load_ready;
+  logic        ready_next;
   logic        end_arriving;
   logic        end_accepted;
   logic        end_accepted_next;
@@ -70,7 +73,7 @@ module field_loader (
       input_ready <= 1'b0;
     end else begin
       input_valid <= chg_valid;
-      input_ready <= chg_ready;
+      input_ready <= load_ready;
     end
   end
 
@@ -139,7 +142,7 @@ module field_loader (
   // Ready is granted before the loader sees whether the cycle brings a record,
   // so room is kept for one arriving on every cycle that ready is high. Two
   // entries are then the least that still take a record on every cycle.
-  assign queue_room = (queue_count_next == 2'd0) | ((queue_count_next == 2'd1) & ~chg_ready);
+  assign queue_room = (queue_count_next == 2'd0) | ((queue_count_next == 2'd1) & ~load_ready);
 
   // ==========================================================================
   // Bank hand-off
@@ -203,13 +206,26 @@ module field_loader (
   // The field-end bit is also read at the pins, because ready must fall on
   // the cycle after the last record and the port register shows it a cycle
   // too late. The one gate fits in the west input budget.
-  assign end_arriving = chg_valid & chg_ready & chg_data[47];
+  assign end_arriving = chg_valid & load_ready & chg_data[47];
 
+  assign ready_next = load_enable & ~end_accepted_next & ~end_arriving & (configured | field_open) & queue_room;
+
+  // load_ready is the loader's own copy of ready. chg_ready drives the pin
+  // alone and takes the port reset, which core_rst_n asserts at once. Out of
+  // reset the two are equal, and only the pin sees the early assertion.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      load_ready <= 1'b0;
+    end else begin
+      load_ready <= ready_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       chg_ready <= 1'b0;
     end else begin
-      chg_ready <= load_enable & ~end_accepted_next & ~end_arriving & (configured | field_open) & queue_room;
+      chg_ready <= ready_next;
     end
   end
 

@@ -5,6 +5,7 @@
 module order_output (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        push,
   input  logic [31:0] word,
   output logic        full,
@@ -21,6 +22,7 @@ module order_output (
   logic [DEPTH-1:0] valid_above;
   logic [DEPTH-1:0] valid_below;
   logic [DEPTH-1:0] entry_load;
+  logic             port_valid;
   logic             pop;
 
   // ==========================================================================
@@ -56,6 +58,17 @@ module order_output (
     end
   end
 
+  // port_valid copies entry_valid[0] for the pin alone and takes the port
+  // reset, which core_rst_n asserts at once. Out of reset the two are equal,
+  // and only the pin sees the early assertion.
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      port_valid <= 1'b0;
+    end else if (pop | push) begin
+      port_valid <= entry_load[0] | (entry_valid[0] & ~pop);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (entry_load[i]) begin
@@ -68,7 +81,7 @@ module order_output (
   // Outputs
   // ==========================================================================
 
-  assign pick_valid = entry_valid[0];
+  assign pick_valid = port_valid;
   assign pick_data  = entries[0];
   assign full       = entry_valid[DEPTH - 1];
 

@@ -36,6 +36,7 @@ module sfsched (
   // ==========================================================================
 
   logic core_reset_n;
+  logic port_reset_n;
   logic ring_reset_core_n;
   logic ring_domain_clk;
   logic ring_reset_n;
@@ -45,6 +46,17 @@ module sfsched (
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
     .rst_n_out (core_reset_n)
+  );
+
+  // The registers that drive chg_ready and pick_valid take the core reset at
+  // once, so that no port takes a transfer while core_rst_n is low, from
+  // power-up on. They feed only the pins, and the core logic keeps copies
+  // on core_reset_n.
+  reset_sync #(.ASYNC_ASSERT(1'b1)) u_port_reset (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (port_reset_n)
   );
 
   reset_sync #(.ASYNC_ASSERT(1'b0)) u_ring_reset_core (
@@ -132,6 +144,7 @@ module sfsched (
   field_loader u_loader (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .port_rst_n     (port_reset_n),
     .chg_valid      (chg_valid),
     .chg_ready      (chg_ready),
     .chg_data       (chg_data),
@@ -215,6 +228,7 @@ module sfsched (
   bank_port u_bank0 (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .port_rst_n        (port_reset_n),
     .clear_valid       (clear_valid),
     .scan_valid        (scan_valid),
     .sweep_address     (sweep_address),
@@ -243,6 +257,7 @@ module sfsched (
   bank_port u_bank1 (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .port_rst_n        (port_reset_n),
     .clear_valid       (clear_valid),
     .scan_valid        (scan_valid),
     .sweep_address     (sweep_address),
@@ -271,6 +286,7 @@ module sfsched (
   bank_port u_bank2 (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .port_rst_n        (port_reset_n),
     .clear_valid       (clear_valid),
     .scan_valid        (scan_valid),
     .sweep_address     (sweep_address),
@@ -299,6 +315,7 @@ module sfsched (
   bank_port u_bank3 (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .port_rst_n        (port_reset_n),
     .clear_valid       (clear_valid),
     .scan_valid        (scan_valid),
     .sweep_address     (sweep_address),
@@ -492,6 +509,7 @@ module sfsched (
   order_output u_output (
     .clk        (core_clk),
     .rst_n      (core_reset_n),
+    .port_rst_n (port_reset_n),
     .push       (push),
     .word       (word),
     .full       (full),
