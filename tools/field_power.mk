@@ -39,6 +39,10 @@ field-power-src:
 field-power-bench: field-power-src
 	$(FIELD_POWER_AS_LOW_POWER) low-power-bench
 
+.PHONY: field-power-bench-ones
+field-power-bench-ones: field-power-src
+	$(FIELD_POWER_AS_LOW_POWER) low-power-bench-ones
+
 field-power-bench-long: field-power-src
 	$(FIELD_POWER_AS_LOW_POWER) low-power-bench-long
 

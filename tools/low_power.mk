@@ -63,6 +63,11 @@ low-power-bench: $(LOW_POWER_SIM)/bench.f
 	done; \
 	test $$failed -eq 0
 
+# Every run from every register at one
+.PHONY: low-power-bench-ones
+low-power-bench-ones: $(LOW_POWER_SIM)/bench.f
+	$(call SIM_ONES_RUNS,$(abspath $(LOW_POWER_SRC)),$<,$(LOW_POWER_SIM)/ones)
+
 low-power-bench-long: $(LOW_POWER_SIM)/bench.f
 	cd $(LOW_POWER_SRC) && $(POPPY) sim -f $< --top $(SIM_TOP) --threads 1 --seed $(SIM_SEED) \
 	  +test=full_field +period_ns=$(CORE_PERIOD) | tee $(LOW_POWER_SIM)/full_field.log

@@ -130,15 +130,22 @@ endif
 # copy, whose cases follow the patched model
 ECO_SIM_BUILD ?= $(abspath $(ECO_BUILD))/sim
 
-bench-long-eco: $(ECO_BUILD)/design.json
+$(ECO_SIM_BUILD)/bench.f: $(ECO_BUILD)/design.json
 	mkdir -p $(ECO_SIM_BUILD)
 	python3 -c 'import json; d = json.load(open("$<")); print("\n".join(d["files"] + d["bench"]["files"]))' \
 	  | sed 's|^|$(CURDIR)/|' > $(ECO_SIM_BUILD)/sources.txt
 	printf '%s\n' --timescale 1ns/1ps +define+FUNCTIONAL $(abspath $(SIM_CELL_MODELS)) $(SIM_SRAM_MODELS) \
-	  $$(cat $(ECO_SIM_BUILD)/sources.txt) > $(ECO_SIM_BUILD)/bench.f
+	  $$(cat $(ECO_SIM_BUILD)/sources.txt) > $@
+
+bench-long-eco: $(ECO_SIM_BUILD)/bench.f
 	cd $(ECO_SRC) && $(POPPY) sim -f $(ECO_SIM_BUILD)/bench.f --top $(SIM_TOP) --threads 1 --seed $(SIM_SEED) \
 	  +test=full_field +period_ns=$(CORE_PERIOD) | tee $(ECO_SIM_BUILD)/full_field.log
 	test "$$(tail -n 1 $(ECO_SIM_BUILD)/full_field.log)" = "BENCH PASS"
+
+# Every bench run of the patched RTL from every register at one
+.PHONY: eco-bench-ones
+eco-bench-ones: $(ECO_SIM_BUILD)/bench.f
+	$(call SIM_ONES_RUNS,$(abspath $(ECO_SRC)),$<,$(ECO_SIM_BUILD)/ones)
 
 # ------------------------------------------------------------------------------
 # Equivalence of the changed layout with the patched RTL

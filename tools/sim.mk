@@ -21,7 +21,7 @@ SIM_RUNS   = workload backpressure ties accumulate commit core_reset ring_reset 
 
 SIM_SOURCES  = $(SIM_CELL_MODELS) $(SIM_SRAM_MODELS) $(SIM_RTL_FILES) $(SIM_BENCH_FILES)
 
-.PHONY: bench bench-long bench-verilator bench-verilator-long cases cases-check
+.PHONY: bench bench-ones bench-long bench-verilator bench-verilator-long cases cases-check
 
 # ============================================================================
 # Case files
@@ -58,6 +58,32 @@ bench: $(SIM_BUILD)/bench.f
 	  fi; \
 	done; \
 	test $$failed -eq 0
+
+# Every run from every register at one: the power-up case in which the
+# synchronized core reset starts released. $(1) is the folder that the runs
+# start in, $(2) the file list and $(3) the log folder.
+SIM_ONES = --two-state=1 --two-state-module sfsched
+
+define SIM_ONES_RUNS
+	@mkdir -p $(3); failed=0; \
+	for run in $(SIM_RUNS); do \
+	  (cd $(1) && poppy sim -f $(2) --top $(SIM_TOP) --threads 1 --seed $(SIM_SEED) $(SIM_ONES) \
+	    +test=$$run +seed=$(SIM_SEED) +period_ns=$(CORE_PERIOD)) > $(3)/$$run.log 2>&1; \
+	  status=$$?; \
+	  last=$$(tail -n 1 $(3)/$$run.log); \
+	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(3)/$$run.log; then \
+	    echo "FAIL  $$run  $$(grep -m 1 'BENCH FAIL at' $(3)/$$run.log)  $$(grep -c '^ERROR' $(3)/$$run.log) errors"; \
+	    failed=$$((failed + 1)); \
+	  else \
+	    echo "pass  $$run"; \
+	  fi; \
+	done; \
+	echo "$$failed of $(words $(SIM_RUNS)) runs failed from every register at one ($(3))"; \
+	test $$failed -eq 0
+endef
+
+bench-ones: $(SIM_BUILD)/bench.f
+	$(call SIM_ONES_RUNS,$(CURDIR),$(abspath $<),$(abspath $(SIM_BUILD))/ones)
 
 bench-long: $(SIM_BUILD)/bench.f
 	poppy sim -f $< --top $(SIM_TOP) --threads 1 --seed $(SIM_SEED) \
