@@ -88,8 +88,9 @@ The findings of the first review are listed below.
    R14   Forwarding could merge a record with the  medium    Forwarding takes only writes in flight,   accumulate run, a field
          sums of the previous field.                         and its state is cleared with the memory  ending and the next
                                                              clear.                                    starting on one subfield
-   R15   The two-lane update takes 553 to 557      minor     The plan states it, and the bounds        none needed at four lanes
-         cycles, not 550.                                    become 560 cycles if LANES is set to 2.
+   R15   The two-lane update takes 553 to 557      minor     The plan states it: the bounds would      none needed at four lanes
+         cycles, not 550.                                    become 560 cycles with two lanes. Four
+                                                             lanes are built and two are not.
    R16   SRAM input hold, 0.85 to 0.91 ns at the   medium    About 350 delay cells are planned at the  timing, hold at the slow
          slow corner, exceeds the launching                  SRAM inputs, and useful skew may only     and fast corners
          register's clock to output of about 0.37            advance the SRAM clock.

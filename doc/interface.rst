@@ -292,11 +292,15 @@ s do not change during ordering.
 With ``pick_ready`` high, consecutive words of one field are at most 300 core
 cycles apart, and the first word of a field comes at most 300 core cycles
 after the handshake of its field-end record. The order output holds four
-words, and the loop stalls only when all four are waiting, so ``pick_ready``
-held low loses no word and changes no result.
+words and the stalled loop a fifth. Waiting words leave one per cycle while
+``pick_ready`` is high. The loop stalls only when all four are waiting, so
+``pick_ready`` held low loses no word and changes no result.
 
 After the end word has been queued, the memories are cleared (256 cycles)
-and loading of the next field may start.
+and loading of the next field may start. ``chg_ready`` rises 257
+``core_clk`` cycles after the end word enters the order output, and 260
+cycles after ``core_rst_n`` rises. With no active configuration, it rises
+after a commit, before ``ring_busy`` falls.
 
 5.5 Loading rate
 ----------------
@@ -306,13 +310,16 @@ different banks, and one every two cycles in a run of records into one bank.
 The bank of subfield (y, x) is {y[0], x[0]}.
 
 A burst is a run of records in which each record is presented on the cycle
-after the handshake of the one before. A burst of n records, p of which go
-to the same bank as the record before them, takes at most n - 1 + p cycles
-from the handshake of its first record to that of its last. The bound holds
-for a burst whose first record opens a field or is presented at least 6
-cycles after the previous handshake, because the loader is empty then. A
-short run into one bank often comes in faster, since the loader's queue
-takes it.
+after the handshake of the one before. A burst of n records, of which p
+after the first go to the same bank as the record before them, takes at most
+n - 1 + p cycles from the handshake of its first record to that of its last.
+The bound holds for a burst whose first record opens a field or is presented
+at least 6 cycles after the previous handshake, because the loader is empty
+then. The bound is one cycle longer for a field whose first record is
+accepted on the last edge that section 6 allows after ``ring_rst_n`` falls.
+A short run into one bank often comes in faster, since the loader's queue
+takes it. A record presented inside a field outside such a burst is accepted
+on the first or second ``core_clk`` edge on which it is presented.
 
 6. Resets
 =========
@@ -320,9 +327,12 @@ takes it.
 Each reset is asynchronous at the pin and active low. ``core_rst_n`` is
 taken into the core domain through a synchronizer that asserts and releases
 on ``core_clk`` edges, so no core register sees a reset edge near its clock.
-``ring_rst_n`` asserts the ring domain at once and releases it on a
-``ring_clk`` edge; it reaches the core domain through a synchronizer of the
-first kind. In scan test (``test_mode`` = 1) the synchronizers are bypassed.
+The two registers that drive ``chg_ready`` and ``pick_valid`` are the
+exception: they feed only the pins, and take ``core_rst_n`` through a second
+synchronizer that asserts at once and releases on a ``core_clk`` edge. ``ring_rst_n`` asserts the ring domain at once and releases it
+on a ``ring_clk`` edge; it reaches the core domain through a synchronizer of
+the first kind. In scan test (``test_mode`` = 1) the synchronizers are
+bypassed.
 
 .. table:: Minimum reset lengths
 
@@ -347,36 +357,44 @@ power-up both resets are asserted with both clocks running.
    ============== ============================================================
    core_rst_n     Clears the loader, sequencer, lanes, argmin, updater and
                   order output, and the record of clips of the field under
-                  way. Words not yet taken are lost. After release
-                  all eight memories are cleared (256 cycles) before
-                  ``chg_ready`` can rise. The pending and active copies and
-                  the configured flag are kept, so the first record after the
-                  clear is accepted without a new commit. A commit under way
-                  completes after the reset ends.
+                  way. Words not yet taken are lost. After release all
+                  eight memories are cleared (256 cycles) before
+                  ``chg_ready`` can rise (section 5.4). The pending and
+                  active copies and the configured flag are kept, so the
+                  first record after the clear is accepted without a new
+                  commit. A commit under way completes after the reset ends.
+                  ``ring_busy`` is not affected unless a commit is under way.
    ring_rst_n     Clears the ring's handshake state and forces ``ring_busy``
                   high until the ring is out of reset and the handshake is
                   idle. Through the core's synchronizer it clears the
                   configured flag and any pending frame not yet active,
                   within four ``core_clk`` edges of the fall of
-                  ``ring_rst_n``. The
-                  ring bytes, the active copy and the record of clips are
-                  kept. A field whose
-                  first record was accepted is loaded and ordered to its end
-                  with the active configuration; the next field waits for a
-                  commit.
+                  ``ring_rst_n``. A field's first record can still be
+                  accepted on the ``core_clk`` edge after the flag clears:
+                  the fourth after the fall, or the fifth where the fall
+                  meets an edge. The ring bytes, the active copy and the
+                  record of clips are kept. A field whose first record was
+                  accepted is loaded and ordered to its end with the active
+                  configuration; the next field waits for a commit.
    ============== ============================================================
 
 While the logic behind a port is in reset, the port takes no transfer.
-``chg_ready`` and ``pick_valid`` are low from the second ``core_clk`` edge
-after ``core_rst_n`` falls, when the synchronized reset takes effect, until
-the memory clear has ended. ``ring_busy`` is high from the fall of
+``chg_ready`` and ``pick_valid`` fall as ``core_rst_n`` falls, without
+waiting for a ``core_clk`` edge, and at power-up they are low while
+``core_rst_n`` is low, whatever state the block powered up in. They stay low
+until the release and the memory clear that follows it have ended. No
+record or pick word moves on the two ``core_clk`` edges after the fall, on
+which the core still runs, so ``chg_valid`` and ``pick_ready`` may be high
+throughout a reset and power-up. ``pick_data`` has no meaning while
+``pick_valid`` is low. ``ring_busy`` is high from the fall of
 ``ring_rst_n`` until the ring is out of reset and the handshake is idle.
 It falls on the third rising edge of ``ring_clk`` after ``ring_rst_n``
 rises, because the ring's synchronizer releases on the second edge and the
 minimum reset length has left the handshake idle by then. Where the rise
 meets a ``ring_clk`` edge, that edge may count as the first. In scan test,
 with the synchronizers bypassed, ``ring_busy`` falls on the first rising
-edge of ``core_clk`` after the resets rise.
+edge of ``core_clk`` after ``ring_rst_n`` rises, whether or not
+``core_rst_n`` is still low.
 
 7. Meeting cases
 ================
@@ -399,8 +417,10 @@ address or resource.
    two commits before a field's first record     the later frame is active
    ring_shift or ring_commit while busy          ignored
    ring_shift and ring_commit on one edge        shift, then commit of the shifted frame
-   pick_ready low                                up to four words wait; the loop then stalls;
-                                                 no word is lost or reordered
+   pick_ready low                                four words wait in the order output and a
+                                                 fifth in the stalled loop; they leave one per
+                                                 cycle while pick_ready is high; no word is
+                                                 lost or reordered
    equal peaks                                   lower subfield index first
    a clip in a field whose previous end word     the waiting end word keeps its own clipped
    waits with pick_ready low                     bit; the clip goes to the new field's end word

@@ -65,12 +65,13 @@ test clock mux and the synchronizers are instantiated only through the
 wrappers ``sram_256x32``, ``clock_gate``, ``clock_mux``, ``sync_2ff`` and
 ``reset_sync``.
 
-The lane count is the parameter ``LANES``, which stays at 4, one lane for
-each bank as the function is described above. Four lanes hold both 300-cycle
-bounds of the SFSCHED interface specification (287 and 279 cycles in the
-workload run) and order a full field in 294,166 cycles, 2.04 ms. With 2
-lanes, lane 0 serves banks 0 and 2 and lane 1 serves banks 1 and 3,
-alternating cycle by cycle (section 3). The budget of section 3 then grows
+Four lanes are built, one for each bank as the function is described above,
+and the top instantiates them; the RTL has no lane-count parameter. Four
+lanes hold both 300-cycle bounds of the SFSCHED interface specification (287
+and 279 cycles in the workload run) and order a full field in 294,166
+cycles, 2.04 ms. Two lanes are not built. In such a variant, lane 0 would
+serve banks 0 and 2 and lane 1 banks 1 and 3, alternating cycle by cycle
+(section 3). The budget of section 3 then grows
 by 256 cycles for the scan and by 6 for the update reads (9 + 6 in place of
 9), to 552 cycles. The bank alternation adds one to five more (553 to 557,
 section 3), so both bounds become 560 cycles and a field of 1,024 picks
@@ -162,10 +163,11 @@ the argmin and the order output's register, about 275 cycles. A full field of
 only when all four wait. The workload run of the testbench measures both
 figures as ``pick_interval`` and ``first_pick``.
 
-With 2 lanes the scan takes 512 cycles. In an update each lane reads all
-neighbours in one of its banks and then those in the other, up to 9 and 6, so
-the writes to the first bank start only after its reads. The interval is then
-553 to 557 cycles, and both bounds become 560 cycles.
+In a two-lane variant, which is not built, the scan would take 512 cycles.
+In an update each lane would read all neighbours in one of its banks and then
+those in the other, up to 9 and 6, so the writes to the first bank would start
+only after its reads. The interval would be 553 to 557 cycles, and both
+bounds would become 560 cycles.
 
 4. Loading
 ==========
@@ -288,6 +290,8 @@ The crossings between the domains are listed below.
                                                comes from the request synchronizer
    core_rst_n            pin        core_clk   reset synchronizer, assertion and release on core_clk
                                                edges
+   core_rst_n            pin        core_clk   reset synchronizer of the port registers, assertion at
+                                               once and release on a core_clk edge
    ring_rst_n            pin        core_clk   reset synchronizer, assertion and release on core_clk
                                                edges
    ring_rst_n            pin        ring_clk   reset synchronizer, assertion at once and release on a
@@ -326,13 +330,15 @@ directly in scan test.
 
 .. table:: Reset synchronizers
 
-   ============  ==========  ================================  ================================
-   Reset         Domain      Assertion                         Release
-   ============  ==========  ================================  ================================
-   core_rst_n    core_clk    on a core_clk edge, two stages    on a core_clk edge, two stages
-   ring_rst_n    core_clk    on a core_clk edge, two stages    on a core_clk edge, two stages
-   ring_rst_n    ring_clk    at once                           on a ring_clk edge, two stages
-   ============  ==========  ================================  ================================
+   ===================  ==========  ================  ==============================  ==============================
+   Instance             Reset       Domain            Assertion                       Release
+   ===================  ==========  ================  ==============================  ==============================
+   u_core_reset         core_rst_n  core_clk          on a core_clk edge, two stages  on a core_clk edge, two stages
+   u_port_reset         core_rst_n  core_clk, port    at once                         on a core_clk edge, two stages
+                                    registers only
+   u_ring_reset_core    ring_rst_n  core_clk          on a core_clk edge, two stages  on a core_clk edge, two stages
+   u_ring_reset         ring_rst_n  ring_clk          at once                         on a ring_clk edge, two stages
+   ===================  ==========  ================  ==============================  ==============================
 
 In the core domain both resets are synchronized in assertion as well as in
 release (``ASYNC_ASSERT`` = 0), so a reset acts only on ``core_clk`` edges.
@@ -343,10 +349,27 @@ either. A ring reset discards the frame in any case, because the configured
 flag is cleared and a new commit is needed, so the ring domain asserts its
 reset at once.
 
+The synchronized core reset holds its stages' power-up value until the
+second ``core_clk`` edge, so the core runs from its power-up state for up to
+two edges. The port registers keep that state from the pins: ``chg_ready``
+in the loader and ``port_valid`` in the order output, which drives
+``pick_valid``, take the port reset of ``u_port_reset``, which
+``core_rst_n`` asserts at once. They feed only the pins. The loader's
+``load_ready`` and the order output's ``entry_valid[0]`` have the same next
+state on the core reset, and all core logic reads those, so no core register
+sees the asynchronous assertion. Out of reset each pair is equal. The two
+synchronizers sample ``core_rst_n`` on the same edges, so they release on
+the same edge, or one edge apart where the rise meets an edge. Either order
+is safe, because the loader and the order output stay empty for the memory
+clear after the release. The bank ports' single-port checks, and the
+candidate map's in release 1.5, also wait for the port reset, since the
+core's power-up state can request a read and a write together.
+
 The core keeps running for two ``core_clk`` edges after ``core_rst_n``
-falls. A record or pick word that moves on those edges is lost with the
-reset, as are the words not yet taken. After the release the core's first
-active edge is the third ``core_clk`` edge, and the memory clear follows.
+falls, but no record or pick word moves on them, because ``chg_ready`` and
+``pick_valid`` fall with the pin. Records and words inside the block are
+lost with the reset. After the release the core's first active edge is the
+third ``core_clk`` edge, and the memory clear follows.
 
 The configured flag gates only the first record of a field. A field whose
 first record has been accepted is loaded and ordered to its end with the
