@@ -820,6 +820,11 @@ The make targets are listed below.
    ``make layout REV=a0``                                        one revision to GDS (``synth``, ``floorplan``,
                                                                  ``place``, ``cts``, ``route``, ``gds`` step by step)
    ``make bench``, ``make bench-verilator``                      every testbench run
+   ``make bench-ones``                                           every testbench run with every register at one at the
+                                                                 start, ``make eco-bench-ones``,
+                                                                 ``make low-power-bench-ones`` and
+                                                                 ``make field-power-bench-ones`` on the RTL of releases
+                                                                 1.1, 1.3 and 1.5
    ``make bench-long``                                           the full-field run
    ``make low-power-bench``, ``make low-power-bench-verilator``  every testbench run on release 1.3's RTL, in four and in
                                                                  two states, ``make low-power-bench-long`` runs the full
