@@ -94,6 +94,27 @@ foreach {bank taps} $eco_banks {
   foreach kind {charge_carry shot_carry} {
     set entry [dict get $taps $kind]
     set net [tap_net $entry]
+    # A carry that already drives eight loads hands the listed ones to the
+    # group's spare buffer, and the flag takes the buffer's output
+    if {[llength $entry] > 3} {
+      set split [new_net eco_clip${bank}_${kind}_split]
+      set moved {}
+      foreach load [lindex $entry 3] {
+        lassign $load name pin
+        set inst [$::block findInst $name]
+        if {$inst eq "NULL" || [set iterm [$inst findITerm $pin]] eq "NULL"
+            || [$iterm getNet] ne $net} {
+          error "eco: $name/$pin is not a load of [$net getName]"
+        }
+        lappend moved $iterm
+      }
+      connect [spare_pin $group buf_2 0 A] $net
+      connect [spare_pin $group buf_2 0 X] $split
+      foreach iterm $moved {
+        connect $iterm $split
+      }
+      set net $split
+    }
     if {[lindex $entry 2]} {
       set carry [new_net eco_clip${bank}_${kind}]
       connect [spare_pin $group inv_2 1 A] $net

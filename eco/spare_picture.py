@@ -19,7 +19,7 @@ text = open(def_path).read()
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 die = [int(v) / units for v in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
 used = set(open(used_path).read().split())
-drivers = set(re.findall(r"\{\S+ (\S+) [01]\}", open(taps_path).read()))
+drivers = set(re.findall(r"\{\S+ (\S+) [01][ }]", open(taps_path).read()))
 drivers = {name.strip("{}") for name in drivers}
 
 width = int(die[2] / UM_PER_PIXEL) + 1
