@@ -117,8 +117,8 @@ area-classes-fault:
 SIGNOFF_FLAGS ?=
 
 # The releases can also be taken in parts, each part from a clean checkout
-# of its own: make signoff-base signoff-fast signoff-compact, and make
-# signoff-low-power signoff-field-power. The pins checks of releases 1.2
+# of its own: make signoff-base signoff-eco signoff-fast signoff-compact,
+# and make signoff-low-power signoff-field-power. The pins checks of releases 1.2
 # and 1.3 compare with release 1.0's final DEFs, and the views checks of
 # releases 1.3 and 1.5 with release 1.0's views and final DEFs, so a part
 # without signoff-base needs build/views/a0, build/views/b0 and the two
@@ -126,12 +126,9 @@ SIGNOFF_FLAGS ?=
 # views-handoff). Release 1.5's pins are compared with release 1.3's
 # layouts, which signoff-field-power builds if they are missing.
 .PHONY: signoff signoff-base
-# Release 1.1's metal-only stage (signoff-eco) is left out: its taps name
-# nets of the release 1.0 layouts of commit 817cc15, from before the power-up
-# mend, and it runs at that commit. The rebuilt release 1.0 layouts have
-# other net names, so its taps must be found again before it can run here.
 signoff:
 	$(MAKE) signoff-base
+	$(MAKE) signoff-eco
 	$(MAKE) signoff-fast
 	$(MAKE) signoff-low-power
 	$(MAKE) signoff-compact
