@@ -510,3 +510,50 @@ read requests, and a write cycle is never a scan read. It stays listed.
 - Mutant 106 stays listed as in release 1.0.
 - The equivalence of 107 and 110 holds under the proof's model. The
   power-up cycle and later core resets rest on the reasoning of section 6.3.
+
+7. The draws after the power-up mend
+====================================
+
+The power-up mend (``76e27e6``) added the port reset synchronizer, the
+port registers and the checks' reset inputs to the RTL of every release,
+so the mutant check draws from slightly different sources. The sign-off
+runs of signoff-12 drew on the mended RTL of each release. Every
+survivor is one of the survivors of the draw before the mend, most of
+them under a number one higher, because the draw's numbering counts one
+more site ahead of them. The figures and survivors of each release's
+a0, a1 or c0 run (b0 and b1 draw the same mutants from the same RTL) are
+listed below.
+
+.. table:: Draws of signoff-12
+
+   ========  ==============  ==============  ==========================  ======================================
+   Release   All             Control         Survivors, all              Survivors, control
+   ========  ==============  ==============  ==========================  ======================================
+   1.0       27 of 30        15 of 20        12, 14, 30                  99, 100, 106, 107, 110
+   1.1       27 of 30        15 of 20        13, 15, 31                  99, 100, 106, 107, 110
+   1.2       27 of 30        15 of 20        13, 15, 31                  99, 100, 106, 107, 110
+   1.3       28 of 30        16 of 20        14, 32                      93, 99, 107, 110
+   1.4       28 of 30        16 of 20        14, 32                      93, 99, 107, 110
+   1.5       29 of 30        16 of 20        15                          93, 100, 108, 111
+   ========  ==============  ==============  ==========================  ======================================
+
+The survivors are the same mutants as before, by their text in the
+sign-off report:
+
+- Release 1.0: 12, 14 and 30 keep their numbers; control 98, 99, 105,
+  106 and 109 of section 3 are now 99, 100, 106, 107 and 110 (argmin
+  pick registers loading on every cycle, lane 3's update elements as
+  candidates, bank 2's charge read enable high in writes, and lane 0's
+  ``result_candidate`` and ``partial_update`` without reset). The
+  undecided mutants of section 3 are 99 and 100 now.
+- Releases 1.3 and 1.4: 14 and 32 keep their numbers; 92, 98, 106 and 109
+  of section 5 are now 93, 99, 107 and 110. Survivor 111 of section 5 is not
+  among them: the draw counts 16 of 20 in control logic against 15 of 20.
+- Release 1.5: 15 keeps its number; 92, 99, 107 and 110 of section 6 are
+  now 93, 100, 108 and 111. 93 and 100 fail ``gate_activity`` as 92 and
+  99 did (``make field-power-tests-fault``, signoff-12).
+
+The figures are those of each run's report. The proofs of sections 4 and
+6.3 ran on the RTL before the mend and were not run again. Their mutants
+lie in the predictor lanes and the argmin unit, which the mend does not
+touch, but the mended top level is not what they proved.

@@ -126,3 +126,18 @@ release-7-b0,72205a2,release 1.5 release bars,0.882,0.000,0.058,,0,893255
 signoff-11-a,4800153,clean-checkout make signoff (releases 1.0 to 1.2 and 1.4),,,,,0,
 signoff-11-b,00012bc,clean-checkout make signoff (release 1.3),,,,,0,
 signoff-11-c,00012bc,clean-checkout make signoff (release 1.5),0.851,0.000,0.039,,0,878832
+powerup-1,76e27e6,bench from every register at one before and after the power-up mend,,,,,,
+gatesim-a1-before,817cc15,gate-level bench on release 1.1 a1 before the mend (fails),,,,,,
+signoff-12-a0,7424f17,release 1.0 sign-off after the power-up mend,0.716,0.000,0.073,,0,874388
+signoff-12-b0,7424f17,release 1.0 sign-off after the power-up mend,0.595,0.000,0.067,,0,878122
+signoff-12-a1,7fdc2c8,release 1.1 sign-off after the power-up mend,0.717,0.000,0.072,,0,874388
+signoff-12-b1,7fdc2c8,release 1.1 sign-off after the power-up mend,0.594,0.000,0.067,,0,878122
+signoff-12-fast-a0,cc12de6,release 1.2 sign-off after the power-up mend,0.338,0.000,0.045,,0,892260
+signoff-12-fast-b0,cc12de6,release 1.2 sign-off after the power-up mend,0.355,0.000,0.067,,0,886118
+signoff-12-lp-a0,7424f17,release 1.3 sign-off after the power-up mend,0.836,0.000,0.067,,0,880984
+signoff-12-lp-b0,7424f17,release 1.3 sign-off after the power-up mend,0.615,0.000,0.074,,0,881301
+signoff-12-c0,7424f17,release 1.4 sign-off after the power-up mend,0.788,0.000,0.083,,0,873033
+signoff-12-fp-a0,cc12de6,release 1.5 sign-off after the power-up mend,0.847,0.000,0.061,,0,896479
+signoff-12-fp-b0,cc12de6,release 1.5 sign-off after the power-up mend,0.689,0.000,0.071,,0,878647
+release-8-a0,ad65818,release 1.5 release bars after the power-up mend,0.847,0.000,0.061,,0,896479
+release-8-b0,ad65818,release 1.5 release bars after the power-up mend,0.689,0.000,0.071,,0,878647
