@@ -39,17 +39,20 @@ release 1.4 in the compact outline.
 2.1 Status
 ----------
 
-Release 1.0 is commit ``63df99d`` and stays buildable. ``make signoff``
-builds and signs off release 1.0 first, then release 1.1, the fast grade,
-release 1.3 and release 1.4. From a clean checkout of ``63df99d`` with an
-empty ``build/``, ``make signoff SIGNOFF_FLAGS=--record`` (signoff-5) and
-``signoff run --release`` (release-2) gave SIGNOFF PASS on a0 and b0, with
-30 checks passed on each. A later clean checkout of ``a038e1f`` gave the
-same figures from ``make signoff`` in 57 minutes.
+Release 1.0 was first signed off at commit ``63df99d`` (signoff-5 and
+release-2). ``make signoff`` builds and signs off release 1.0 first, then
+releases 1.1 to 1.5. After the power-up mend, ``make signoff-base
+SIGNOFF_FLAGS=--record`` from a clean clone of ``7424f17`` (signoff-12)
+gave SIGNOFF PASS on a0 and b0, with every check that applies in a clone
+passed (28; the lock check needs the lock folder beside the project), and
+every own check passed.
 
-The RTL was frozen at commit ``abbac22`` and has changed once since, at
+The RTL was frozen at commit ``abbac22`` and has changed twice since: at
 ``65a8061``, where the reset synchronizer's test bypass became the kit's mux
-cell, so that synthesis can't rebuild it into logic that glitches. The
+cell, so that synthesis can't rebuild it into logic that glitches, and at
+``76e27e6``, the power-up mend, where the registers that drive
+``chg_ready`` and ``pick_valid`` take ``core_rst_n`` at once through a
+synchronizer of their own (SFSCHED design specification, section 7). The
 outline is frozen in ``flow/outline.tcl``. The closure of both revisions is
 described in the SFSCHED closure history, sections 2 to 13.
 
@@ -57,54 +60,60 @@ described in the SFSCHED closure history, sections 2 to 13.
 -----------------------
 
 The specification's targets and the measured figures of a0 and b0 are listed
-below. The layout figures come from release-2, on the layouts that signoff-5
-built, and the others from the runs named.
+below. The figures come from signoff-12 unless another run is named.
 
 .. table:: Release 1.0 targets and results
 
    =====================================  ======================  ========================  ====================  ====================
    Item                                   Target                  a0                        b0                    Run
    =====================================  ======================  ========================  ====================  ====================
-   Sign-off verdict, release bars         SIGNOFF PASS            PASS                      PASS                  release-2
-   Setup slack, slow corner               0 or more at 6.944 ns,  +0.782 ns                 +0.699 ns             release-2
+   Sign-off verdict                       SIGNOFF PASS            PASS                      PASS                  signoff-12
+   Setup slack, slow corner               0 or more at 6.944 ns,  +0.716 ns                 +0.595 ns             signoff-12
                                           every mode, 5% OCV
-   Hold slack, every mode and corner      0 or more               +0.068 ns                 +0.075 ns             release-2
-   Clock skew, clock-pin slew             slew 150 ps             0.136 ns, 58 ps           0.122 ns, 62 ps       release-2
-   Static IR drop                         2% per rail, fed at     0.10%                     0.08%                 release-2
+   Hold slack, every mode and corner      0 or more               +0.073 ns                 +0.067 ns             signoff-12
+   Clock skew, clock-pin slew             slew 150 ps             0.132 ns, 60 ps           0.142 ns, 52 ps       signoff-12
+   Static IR drop                         2% per rail, fed at     0.10%                     0.08%                 signoff-12
                                           the chip's strap
                                           crossings
-   DRC, LVS, router violations, antennas  none, DRC on the main   0, clean, 0, 0            0, clean, 0, 0        release-2
+   DRC, LVS, router violations, antennas  none, DRC on the main   0, clean, 0, 0            0, clean, 0, 0        signoff-12
                                           rules
-   DRC, the kit's extra rules             none                    0                         0                     drc-extra-2
-   Antenna diode at each read input pin   one a pin               61 of 61                  61 of 61              signoff-5, floorplan
-                                                                                                                  check
-   Spare cells                            about 1% of the logic   26 groups, 416 cells,     26 groups, within     signoff-5, floorplan
-                                          cells                   every register within     273 um                check
-                                                                  297 um
-   Utilization, spares left out           50% a0, 55% b0 of the   49.6%                     54.5%                 signoff-5, floorplan
-                                          core, cells and macros                                                  check
-   Outline, die                           about 1.7:1, a0 die at  2,124.96 x 1,273.86 um    2,124.96 x 1,160.46   release-2
+   DRC, the kit's extra rules             none                    not run on these          not run               (drc-extra-2 found
+                                                                  layouts                                         none before the
+                                                                                                                  mend)
+   Antenna diode at each read input pin   one a pin               61 of 61                  61 of 61              signoff-12,
+                                                                                                                  floorplan check
+   Spare cells                            about 1% of the logic   26 groups, 416 cells,     26 groups, within     signoff-12,
+                                          cells                   every register within     274 um                floorplan check
+                                                                  291 um
+   Utilization, spares left out           50% a0, 55% b0 of the   49.3%                     54.5%                 signoff-12,
+                                          core, cells and macros                                                  floorplan check
+   Outline, die                           about 1.7:1, a0 die at  2,124.96 x 1,273.86 um    2,124.96 x 1,160.46   signoff-12
                                           most 2,707,000 um2      (core 1.697:1)            um
    West, east and south pins              equal in a0 and b0      125 pins agree, routed                          compare_pins,
-                                                                                                                  signoff-5
-   Placed cells                           40,839 a0 and 40,538    41,707 with 416 spares    41,350 with 416       release-2
-                                          b0 (the measured plan                             spares
+                                                                                                                  signoff-12
+   Placed cells                           40,839 a0 and 40,538    40,923 (sign-off's        41,169                signoff-12
+                                          b0 (the measured plan   figure)
                                           of signoff-4), at most
                                           62,000
-   Power, workload run                                            64.8 mW                   65.3 mW               release-2
+   Power, workload run                                            64.8 mW                   65.3 mW               signoff-12
    Pick interval within a field           at most 300 cycles      287                                             bench workload,
-                                                                                                                  release-2
+                                                                                                                  signoff-12
    Field end to first pick                at most 300 cycles      279                                             bench workload,
-                                                                                                                  release-2
+                                                                                                                  signoff-12
    Full 1,024-subfield field              about 2.1 ms            294,166 cycles, 2.043 ms                        bench full_field,
-                                                                                                                  signoff-5
-   Coverage, lines and branches           90%                     98.6%, 97.7%                                    release-2
-   Mutants caught                         26 of 30, 14 of 20      27 of 30, 15 of 20                              release-2
-   Scan                                   full scan, eight        9,059 flops in 6 x 1,266                        signoff-5
-                                          chains                  and 732 + 731, flushed
-                                                                  on both routed netlists,
-                                                                  52 spare flops outside
-   Hand-off views                         usable by the chip      LEF, Liberty at three                           views-2
+                                                                                                                  signoff-12
+   Coverage, lines and branches           90%                     98.6%, 97.7%                                    signoff-12
+   Mutants caught                         26 of 30, 14 of 20      27 of 30, 15 of 20                              signoff-12
+   Ports at power-up                      no transfer while       12 of 12 bench runs pass                        powerup-1
+                                          core_rst_n is low       from every register at
+                                                                  one (11 of 12 failed
+                                                                  before the mend)
+   Scan                                   full scan, eight        9,063 flops in chains                           signoff-12
+                                          chains                  of 1,267 (five), 1,265,
+                                                                  732 and 731, flushed on
+                                                                  both routed netlists, 52
+                                                                  spare flops outside
+   Hand-off views                         usable by the chip      LEF, Liberty at three                           signoff-12
                                                                   corners and SDC checked
                                                                   against the layout
    =====================================  ======================  ========================  ====================  ====================
@@ -129,14 +138,18 @@ net (``scripts/power_sources.py``).
 2.3 Open items
 --------------
 
-- Mutants 98 and 99 survive the testbench and stayed undecided in a
-  sequential equivalence check, an induction and a bounded search that
-  reached about 300 cycles, short of one scan and update pass. Mutant 113
-  was proved equivalent. Survivors 12 and 14 concern timing that the
-  interface leaves free, and 30, 105, 106 and 109 are new in the draw of
-  release 1.0, with reasons but no proofs (mutants record). Mutant 105 stays
-  listed, because the macro's datasheet defines both enables high as a
-  write-through (SFSCHED design specification, section 5.1).
+- Mutants 99 and 100 of signoff-12's draw (98 and 99 before the power-up
+  mend) survive the testbench and stayed undecided, on the RTL before the
+  mend, in a sequential equivalence check, an induction and a bounded
+  search that reached about 300 cycles, short of one scan and update pass.
+  Survivors 12 and 14 concern timing that the interface leaves free, and
+  30, 106, 107 and 110 (30, 105, 106 and 109 before) have reasons but no
+  proofs (mutants record, sections 3 and 7). Mutant 106 stays listed,
+  because the macro's datasheet defines both enables high as a
+  write-through (SFSCHED design specification, section 5.1). The proofs
+  were not run again on the mended RTL.
+- The kit's extra DRC rules were not run on signoff-12's layouts. On the
+  layouts before the mend they found no marker (drc-extra-2).
 - The density rules were never run, because the block has no fill (SFSCHED
   integration notes, section 8).
 - The hand-off SPEF at the slow and fast corners is sign-off's own corners,
@@ -153,66 +166,80 @@ net (``scripts/power_sources.py``).
 Release 1.1 adds the ``clipped`` bit to the end word (SFSCHED interface
 specification, section 3.2) as a change in the metal layers alone. It is made
 on the spare cells of the routed release 1.0 layouts, a1 from a0 and b1 from
-b0. eco-1 and release-3 at ``17b96c6`` signed it off, and signoff-6 and
-signoff-7 reproduced it from clean checkouts.
+b0. eco-1 and release-3 at ``17b96c6`` first signed it off. After the
+power-up mend the release 1.0 layouts were built again, with other net
+names, so the stage's taps were found again on them by
+``eco/find_taps.py`` (SFSCHED design specification, section 13.3), and
+``make signoff-eco SIGNOFF_FLAGS=--record`` in the clone of signoff-12's
+release 1.0 layouts, at ``7fdc2c8``, gave SIGNOFF PASS on a1 and b1, 29
+checks each with the frozen check against release 1.0, and passed every
+own check (signoff-12 record).
 
 Release 1.1 leaves the RTL, the flow and release 1.0's sign-off
 configuration as they are. Its RTL, testbench and model changes are patches
 in ``eco/``, which make applies to a copy in ``build/eco/src``, and its
 layout is the scripted stage ``eco/clip_flag.tcl`` on the routed release 1.0
 databases, signed off by ``signoff/sfsched_eco.toml`` (SFSCHED design
-specification, section 13). The change costs a1 0.16 ns of setup slack, most
-of it at the tap on bank 3's shot carry, and leaves b1's slightly better
-(eco-1). Its closure is described in the SFSCHED closure history, section 14.
+specification, section 13). On signoff-12's layouts the change leaves the
+worst setup slack of a1 and b1 within a picosecond of a0's and b0's. Its
+first closure is described in the SFSCHED closure history, section 14.
 
 3.2 Targets and results
 -----------------------
 
 Release 1.1's targets are release 1.0's, and the figures of a1 and b1 are
-listed below. Every figure comes from eco-1 unless another run is named.
+listed below. Every figure comes from signoff-12 unless another run is
+named.
 
 .. table:: Release 1.1 targets and results
 
    =====================================  ======================  ========================  ====================  ====================
    Item                                   Target                  a1                        b1                    Run
    =====================================  ======================  ========================  ====================  ====================
-   Sign-off verdict, release bars         SIGNOFF PASS            PASS                      PASS                  release-3
-   Setup slack, slow corner               0 or more at 6.944 ns,  +0.619 ns                 +0.704 ns             eco-1
+   Sign-off verdict                       SIGNOFF PASS            PASS, 29 checks           PASS, 29 checks       signoff-12
+   Setup slack, slow corner               0 or more at 6.944 ns,  +0.717 ns                 +0.594 ns             signoff-12
                                           every mode, 5% OCV
-   Hold slack, every mode and corner      0 or more               +0.068 ns                 +0.075 ns             eco-1
-   Clock skew, clock-pin slew             slew 150 ps             0.136 ns, 58 ps           0.122 ns, 62 ps       eco-1
-   Static IR drop                         2% per rail, fed at     0.10%                     0.08%                 eco-1
+   Hold slack, every mode and corner      0 or more               +0.072 ns                 +0.067 ns             signoff-12
+   Clock skew, clock-pin slew             slew 150 ps             0.135 ns, 60 ps           0.142 ns, 52 ps       signoff-12
+   Static IR drop                         2% per rail, fed at     0.10%                     0.08%                 signoff-12
                                           the chip's strap
                                           crossings
-   DRC, LVS, router violations, antennas  none, DRC on the main   0, clean, 0, 0            0, clean, 0, 0        eco-1
+   DRC, LVS, router violations, antennas  none, DRC on the main   0, clean, 0, 0            0, clean, 0, 0        signoff-12
                                           rules
-   DRC, the kit's extra rules             none                    0                         0                     drc-extra-3
+   DRC, the kit's extra rules             none                    not run on these          not run               (drc-extra-3 found
+                                                                  layouts                                         none before the
+                                                                                                                  mend)
    Antenna diode at each read input pin   one a pin               61 of 61                  61 of 61              floorplan check
-   Spare cells                            about 1% of the logic   23 used in 6 groups, 393  the same 23 used      eco-1, floorplan
-                                          cells                   left                                            check
+   Spare cells                            about 1% of the logic   25 used in 6 groups, 391  the same 25 used      signoff-12,
+                                          cells                   left                                            floorplan check
    Utilization, spares left out           50% a0, 55% b0 of the   49.6%                     54.5%                 floorplan check
                                           core, cells and macros
    Outline, die                           about 1.7:1, a0 die at  as a0                     as b0                 frozen check
                                           most 2,707,000 um2
    West, east and south pins              equal in a0 and b0      125 pins agree with b1,   every pin as in b0    eco-pins
                                                                   every pin as in a0
-   Placed cells                           40,839 a0 and 40,538    41,707 (none added)       41,350 (none added)   eco-1
+   Placed cells                           40,839 a0 and 40,538    40,923 (none added)       41,169 (none added)   signoff-12
                                           b0 (the measured plan
                                           of signoff-4), at most
                                           62,000
-   Power, workload run                                            64.8 mW                   65.3 mW               eco-1
-   Pick interval within a field           at most 300 cycles      287                                             eco-1
-   Field end to first pick                at most 300 cycles      279                                             eco-1
+   Power, workload run                                            64.9 mW                   65.3 mW               signoff-12
+   Pick interval within a field           at most 300 cycles      287                                             signoff-12
+   Field end to first pick                at most 300 cycles      279                                             signoff-12
    Full 1,024-subfield field              about 2.1 ms            294,166 cycles, 2.043 ms                        full_field on the
                                                                                                                   patched RTL
-   Coverage, lines and branches           90%                     98.6%, 97.7%                                    eco-1
-   Mutants caught                         26 of 30, 14 of 20      27 of 30, 15 of 20                              eco-1
-   Scan                                   full scan, eight        the chains of a0 and b0,                        eco-1
+   Coverage, lines and branches           90%                     98.6%, 97.8%                                    signoff-12
+   Mutants caught                         26 of 30, 14 of 20      27 of 30, 15 of 20                              signoff-12
+   Ports at power-up                      no transfer while       12 of 12 bench runs pass                        powerup-1,
+                                          core_rst_n is low       from every register at                          signoff-12
+                                                                  one; the layouts before
+                                                                  the mend fail gatesim
+                                                                  (gatesim-a1-before)
+   Scan                                   full scan, eight        the chains of a0 and b0,                        signoff-12
                                           chains                  flushed on both changed
                                                                   netlists, the 52 spare
                                                                   flops, four of them now
                                                                   the clip flags, outside
-   Hand-off views                         usable by the chip      LEF, Liberty at three                           views-3
+   Hand-off views                         usable by the chip      LEF, Liberty at three                           signoff-12
                                                                   corners and SDC checked
                                                                   against the layout
    =====================================  ======================  ========================  ====================  ====================
@@ -221,10 +248,11 @@ listed below. Every figure comes from eco-1 unless another run is named.
 --------------
 
 - The draw of release 1.1 has the survivors of release 1.0 (section 2.3)
-  under the numbers 13, 15, 31, 98, 99, 105, 106 and 109.
+  under the numbers 13, 15 and 31, and 99, 100, 106, 107 and 110 in control
+  logic (mutants record, section 7).
 - The density rules were never run, because the block has no fill. The
-  kit's extra DRC rules found no marker on a1 and b1 (drc-extra-3 in the
-  drc-extra record).
+  kit's extra DRC rules were not run on signoff-12's a1 and b1; before the
+  mend they found no marker (drc-extra-3).
 - The four clip flags and their 18 gates are not scanned in release 1.1, so
   no tester pattern covers them (SFSCHED design specification, section
   13.4).
@@ -245,48 +273,42 @@ can swap them. The SRAM clocks are advanced along their own tree branches by
 what each read path needs (SFSCHED design specification, section 14), and
 the repairs use sign-off's corner wire capacitance (fast-4).
 
-From a clean checkout of ``bd15837`` with an empty ``build/``,
-``make signoff SIGNOFF_FLAGS=--record`` (signoff-7) built release 1.0, then
-release 1.1, then the fast grade. It gave SIGNOFF PASS on a0, b0, a1, b1,
-fast a0 and fast b0, passed every own check and ended with exit status 0 in
-141 minutes. The ``runs/signoff.csv`` that it wrote holds every earlier row
-unchanged and adds the grade's. ``signoff run --release`` on the grade's
-layouts of that run (release-4) then gave SIGNOFF PASS on fast a0 and on
-fast b0, 29 checks passed each, with the record check at 17 of 17.
-
-Every figure of releases 1.0 to 1.2 comes from ``bd15837`` or the earlier
-commits named. The commits after it change records and documents, and one
-tidies ``flow/fast/corner_rc.tcl`` (``c3c1acb``), after which both grade
-layouts were rebuilt to the same final DEFs as signoff-7. The run signoff-9,
-one ``make signoff`` from a fresh clone of ``169b4f1``, rebuilt releases 1.0
-to 1.3 with the recorded sign-off figures and final DEFs equal to the
-working tree's.
+The grade was first signed off by signoff-7 at ``bd15837`` and
+release-4. After the power-up mend, ``make signoff-fast
+SIGNOFF_FLAGS=--record`` from a clean clone of ``cc12de6`` (signoff-12)
+built it again from release 1.1's mended RTL and gave SIGNOFF PASS on fast
+a0 and fast b0, 28 checks each (the lock check needs the lock folder
+beside the project). Its own checks, which compare with release 1.0's
+layouts, were run one by one after release 1.0's final DEFs and views had
+been copied in from the clone that built them, and all passed (signoff-12
+record).
 
 4.2 Targets and results
 -----------------------
 
 The fast grade's targets are the specification's with ``core_clk`` at 6.0 ns
 (``signoff/sfsched_fast.limits.toml``). Every figure below comes from
-signoff-7 at ``bd15837`` unless another run is named.
+signoff-12 unless another run is named.
 
 .. table:: Release 1.2 targets and results
 
    =====================================  ======================  ========================  ====================  ====================
    Item                                   Target                  fast a0                   fast b0               Run
    =====================================  ======================  ========================  ====================  ====================
-   Sign-off verdict                       SIGNOFF PASS            PASS                      PASS                  signoff-7
-   Sign-off verdict, release bars         SIGNOFF PASS            PASS                      PASS                  release-4
-   Setup slack, slow corner               0 or more at 6.0 ns,    +0.284 ns                 +0.298 ns             signoff-7
+   Sign-off verdict                       SIGNOFF PASS            PASS                      PASS                  signoff-12
+   Setup slack, slow corner               0 or more at 6.0 ns,    +0.338 ns                 +0.355 ns             signoff-12
                                           every mode, 5% OCV
-   Hold slack, every mode and corner      0 or more               +0.060 ns                 +0.072 ns             signoff-7
-   Clock skew, clock-pin slew             slew 150 ps             0.148 ns, 54 ps           0.145 ns, 54 ps       signoff-7
-   SRAM clock advance                     read paths met,         0.39 to 0.77 ns           0.39 to 0.56 ns       fast-4,
+   Hold slack, every mode and corner      0 or more               +0.045 ns                 +0.067 ns             signoff-12
+   Clock skew, clock-pin slew             slew 150 ps             0.190 ns, 52 ps           0.178 ns, 53 ps       signoff-12
+   SRAM clock advance                     read paths met,         0.37 to 0.56 ns           0.41 to 0.74 ns       signoff-12,
                                           advance from the                                                        ``macro_clocks.rpt``
                                           capture registers
-   Static IR drop                         2% per rail             0.12%                     0.09%                 signoff-7
-   DRC, LVS, router violations, antennas  none, DRC on the main   0, clean, 0, 0            0, clean, 0, 0        signoff-7
+   Static IR drop                         2% per rail             0.12%                     0.09%                 signoff-12
+   DRC, LVS, router violations, antennas  none, DRC on the main   0, clean, 0, 0            0, clean, 0, 0        signoff-12
                                           rules
-   DRC, the kit's extra rules             none                    0                         0                     drc-extra-4
+   DRC, the kit's extra rules             none                    not run on these          not run               (drc-extra-4 found
+                                                                  layouts                                         none before the
+                                                                                                                  mend)
    Signal and grid layers                 signals Metal1 to       pass                      pass                  routing check,
                                           Metal5, grid on Metal5                                                  floorplan check
                                           and TopMetal1, as
@@ -296,19 +318,19 @@ signoff-7 at ``bd15837`` unless another run is named.
    West, east and south pins              equal in fast a0 and    125 pins agree                                  fast-pins
                                           fast b0
    Antenna diode at each read input pin   one a pin               61 of 61                  61 of 61              floorplan check
-   Spare cells                            26 groups               416 cells, every          within 298 um         floorplan check
+   Spare cells                            26 groups               416 cells, every          within 274 um         floorplan check
                                                                   register within 295 um
-   Utilization, spares apart              50% a0, 55% b0          50.1%                     55.4%                 floorplan check
-   Placed cells                           at most 62,000          42,842                    43,602                signoff-7
-   Power, workload run                                            75.3 mW                   75.5 mW               signoff-7
+   Utilization, spares apart              50% a0, 55% b0          50.0%                     54.9%                 floorplan check
+   Placed cells                           at most 62,000          42,891                    41,580                signoff-12
+   Power, workload run                                            75.9 mW                   75.2 mW               signoff-12
    Pick interval within a field           at most 300 cycles      287                                             bench at 6.0 ns
    Field end to first pick                at most 300 cycles      279                                             bench at 6.0 ns
    Full 1,024-subfield field                                      294,166 cycles, 1.765 ms                        fast-bench-long
-   Coverage, lines and branches           90%                     98.6%, 97.7%                                    signoff-7
-   Mutants caught                         26 of 30, 14 of 20      27 of 30, 15 of 20                              signoff-7
-   Scan                                   full scan, eight        9,063 flops, clip flags   the same              fast-checks
-                                          chains                  included, 5 x 1,267 +
-                                                                  1,265 and 732 + 731,
+   Coverage, lines and branches           90%                     98.6%, 97.8%                                    signoff-12
+   Mutants caught                         26 of 30, 14 of 20      27 of 30, 15 of 20                              signoff-12
+   Scan                                   full scan, eight        9,067 flops, clip flags   the same              fast-checks
+                                          chains                  included, 5 x 1,268 +
+                                                                  1,264 and 732 + 731,
                                                                   flushed
    Equivalence, final netlist and RTL     proved against release  proved                    proved                fast-equivalence
                                           1.1's RTL
@@ -323,26 +345,27 @@ used by the plan.
 4.3 Open items
 --------------
 
-- The grade runs release 1.1's RTL, and its draw catches the same 27 of 30
-  and 15 of 20. The survivors of that RTL are listed in sections 2.3 and
-  3.3.
+- The grade runs release 1.1's RTL, and its draw catches 27 of 30 and 15
+  of 20, with the survivors 13, 15 and 31, and 99, 100, 106, 107 and 110 in
+  control logic, which are release 1.0's (section 2.3) under the draw's
+  numbers (mutants record, section 7).
 - The density rules were never run, because the block has no fill. The
-  kit's extra DRC rules found no marker on fast a0 and fast b0 (drc-extra-4
-  in the drc-extra record).
+  kit's extra DRC rules were not run on signoff-12's layouts; before the
+  mend they found no marker on fast a0 and fast b0 (drc-extra-4).
 - In the fast grade the clip flags are scanned, but ``test_mode`` still
   holds their OR off bit 25 of the end word, so that leg is covered by the
   bench and the gate-level runs and by no scan pattern (SFSCHED design
   review, section 6, finding F1). Release 1.3 drops the ``test_mode`` term,
   and its scan capture test covers the leg.
-- In the signed fast a0, one capture register (``u_bank2.charge_word[12]``)
-  lies 487.8 um from its ``A_DOUT`` pin, and every other of both grade
-  layouts within 150 um, as the floorplan check measures them. The clock
-  advance and repair cover that path, and the distance stands until the
-  grade is laid out again (SFSCHED design specification, section 14.2,
-  SFSCHED design review, section 6, finding F3).
-- One SRAM clock pin of fast a0 ends 505 um from its tree driver with a
-  0.195 ns edge at the slow corner with placement wires. Sign-off's clock
-  checks pass (fast-4).
+- The grade's floorplan check has no capture-distance rule. Before the
+  mend one capture register of fast a0 lay 487.8 um from its ``A_DOUT`` pin
+  (SFSCHED design review, section 6, finding F3); the rebuilt layouts were
+  not measured.
+- The clock advance of fast b0's bank 3 charge RAM stopped 0.109 ns short
+  of its margin after four steps, with its clock pin 527 um from its tree
+  driver and a 0.234 ns edge at the slow corner with placement wires, and
+  was left to the repair (``macro_clocks.rpt``). Sign-off's setup and clock
+  checks pass.
 - The hand-off SPEF has no corner-specific extraction, as in section 2.3.
 
 5. Release 1.3, low power
@@ -352,7 +375,7 @@ used by the plan.
 ----------
 
 Release 1.3 cuts the power of the workload run from 64.8 mW (a1) and
-65.3 mW (b1) to 44.1 mW in both outlines at 144 MHz, against the
+65.3 mW (b1) to 43.6 mW (a0) and 44.7 mW (b0) at 144 MHz, against the
 specification's limit of 55.0 mW
 (``signoff/sfsched_low_power.limits.toml``), with release 1.1's function and
 every other target unchanged. Its RTL is release 1.1's with the clock-gating
@@ -364,19 +387,15 @@ keep the outline, every pin, the macro positions, the spare groups and the
 power grid of release 1.0's a0 and b0, and are signed off with
 ``signoff/sfsched_low_power.toml`` (name ``sfsched-low-power-$rev``).
 
-The first layouts (lp-1) gave SIGNOFF PASS on a0 at ``b9660f4`` and on b0 at
-``ef1d08e``, 29 checks passed each, and passed every own check.
-``signoff run --release`` on both (release-5) then gave SIGNOFF PASS, 30
-checks passed each, with the record check at 17 of 17. The figures of
-release 1.3 come from lp-1 unless another run is named.
-
-One ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of
-``169b4f1`` with an empty ``build/`` (signoff-9) then built releases 1.0,
-1.1, 1.2 and 1.3 from the RTL, gave SIGNOFF PASS on all eight layouts,
-passed every own check and exited 0 in 3 h 46 min. It rewrote
-``runs/signoff.csv`` without a change, so every sign-off figure in the
-tables of sections 2 to 5 came out again as recorded, and its eight final
-DEFs equal the working tree's byte for byte.
+The first layouts (lp-1) were signed off at ``b9660f4`` and ``ef1d08e``
+(release-5 for the release bars). After the power-up mend, ``make
+signoff-low-power SIGNOFF_FLAGS=--record`` from a clean clone of
+``7424f17`` (signoff-12) built both layouts again from the mended RTL and
+gave SIGNOFF PASS on a0 and b0, 28 checks each (the lock check needs the
+lock folder beside the project). Its own checks were run one by one after
+release 1.0's final DEFs and views had been copied in, and all passed
+(signoff-12 record). The figures of release 1.3 come from signoff-12
+unless another run is named.
 
 The release closed on its first layout (SFSCHED closure history, section
 16). The plan was reviewed before layout (SFSCHED design review, section 7),
@@ -387,31 +406,32 @@ and its findings are answered there.
 
 Release 1.3's targets are the specification's at 144 MHz with the power goal
 added (``signoff/sfsched_low_power.limits.toml``). Every figure below comes
-from lp-1 unless another run is named.
+from signoff-12 unless another run is named.
 
 .. table:: Release 1.3 targets and results
 
    =======================================  ======================  ========================  ====================  =====================
    Item                                     Target                  a0                        b0                    Run
    =======================================  ======================  ========================  ====================  =====================
-   Sign-off verdict                         SIGNOFF PASS            PASS                      PASS                  lp-1
-   Sign-off verdict, release bars           SIGNOFF PASS            PASS                      PASS                  release-5
-   Power, workload run                      at most 55.0 mW         44.1 mW                   44.1 mW               lp-1
-   Power, full-field run                    reported beside the     64.1 mW (a1: 75.6 mW)     64.0 mW (b1: 76.0     ``make
+   Sign-off verdict                         SIGNOFF PASS            PASS                      PASS                  signoff-12
+   Power, workload run                      at most 55.0 mW         43.6 mW                   44.7 mW               signoff-12
+   Power, full-field run                    reported beside the     63.8 mW (a1: 75.6 mW)     64.7 mW (b1: 76.0     ``make
                                             workload                                          mW)                   full-field-power``,
-                                                                                                                    lp-1
-   Setup slack, slow corner                 0 or more at 6.944 ns,  +0.898 ns                 +0.908 ns             lp-1
+                                                                                                                    signoff-12
+   Setup slack, slow corner                 0 or more at 6.944 ns,  +0.836 ns                 +0.615 ns             signoff-12
                                             every mode, 5% OCV
-   Hold slack, every mode and corner        0 or more               +0.069 ns                 +0.064 ns             lp-1
-   Clock skew, clock-pin slew               slew 150 ps             0.164 ns, 61 ps           0.123 ns, 60 ps       lp-1
-   Clock gating checks                      met at both corners,    1.001 ns, 0.362 ns or     0.996 ns, 0.324 ns    ``clock_gates.rpt``,
+   Hold slack, every mode and corner        0 or more               +0.067 ns                 +0.074 ns             signoff-12
+   Clock skew, clock-pin slew               slew 150 ps             0.174 ns, 52 ps           0.131 ns, 58 ps       signoff-12
+   Clock gating checks                      met at both corners,    1.008 ns, 0.358 ns or     0.756 ns, 0.349 ns    ``clock_gates.rpt``,
                                             slow setup and fast     more                      or more               slack check
                                             hold
-   Static IR drop, workload and full field  2% per rail             0.10%, 0.12%              0.07%, 0.10%          lp-1, full-field
+   Static IR drop, workload and full field  2% per rail             0.10%, 0.13%              0.07%, 0.10%          signoff-12, full-field
                                                                                                                     power
-   DRC, LVS, router violations, antennas    none, DRC on the main   0, clean, 0, 0            0, clean, 0, 0        lp-1
+   DRC, LVS, router violations, antennas    none, DRC on the main   0, clean, 0, 0            0, clean, 0, 0        signoff-12
                                             rules
-   DRC, the kit's extra rules               none                    0                         0                     drc-extra-5
+   DRC, the kit's extra rules               none                    not run on these          not run               (drc-extra-5 found
+                                                                    layouts                                         none before the
+                                                                                                                    mend)
    Signal and grid layers                   signals Metal1 to       pass                      pass                  routing check,
                                             Metal5, grid on Metal5                                                  floorplan check
                                             and TopMetal1, as
@@ -419,20 +439,23 @@ from lp-1 unless another run is named.
    Outline and pins                         release 1.0's of the    every pin as in a0        every pin as in b0    low-power-pins,
                                             same revision                                                           views check
    West, east and south pins                equal in a0 and b0      125 pins agree                                  low-power-pins
-   Capture registers to ``A_DOUT``          within 150 um           48.1 um at most           55.4 um at most       floorplan check
+   Capture registers to ``A_DOUT``          within 150 um           55.5 um at most           92.7 um at most       floorplan check
    Antenna diode at each read input pin     one a pin               61 of 61                  61 of 61              floorplan check
-   Spare cells                              26 groups               416 cells, every          within 277 um         floorplan check
-                                                                    register within 292 um
-   Utilization, spares apart                50% a0, 55% b0          49.8%                     54.6%                 floorplan check
-   Placed cells                             at most 62,000          41,990                    41,089                lp-1
-   Pick interval within a field             at most 300 cycles      287                                             bench, lp-1
-   Field end to first pick                  at most 300 cycles      279                                             bench, lp-1
+   Spare cells                              26 groups               416 cells, every          within 278 um         floorplan check
+                                                                    register within 297 um
+   Utilization, spares apart                50% a0, 55% b0          49.6%                     54.7%                 floorplan check
+   Placed cells                             at most 62,000          41,047                    41,064                signoff-12
+   Pick interval within a field             at most 300 cycles      287                                             bench, signoff-12
+   Field end to first pick                  at most 300 cycles      279                                             bench, signoff-12
    Full 1,024-subfield field                                        294,166 cycles, 2.043 ms                        low-power-bench-long
-   Coverage, lines and branches             90%                     98.7%, 97.9%                                    lp-1
-   Mutants caught                           26 of 30, 14 of 20      28 of 30, 15 of 20                              lp-1
-   Scan                                     full scan, eight        9,063 flops, clip flags   the same              low-power-checks
-                                            chains                  included, 5 x 1,267 +
-                                                                    1,265 and 732 + 731,
+   Coverage, lines and branches             90%                     98.7%, 97.9%                                    signoff-12
+   Mutants caught                           26 of 30, 14 of 20      28 of 30, 16 of 20                              signoff-12
+   Ports at power-up                        no transfer while       12 of 12 bench runs pass                        powerup-1
+                                            core_rst_n is low       from every register at
+                                                                    one
+   Scan                                     full scan, eight        9,067 flops, clip flags   the same              low-power-checks
+                                            chains                  included, 5 x 1,268 +
+                                                                    1,264 and 732 + 731,
                                                                     flushed, bit 25's clip
                                                                     leg captured
    Equivalence, final netlist and RTL       proved against release  proved                    proved                low-power-equivalence
@@ -446,38 +469,39 @@ from lp-1 unless another run is named.
    =======================================  ======================  ========================  ====================  =====================
 
 The workload's power by group before and after is given below, from
-sign-off's power check on eco-1's layouts and on lp-1's.
+sign-off's power check on eco-1's layouts of release 1.1 (before the
+power-up mend) and on signoff-12's of release 1.3.
 
 .. table:: Workload power by group, releases 1.1 and 1.3
 
    ===================  ========  ===============  ========  ===============
    Group                a1        a0, release 1.3  b1        b0, release 1.3
    ===================  ========  ===============  ========  ===============
-   Registers            28.15 mW  10.96 mW         28.15 mW  10.97 mW
-   Clock network        10.69 mW  7.25 mW          11.18 mW  7.26 mW
-   SRAM macros          25.27 mW  25.27 mW         25.27 mW  25.27 mW
-   Combinational logic  0.68 mW   0.61 mW          0.68 mW   0.58 mW
-   Total                64.79 mW  44.10 mW         65.28 mW  44.09 mW
+   Registers            28.15 mW  11.01 mW         28.15 mW  11.01 mW
+   Clock network        10.69 mW  6.70 mW          11.18 mW  7.78 mW
+   SRAM macros          25.27 mW  25.28 mW         25.27 mW  25.28 mW
+   Combinational logic  0.68 mW   0.62 mW          0.68 mW   0.61 mW
+   Total                64.79 mW  43.60 mW         65.28 mW  44.68 mW
    ===================  ========  ===============  ========  ===============
 
 5.3 Open items
 --------------
 
 - The density rules were not run on release 1.3's layouts, because the block
-  has no fill. The kit's extra DRC rules found no marker on them
-  (drc-extra-5 in the drc-extra record).
-- Mutant 92 (the neighbour gate's enable stuck at 1) changes only power. The
-  clock-gating test ``gate_activity`` now holds every gate's open cycles on
-  the workload to the bound of the SFSCHED design specification, section
-  15.3, and fails on it (``make low-power-tests-fault``). The sign-off draw,
-  run again on release 1.3, still counts it a survivor, because the draw
-  runs only the design description's bench (28 of 30 and 15 of 20, as
-  before). Survivors 14, 32, 98, 106, 109 and 111 are the kinds listed for
-  release 1.0 (mutants record), and 98 stays under the new bounds.
+  has no fill. The kit's extra DRC rules were not run on signoff-12's
+  layouts; before the mend they found no marker (drc-extra-5).
+- Mutant 93 of signoff-12's draw (92 before the mend: the neighbour gate's
+  enable stuck at 1) changes only power. The clock-gating test
+  ``gate_activity`` holds every gate's open cycles on the workload to the
+  bound of the SFSCHED design specification, section 15.3, and fails on it
+  (``make low-power-tests-fault``). The sign-off draw still counts it a
+  survivor, because the draw runs only the design description's bench (28
+  of 30 and 16 of 20). Survivors 14, 32, 99, 107 and 110 are the kinds
+  listed for release 1.0 (mutants record, sections 5 and 7).
 - The review's findings L1 and L2 were declined. One gate per lane stage and
   a write-data gate of its own would save about 2 mW more on the workload
   and more on a full field (SFSCHED design review, section 7).
-- The full field takes 64.1 mW, 11.5 mW below release 1.1's full field but
+- The full field takes 63.8 mW in a0, about 11.8 mW below release 1.1's full field but
   about release 1.1's workload figure, because the lanes' gates stay open
   while most subfields are candidates. Skipping SRAM reads, priced in the
   SFSCHED design specification, section 15.4, is not built.
@@ -503,86 +527,77 @@ laid out in the compact outline c0 that a chip with a narrower strip gives
 the block. The outline takes a0's width of 2,124.96 um and at most
 941.19 um of height, so a die of at most 2,000,000 um2
 (``signoff/sfsched_compact.limits.toml``). The die of c0 is 2,124.96 x
-937.44 um, 1,992,023 um2, 26% below a0, at 68.1% utilization against a0's
+937.44 um, 1,992,023 um2, 26% below a0, at 67.9% utilization against a0's
 50% (SFSCHED design specification, section 16). The RTL, design description
 and constraints are release 1.3's, unchanged. The layout runs release 1.3's
 flow in ``build/compact/flow`` with the settings of ``flow/compact``, and is
 signed off with ``signoff/sfsched_compact.toml`` (name
 ``sfsched-compact-$rev``, rev c0).
 
-The first layout (compact-1) gave SIGNOFF PASS, 29 checks passed, with its
-row recorded at ``457d138``, and passed every own check.
-``signoff run --release`` on it (release-6) then gave SIGNOFF PASS, 30 checks
-passed, with the record check at 17 of 17. The plan was reviewed before the
-layout was taken (SFSCHED design review, section 8). The figures of release
-1.4 come from compact-1 unless another run is named.
-
-One ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of
-``ebf169d`` with an empty ``build/`` (signoff-10) built releases 1.0 to 1.4
-from the RTL, gave SIGNOFF PASS on all nine layouts, passed every own check
-and exited 0 in 3 h 44 min. It rewrote ``runs/signoff.csv`` without a
-change, and its nine final DEFs equal the working tree's byte for byte, so
-every figure in the release tables of this datasheet came out again as
-recorded. The commits after ``ebf169d`` change records and documents, and
-one (``4a7bd2a``) merges repeated code in the floorplan check, the density
-map and the pin table. Their outputs came out byte for byte as before where
-they were run again, on the pin tables of a0 with b0 and with c0, the
-floorplan check on c0 and on release 1.3's a0, and c0's density map. The
-whole ``make signoff`` was not run again after it.
+The first layout (compact-1) was signed off at ``457d138`` (release-6 for
+the release bars). The plan was reviewed before the layout was taken
+(SFSCHED design review, section 8). After the power-up mend, ``make
+signoff-compact SIGNOFF_FLAGS=--record`` in the clone of part B of
+signoff-12 (``7424f17``) built c0 again from release 1.3's mended RTL and
+gave SIGNOFF PASS, 28 checks (the lock check needs the lock folder beside
+the project). Its own checks were run one by one after the spare-group
+table of the integration notes had been regenerated, and all passed
+(signoff-12 record). The figures of release 1.4 come from signoff-12
+unless another run is named.
 
 6.2 Targets and results
 -----------------------
 
 Release 1.4's targets are release 1.3's with c0's die area in place of a0's
 outline goal (``signoff/sfsched_compact.limits.toml``). Every figure below
-comes from compact-1 unless another run is named.
+comes from signoff-12 unless another run is named.
 
 .. table:: Release 1.4 targets and results
 
    =======================================  ============================  ================================  ========================
    Item                                     Target                        c0                                Run
    =======================================  ============================  ================================  ========================
-   Sign-off verdict                         SIGNOFF PASS                  PASS                              compact-1, signoff-10
-   Sign-off verdict, release bars           SIGNOFF PASS                  PASS, 30 checks, record 17 of 17  release-6
+   Sign-off verdict                         SIGNOFF PASS                  PASS, 28 checks                   signoff-12
    Die area                                 at most 2,000,000 um2, a0's   2,124.96 x 937.44 um, 1,992,023   goals check, floorplan
                                             width                         um2                               check
    Outline                                  c0's own, at most 941.19 um   236 rows, core 2,084.64 x 892.08  floorplan check
                                             tall, about 2.27:1            um, die 2.27:1
-   Utilization, spares apart                about 68%, 58% to 70%         65.8% placed, 68.1% routed        floorplan check
-   Power, workload run                      at most 55.0 mW               43.38 mW (release 1.3's a0:       compact-1
-                                                                          44.10 mW)
-   Power, full-field run                    reported beside the workload  63.35 mW (release 1.3's a0:       ``make full-field-power
-                                                                          64.14 mW)                         REV=compact-c0``
-   Setup slack, slow corner                 0 or more at 6.944 ns, every  +0.864 ns                         compact-1
+   Utilization, spares apart                about 68%, 58% to 70%         67.9% routed                      floorplan check
+   Power, workload run                      at most 55.0 mW               43.76 mW (release 1.3's a0:       signoff-12
+                                                                          43.60 mW)
+   Power, full-field run                    reported beside the workload  63.73 mW (release 1.3's a0:       ``make full-field-power
+                                                                          63.84 mW)                         REV=compact-c0``
+   Setup slack, slow corner                 0 or more at 6.944 ns, every  +0.788 ns                         signoff-12
                                             mode, 5% OCV
-   Hold slack, every mode and corner        0 or more                     +0.083 ns                         compact-1
-   Clock skew, clock-pin slew               slew 150 ps                   0.112 ns, 63 ps                   compact-1
-   Clock gating checks                      met at both corners, slow     0.982 ns, 0.341 ns or more        ``clock_gates.rpt``,
+   Hold slack, every mode and corner        0 or more                     +0.083 ns                         signoff-12
+   Clock skew, clock-pin slew               slew 150 ps                   0.149 ns, 61 ps                   signoff-12
+   Clock gating checks                      met at both corners, slow     0.898 ns, 0.360 ns or more        ``clock_gates.rpt``,
                                             setup and fast hold                                             slack check
-   Static IR drop, workload and full field  2% per rail                   0.075%, 0.11%                     compact-1, full-field
+   Static IR drop, workload and full field  2% per rail                   0.073%, 0.097%                    signoff-12, full-field
                                                                                                             power
-   DRC, LVS, router violations, antennas    none, DRC on the main rules   0, clean, 0, 0                    compact-1
-   DRC, the kit's extra rules               none                          0                                 drc-extra-6
+   DRC, LVS, router violations, antennas    none, DRC on the main rules   0, clean, 0, 0                    signoff-12
+   DRC, the kit's extra rules               none                          not run on this layout            (drc-extra-6 found none
+                                                                                                            before the mend)
    Signal and grid layers                   signals Metal1 to Metal5,     pass                              routing check, floorplan
                                             grid on Metal5 and                                              check
                                             TopMetal1, as specified
    Pins                                     every port's name and side,   22 south pins as a0, 19 north     compact-pins, views
                                             south and north x of a0,      pins at a0's x, 84 west and east  check
                                             west and east order of a0     pins in a0's order at 12.18 um
-   Capture registers to ``A_DOUT``          within 150 um                 48.5 um at most                   floorplan check
-   Clock gates to registers' centroid       within 200 um behind the      151.2 um at most                  floorplan check
+   Capture registers to ``A_DOUT``          within 150 um                 115.4 um at most                  floorplan check
+   Clock gates to registers' centroid       within 200 um behind the      143.5 um at most                  floorplan check
                                             tree
    Antenna diode at each read input pin     one a pin                     61 of 61                          floorplan check
    Spare cells                              26 groups                     416 cells, every register within  floorplan check
-                                                                          260 um
-   Placed cells                             at most 62,000                40,830                            compact-1
-   Pick interval within a field             at most 300 cycles            287                               bench, compact-1
-   Field end to first pick                  at most 300 cycles            279                               bench, compact-1
+                                                                          265 um
+   Placed cells                             at most 62,000                40,407                            signoff-12
+   Pick interval within a field             at most 300 cycles            287                               bench, signoff-12
+   Field end to first pick                  at most 300 cycles            279                               bench, signoff-12
    Full 1,024-subfield field                                              294,166 cycles, 2.043 ms          low-power-bench-long
                                                                           (release 1.3's RTL)
-   Coverage, lines and branches             90%                           98.7%, 97.9%                      compact-1
-   Mutants caught                           26 of 30, 14 of 20            28 of 30, 15 of 20                compact-1
-   Scan                                     full scan, eight chains       9,063 flops, 5 x 1,267 + 1,265    compact-checks
+   Coverage, lines and branches             90%                           98.7%, 97.9%                      signoff-12
+   Mutants caught                           26 of 30, 14 of 20            28 of 30, 16 of 20                signoff-12
+   Scan                                     full scan, eight chains       9,067 flops, 5 x 1,268 + 1,264    compact-checks
                                                                           and 732 + 731 from c0's
                                                                           placement, flushed, bit 25's
                                                                           clip leg captured
@@ -594,30 +609,31 @@ comes from compact-1 unless another run is named.
    =======================================  ============================  ================================  ========================
 
 The standard-cell area of c0 by class is given below against release 1.3's
-a0, which was c0's budget (``make area-classes`` on the routed layouts).
+a0, which was c0's budget (``make area-classes`` on signoff-12's routed
+layouts).
 
 .. table:: Standard-cell area by class, c0 against release 1.3's a0
 
    ===================================  ========================  ===========  ==================
    Class                                a0, release 1.3 (budget)  c0           Change
    ===================================  ========================  ===========  ==================
-   Logic                                208,083 um2               207,673 um2  -410 um2
-   Flip-flops                           575,537 um2               575,537 um2  0
+   Logic                                208,326 um2               209,199 um2  +873 um2
+   Flip-flops                           575,791 um2               575,791 um2  0
    Clock gates                          1,080 um2                 1,080 um2    0
-   Fanout repair buffers and inverters  6,363 um2                 12,256 um2   +5,893 um2
-   Timing repair                        31,973 um2                30,859 um2   -1,114 um2
-   Hold buffers                         21,637 um2                10,126 um2   -11,511 um2
-   Clock tree                           27,581 um2                25,237 um2   -2,344 um2
+   Fanout repair buffers and inverters  12,686 um2                7,555 um2    -5,131 um2
+   Timing repair                        30,932 um2                30,277 um2   -655 um2
+   Hold buffers                         9,687 um2                 10,282 um2   +595 um2
+   Clock tree                           28,958 um2                25,494 um2   -3,464 um2
    Spares                               6,463 um2                 6,463 um2    0
    Taps (the kit has none)              0                         0            0
-   Ties                                 5,879 um2                 5,719 um2    -160 um2
-   Port buffers                         858 um2                   827 um2      -31 um2
-   Antenna diodes                       332 um2                   338 um2      +6 um2
-   Total                                885,785 um2               876,114 um2  -9,671 um2 (-1.1%)
+   Ties                                 5,893 um2                 5,726 um2    -167 um2
+   Port buffers                         826 um2                   835 um2      +9 um2
+   Antenna diodes                       343 um2                   332 um2      -11 um2
+   Total                                880,984 um2               873,033 um2  -7,951 um2 (-0.9%)
    ===================================  ========================  ===========  ==================
 
-The layout closed on its first pass with the placement density target at
-0.70 (SFSCHED closure history, section 17). The placed band was at 59.6% and
+The first layout closed on its first pass with the placement density
+target at 0.70 (SFSCHED closure history, section 17). Its placed band was at 59.6% and
 its densest bin of 104 x 45 um at 80%, the trial global route had no
 overflow, and the router left no violation. Sizing the cells with slack down
 was priced at placement (4,520 um2, 0.12 mW of a vectorless figure, no slack
@@ -627,14 +643,15 @@ lost) and not taken, because the die is fixed by the chip's strip.
 --------------
 
 - The density rules were not run, because the block has no fill. The kit's
-  extra DRC rules found no marker on c0 (drc-extra-6 in the drc-extra
-  record).
-- The static drop came out below a0's (0.075% against 0.10%) where the plan
+  extra DRC rules were not run on signoff-12's c0; before the mend they
+  found no marker (drc-extra-6).
+- The static drop came out below a0's (0.073% against 0.10%) where the plan
   expected about 1.5 times a0's. The worst points of both layouts lie where a
   strap runs on past its last feed, which c0's shorter straps shorten. This
   was read from the feed points and the worst points, not from a drop map.
 - The clock tree builder moves some clock gates off their registers'
-  centroid, c0's two configuration copy gates by 127 and 151 um and release
+  centroid: in signoff-12's c0 the ring shift gate by 143.5 um, and before
+  the mend c0's two configuration copy gates by 127 and 151 um and release
   1.3's b0 ring shift gate by 392 um (gates-1, which found that the builder
   and not the repairs moves them). c0 is held to 200 um. Release 1.3 was
   signed off without the rule and is left as it is. Release 1.5 holds its
@@ -642,12 +659,10 @@ lost) and not taken, because the die is fixed by the chip's strip.
 - No pass or fail limit was set on the density map (SFSCHED design review,
   section 8, finding C3), and no drop run with the feed points shifted by
   100 um was made (finding C5).
-- The sign-off mutant draw still counts mutant 92 a survivor. The new
-  ``gate_activity`` clock-gating test fails on it, but the draw runs only the
-  design description's bench, and an extra bench that reaches inside the
-  design does not build on the draw's flattened netlist.
-- The whole ``make signoff`` was not run again after ``4a7bd2a`` (section
-  6.1).
+- The sign-off mutant draw still counts mutant 93 (92 before the mend) a
+  survivor. The ``gate_activity`` clock-gating test fails on it, but the
+  draw runs only the design description's bench, and an extra bench that
+  reaches inside the design does not build on the draw's flattened netlist.
 
 7. Release 1.5, full-field power
 ================================
@@ -656,7 +671,7 @@ lost) and not taken, because the die is fixed by the chip's strip.
 ----------
 
 Release 1.5 brings the power of a full field, every subfield loaded and
-ordered to its end, from release 1.3's 64.1 mW to 45.4 mW in a0 and
+ordered to its end, from release 1.3's 63.8 and 64.7 mW to 45.8 mW in a0 and
 45.6 mW in b0 at 144 MHz, under the limit of 55.0 mW
 (``signoff/sfsched_field_power.limits.toml``, whose power workload is the
 full-field run). A candidate map, one 256x8 SRAM in the central band, holds
@@ -665,8 +680,8 @@ ahead of the scan, so that each bank reads only the subfields that can
 still be picked (SFSCHED design specification, section 17). The function
 is release 1.3's exactly, and the outline, the pins, the eight bank
 macros' places, the spare plan and the power grid are release 1.3's, so a
-chip can swap the layouts. The workload run draws 17.7 and 17.8 mW against
-release 1.3's 44.1 mW. The RTL is release 1.3's patched copy with
+chip can swap the layouts. The workload run draws 18.0 and 17.9 mW against
+release 1.3's 43.6 and 44.7 mW. The RTL is release 1.3's patched copy with
 ``field_power/rtl.patch``, laid out in ``build/field_power/flow`` with the
 settings of ``flow/field_power`` and signed off with
 ``signoff/sfsched_field_power.toml`` (name ``sfsched-field-power-$rev``,
@@ -679,15 +694,19 @@ checks each, with their rows recorded at ``72205a2``, and passed every own
 check. ``signoff run --release`` on them (release-7) then gave SIGNOFF
 PASS, 30 checks each, with the record check at 17 of 17. The clock gates
 are held at their registers' centroid through the tree, which the tree
-builder moved in releases 1.3 and 1.4 (gates-1). The figures of release 1.5
-come from fp-1 unless another run is named.
+builder moved in releases 1.3 and 1.4 (gates-1).
 
-signoff-11 built releases 1.0 to 1.5 again from the RTL, in three parts
-from clean clones of ``4800153`` and ``00012bc``, because one run would
-have taken over five hours. Every final DEF equals the working tree's,
-``runs/signoff.csv`` came out unchanged, and every sign-off run and own
-check passed. Part of release 1.5's run was resumed by hand after a missing
-input from another part stopped it (signoff-11 record).
+After the power-up mend, signoff-12 built release 1.5 again from its RTL
+in a clean clone of ``cc12de6`` (release 1.0's layouts and views in the
+same clone from ``7424f17``, whose inputs are the same) and gave SIGNOFF
+PASS on both revisions, 28 checks each (the lock check needs the lock
+folder beside the project). Every own check passed; the steps after the
+pin comparison were run one by one after the spare-group table of the
+integration notes had been regenerated (signoff-12 record). ``signoff run
+--release`` on both layouts (release-8) then gave SIGNOFF PASS, 29 checks
+each, with the record check at 17 of 17.
+The figures of release 1.5 come from signoff-12 unless another run is
+named.
 
 7.2 Targets and results
 -----------------------
@@ -700,33 +719,34 @@ full field, and the workload held to release 1.3's 44.1 mW.
    =======================================  ============================  ==========================  ==========================  ====================
    Item                                     Target                        a0                          b0                          Run
    =======================================  ============================  ==========================  ==========================  ====================
-   Sign-off verdict                         SIGNOFF PASS                  PASS, 29 checks             PASS, 29 checks             fp-1
-   Sign-off verdict, release bars           SIGNOFF PASS                  PASS, 30 checks, record     PASS, 30 checks, record     release-7
+   Sign-off verdict                         SIGNOFF PASS                  PASS, 28 checks             PASS, 28 checks             signoff-12
+   Sign-off verdict, release bars           SIGNOFF PASS                  PASS, 29 checks, record     PASS, 29 checks, record     release-8
                                                                           17 of 17                    17 of 17
-   Power, full-field run                    at most 55.0 mW               45.43 mW (1.3: 64.14 mW)    45.60 mW (1.3: 64.04 mW)    fp-1
-   Power, workload run                      at most 44.1 mW               17.66 mW (1.3: 44.10 mW)    17.79 mW (1.3: 44.09 mW)    ``make workload-power``
-   Setup slack, slow corner                 0 or more at 6.944 ns, every  +0.851 ns                   +0.882 ns                   fp-1
+   Power, full-field run                    at most 55.0 mW               45.84 mW (1.3: 63.84 mW)    45.65 mW (1.3: 64.73 mW)    signoff-12
+   Power, workload run                      at most 44.1 mW               17.99 mW (1.3: 43.60 mW)    17.95 mW (1.3: 44.68 mW)    ``make workload-power``
+   Setup slack, slow corner                 0 or more at 6.944 ns, every  +0.847 ns                   +0.689 ns                   signoff-12
                                             mode, 5% OCV
-   Hold slack, every mode and corner        0 or more                     +0.039 ns                   +0.058 ns                   fp-1
-   Clock skew, clock-pin slew               slew 150 ps                   0.156 ns, 61 ps             0.175 ns, 61 ps             fp-1
-   Static IR drop, full field and workload  2% per rail                   0.084%, 0.055%              0.090%, 0.060%              fp-1
-   DRC, LVS, router violations, antennas    none, DRC on the main rules   0, clean, 0, 0              0, clean, 0, 0              fp-1
-   Die                                      release 1.3's                 2,124.96 x 1,273.86 um      2,124.96 x 1,160.46 um      fp-1
-   Utilization, spares apart                a0 40% to 52%, b0 45% to 57%  50.2% routed                55.9% routed                floorplan check
-   Placed cells                             at most 62,000                40,784                      42,650                      fp-1
+   Hold slack, every mode and corner        0 or more                     +0.061 ns                   +0.071 ns                   signoff-12
+   Clock skew, clock-pin slew               slew 150 ps                   0.198 ns, 62 ps             0.134 ns, 58 ps             signoff-12
+   Static IR drop, full field and workload  2% per rail                   0.079%, 0.060%              0.075%, 0.058%              signoff-12
+   DRC, LVS, router violations, antennas    none, DRC on the main rules   0, clean, 0, 0              0, clean, 0, 0              signoff-12
+   Die                                      release 1.3's                 2,124.96 x 1,273.86 um      2,124.96 x 1,160.46 um      signoff-12
+   Utilization, spares apart                a0 40% to 52%, b0 45% to 57%  50.9% routed                55.3% routed                floorplan check
+   Placed cells                             at most 62,000                43,001                      40,841                      signoff-12
    Pins, bank macros, spare plan, grid      release 1.3's                 equal                       equal                       field-power-pins
    Map macro                                in the band, MX, within its   centre (1,269.92, 471.75)   centre (1,269.92, 433.95)   floorplan check
                                             keep-out, under the straps    um                          um
-   Capture registers to ``A_DOUT``          within 150 um                 43.9 um at most, map 24.3   67.9 um at most (the map)   floorplan check
-                                                                          um
-   Clock gates to registers' centroid       within 20 um behind the tree  7.2 um at most              10.3 um at most             floorplan check
+   Capture registers to ``A_DOUT``          within 150 um                 57.9 um at most, map 54.3   78.2 um at most, map 25.6   floorplan check
+                                                                          um                          um
+   Clock gates to registers' centroid       within 20 um behind the tree  6.8 um at most              7.8 um at most              floorplan check
    Pick interval, field end to first pick   at most 300 cycles            287, 279                    287, 279                    bench
    Full 1,024-subfield field                                              294,166 cycles, 2.043 ms    294,166 cycles              field-power-bench-long
-   Coverage, lines and branches             90%                           98.8%, 98.0%                98.8%, 98.0%                fp-1
-   Mutants caught                           26 of 30, 14 of 20            29 of 30, 16 of 20          29 of 30, 16 of 20          fp-1
-   Scan                                     full scan, eight chains       9,097 flops, 5 x 1,273 +    as a0, from b0's            field-power-checks
-                                                                          1,269 and 732 + 731,        placement
-                                                                          flushed
+   Coverage, lines and branches             90%                           98.8%, 98.1%                98.8%, 98.1%                signoff-12
+   Mutants caught                           26 of 30, 14 of 20            29 of 30, 16 of 20          29 of 30, 16 of 20          signoff-12
+   Ports at power-up                        no transfer while             12 of 12 bench runs pass    as a0                       powerup-1
+                                            ``core_rst_n`` is low         from every register at one
+   Scan                                     full scan, eight chains       9,101 flops, 6 x 1,273 and  as a0, from b0's            field-power-checks
+                                                                          732 + 731, flushed          placement
    Equivalence, final netlist and RTL       proved                        proved                      proved                      field-power-equivalence
    Hand-off views                           usable by the chip            checked, pins against       checked                     field-power-checks
                                                                           release 1.0's
@@ -740,14 +760,22 @@ the power-2 and fp-1 records.
 --------------
 
 - The density rules were not run, because the block has no fill. The kit's
-  extra DRC rules were started on a0 and stopped after 1 h 54 min, before
-  their end, to free memory for signoff-11, and were not run on b0.
-- The sign-off mutant draw counts survivors 15, 92, 99, 107 and 110. 92 and
-  99 fail the own test ``gate_activity``, and 107 and 110 are proved
-  equivalent from reset (mutant proofs 13 and 14), but the draw runs only
-  the design description's bench. Survivor 15 (the commit request
-  synchronizer's first stage without reset) stays open without a proof, as
-  release 1.0's survivor 12 (mutants record, section 6).
+  extra DRC rules were not run on signoff-12's layouts. Before the mend
+  they were started on a0 and stopped after 1 h 54 min, before their end,
+  to free memory for signoff-11.
+- The sign-off mutant draw counts survivors 15, 93, 100, 108 and 111 (15,
+  92, 99, 107 and 110 before the power-up mend). 93 and 100 fail the own
+  test ``gate_activity``, and 108 and 111 were proved equivalent from
+  reset on the RTL before the mend (mutant proofs 13 and 14, not run
+  again), but the draw runs only the design description's bench.
+  Survivor 15 (the commit request synchronizer's first stage without
+  reset) stays open without a proof, as release 1.0's survivor 12
+  (mutants record, sections 6 and 7).
+- a0 came out of the rebuild with 1,722 hold buffers and 1,521 fanout
+  buffers, against 501 and 649 in a rebuild of the RTL before the mend at
+  ``817cc15``, 2% more cell area and a skew of 0.198 ns against 0.156 ns.
+  b0 did not grow. The cause was not traced; every figure stays within its
+  limit.
 - Review finding P8 has no test of its own: a field whose last record is
   the only one with shots (SFSCHED design review, section 9).
 - The tag assertion of finding P3 was not added. The read-activity test

@@ -612,7 +612,7 @@ which gives about 1,070 clock buffers over five and four levels (estimate).
 The 52 spare flops (section 8.6) take ``core_clk`` from the tree like any
 other register. A fix that uses one then rewires only its data pins, where a
 flop with a tied clock would need a new clock branch that can't be balanced
-in metal alone. They add 52 sinks to the 7,596 core-domain flops, under 0.7%
+in metal alone. They add 52 sinks to the 7,600 core-domain flops, under 0.7%
 of the tree's load and of its switching power.
 
 The SRAM clock pins hang on the register tree next to their capture
@@ -682,20 +682,22 @@ sg13g2_sdfrbpq_1 with SCE and SCD tied low and RESET_B tied high, and stay
 out of the chains, so the chain lengths don't depend on the spares. A fix
 that uses one leaves it unscanned.
 
-The chains of the built design are listed below. Release 1.0 has 9,059
-flops in them, 7,596 in the core domain and 1,463 in the ring domain, so
-the core chains are longer than the average of about 1,130. Releases 1.3
-and 1.4 add the four clip flags to the core chains, 9,063 flops in all,
-and release 1.5 the candidate map's 30 registers and the four bank ports'
-``scan_candidate``, 9,097 flops in all.
+The chains of the built design are listed below. Release 1.0 has 9,063
+flops in them, 7,600 in the core domain and 1,463 in the ring domain, so
+the core chains are longer than the average of about 1,130. The core count
+includes the power-up mend's four registers: the two stages of
+``u_port_reset``, ``load_ready`` and ``port_valid``. Releases 1.2, 1.3 and
+1.4 add the four clip flags to the core chains, 9,067 flops in all, and
+release 1.5 the candidate map's 30 registers and the four bank ports'
+``scan_candidate``, 9,101 flops in all.
 
 .. table:: Scan chains of the built design
 
    ========  ============  ==========================================
    Chains    Domain        Flops each
    ========  ============  ==========================================
-   0 to 5    core_clk      1,266 (release 1.0), 1,265 to 1,267 (1.3),
-                           1,269 to 1,273 (1.5)
+   0 to 5    core_clk      1,265 to 1,267 (release 1.0), 1,264 to
+                           1,268 (1.2 to 1.4), 1,273 (1.5)
    6 and 7   ring_clk      732 and 731
    ========  ============  ==========================================
 
@@ -825,12 +827,18 @@ below.
    sg13g2_a21oi_1     not flag, not clip, clear_valid      next flag
    sg13g2_sdfrbpq_1   next flag on D, core reset on        flag
                       RESET_B, SCD and SCE tied low
-   sg13g2_inv_2       inverted carry (banks 1 and 3)       charge carry (bank 1), shot carry (bank 3)
+   sg13g2_inv_2       inverted carry (banks 1, 2 and 3)    charge carry (bank 1), shot carry (banks
+                                                           2 and 3)
+   sg13g2_buf_2       charge carry (bank 3)                the carry for the OAI gate and two of the
+                                                           carry's own loads
    =================  ===================================  ==========================================
 
-In banks 1 and 3 every net that carries the carry true and is near the
-group already drives eight loads, so the change taps the complement and
-inverts it with the group's second inverter.
+In banks 1, 2 and 3 every net that carries one of the carries true and is
+near the group already drives eight loads, so the change taps the
+complement and inverts it with the group's second inverter. Bank 3's
+charge carry has no complement in the netlist, and both nets that carry it
+drive eight loads, so the two of those loads nearest the group move behind
+the group's spare buffer, whose output the OAI gate takes.
 
 The four flags are combined near the order output. The west banks (0 and 2)
 are joined first by a NOR gate in the middle row and sent east through a
@@ -842,22 +850,23 @@ listed below.
    ==================  =============  ==========================================
    Cell                Group          Function
    ==================  =============  ==========================================
-   sg13g2_nor2_1       r1c1           not (flag 0 or flag 2)
-   sg13g2_buf_2        r1c1           drives that term to the east
-   sg13g2_nor2_1       r1c4           not (flag 1 or flag 3)
-   sg13g2_a21oi_1      r1c4           any flag, and test_mode low
-   sg13g2_mux2_1       r1c4           bit 25 of the word, the peak AND gate
+   sg13g2_nor2_1       r1c3           not (flag 0 or flag 2)
+   sg13g2_buf_2        r1c3           drives that term to the east
+   sg13g2_nor2_1       r1c6           not (flag 1 or flag 3)
+   sg13g2_a21oi_1      r1c6           any flag, and test_mode low
+   sg13g2_mux2_1       r1c6           bit 25 of the word, the peak AND gate
                                       when pick_valid is high, else any flag
    ==================  =============  ==========================================
 
-Banks 0, 1, 2 and 3 use the groups r2c1, r2c4, r0c1 and r0c4, the groups
-nearest the adders of each bank in both outlines. The change uses 23 spare
-cells (4 flops and 19 gates), the same instances in a1 and b1, so the two
-keep one logical netlist. Their routed netlists already differed in
-release 1.0 by their repair buffers, and some of the nets tapped differ in
-name for that reason (``eco/taps_a0.tcl`` and ``eco/taps_b0.tcl``). Each
-cell's inputs are freed from their tie cells, and the tie cells stay in
-place. The flop's clock pin is already on the clock tree.
+Banks 0, 1, 2 and 3 use the groups r2c3, r2c6, r0c2 and r0c6, the groups
+nearest the adders of each bank in both outlines of the release 1.0
+layouts built after the power-up mend. The change uses 25 spare cells (4
+flops and 21 gates), the same instances in a1 and b1, so the two keep one
+logical netlist. Their routed netlists already differed in release 1.0 by
+their repair buffers, and some of the nets tapped differ in name for that
+reason (``eco/taps_a0.tcl`` and ``eco/taps_b0.tcl``). Each cell's inputs
+are freed from their tie cells, and the tie cells stay in place. The flop's
+clock pin is already on the clock tree.
 
 13.3 Taps and timing
 --------------------
@@ -867,9 +876,13 @@ meets the stored sum, and the carries lie on some of the block's worst
 setup paths. A tap is a net that carries the adder's carry or its
 complement, drives at most seven loads before the change, so that no net
 passes the kit's fanout limit of eight, and lies nearest its group. The
-candidates were found by evaluating the cone of each net in the routed
-netlist against the sum, and the whole change is proved equal to the
-patched RTL (section 13.5). ``record_stage_valid[2]``, ``clear_valid``, the
+candidates are found by ``eco/find_taps.py``, which gives the registers,
+SRAM outputs and ports of a routed netlist and of the release 1.0 a0
+netlist of commit ``817cc15``, on which the earlier taps were proved, the
+same random values over 24,576 states, half of them biased towards sums at
+their maximum, and takes each net that equals the earlier tap or its
+complement on all of them. The whole change is proved equal to the patched
+RTL (section 13.5). ``record_stage_valid[2]``, ``clear_valid``, the
 core reset, ``pick_valid`` and ``test_mode`` are taken from copies near each
 group under the same fanout rule.
 
@@ -893,7 +906,7 @@ b1. The scan flush of a1 and b1 shows that the chains are those of
 release 1.0.
 
 What this leaves untested by scan is the flag logic of the change: four
-flops and 18 gates ahead of the mux, whose faults the functional tests of
+flops and 20 gates ahead of the mux, whose faults the functional tests of
 the end word cover in simulation but no tester pattern covers. A
 functional test at the tester can cover them: 17 records of charge 65,535
 to one subfield give an end word with bit 25 set, and 16 records give it
@@ -905,7 +918,7 @@ clear.
 The change is a scripted stage on each revision's routed release 1.0
 database (``eco/clip_flag.tcl``). It checks that every tap is still driven
 by the instance recorded for it, connects the spare cells, removes the
-wires of every net whose pins changed (67 nets), routes those nets again
+wires of every net whose pins changed (69 nets), routes those nets again
 incrementally, and stops if any net then breaks the antenna rule, because
 a diode would be a new cell. The flow's last steps then write the
 database, DEF, GDS and netlist of a1 or b1. The RTL, testbench and model
@@ -1461,27 +1474,28 @@ the read path at 6.944 ns has the budget of section 10.1.
 15.7 Measured power
 -------------------
 
-The first layouts of release 1.3 (lp-1) met the goal in both revisions.
-Sign-off's workload power by group is given below beside release 1.1's
-layouts of the same revision, from the same bench run and activity source.
+The layouts of release 1.3 built after the power-up mend (signoff-12) meet
+the goal in both revisions. Sign-off's workload power by group is given
+below beside release 1.1's layouts of the same revision before the mend
+(eco-1), from the same bench run and activity source.
 
 .. table:: Workload power, release 1.1 and release 1.3 (mW)
 
    =====================  =======  =======  =======  =======
    Group                  a1       a0       b1       b0
    =====================  =======  =======  =======  =======
-   Registers              28.15    10.96    28.15    10.97
-   Clock network          10.69    7.25     11.18    7.26
-   SRAM macros            25.27    25.27    25.27    25.27
-   Combinational logic    0.68     0.61     0.68     0.58
-   Total                  64.79    44.10    65.28    44.09
+   Registers              28.15    11.01    28.15    11.01
+   Clock network          10.69    6.70     11.18    7.78
+   SRAM macros            25.27    25.28    25.27    25.28
+   Combinational logic    0.68     0.62     0.68     0.61
+   Total                  64.79    43.60    65.28    44.68
    =====================  =======  =======  =======  =======
 
-The saving is 20.7 mW in a0 and 21.2 mW in b0, against 21.8 mW expected in
-section 15.2, and both layouts end 10.9 mW under 55.0 mW. On the full-field
-run sign-off's power check gives 64.1 mW in a0 and 64.0 mW in b0, against
-75.6 mW in a1 and 76.0 mW in b1, a saving of 11.5 and 12.0 mW. The
-registers take 23.0 mW there and the macros 27.0 mW, because the lanes'
+The saving is 21.2 mW in a0 and 20.6 mW in b0, against 21.8 mW expected in
+section 15.2, and the layouts end 11.4 and 10.3 mW under 55.0 mW. On the
+full-field run sign-off's power check gives 63.8 mW in a0 and 64.7 mW in
+b0, against 75.6 mW in a1 and 76.0 mW in b1, a saving of 11.8 and 11.3 mW.
+The registers take 23.0 mW there and the macros 27.0 mW, because the lanes'
 gates stay open for most of each scan when every subfield is loaded. The
 full field is therefore near release 1.1's workload figure, and the chip's
 budget must take it for dense fields (integration notes, section 13).
@@ -1965,28 +1979,28 @@ grows by the map's logic and one macro.
 17.7 Measured power
 -------------------
 
-The first layouts of release 1.5 (fp-1) met the limit in both revisions.
-Sign-off's power by group on the full field is given below beside release
-1.3's layouts of the same revision.
+The layouts of release 1.5 built after the power-up mend (signoff-12) meet
+the limit in both revisions. Sign-off's power by group on the full field is
+given below beside release 1.3's layouts of the same revision.
 
 .. table:: Full-field power, release 1.3 and release 1.5 (mW)
 
    =====================  =======  =======  =======  =======
    Group                  1.3 a0   1.5 a0   1.3 b0   1.5 b0
    =====================  =======  =======  =======  =======
-   Registers              22.97    19.17    22.91    19.20
-   Clock network          9.54     8.01     9.53     8.18
+   Registers              23.00    19.23    22.93    19.22
+   Clock network          9.19     8.36     10.05    8.13
    SRAM macros            27.04    15.36    27.04    15.36
-   Combinational logic    4.59     2.89     4.56     2.86
-   Total                  64.14    45.43    64.04    45.60
+   Combinational logic    4.61     2.89     4.70     2.93
+   Total                  63.84    45.84    64.73    45.65
    =====================  =======  =======  =======  =======
 
-The macros came out as section 17.6 expected, and the rest 5.1 mW below
+The macros came out as section 17.6 expected, and the rest about 4.7 mW below
 it, because the lanes' registers and logic and the banks' capture
 registers also stop toggling on skipped elements, which the budget left
-out. Both layouts end 9.4 mW under 55.0 mW. The workload run draws
-17.66 mW in a0 and 17.79 mW in b0 against release 1.3's 44.1 mW, with the
-macros at 4.14 mW.
+out. The layouts end 9.2 and 9.4 mW under 55.0 mW. The workload run draws
+17.99 mW in a0 and 17.95 mW in b0 against release 1.3's 43.6 and 44.7 mW,
+with the macros at 4.14 mW.
 
 17.8 Build and sign-off
 -----------------------
