@@ -150,3 +150,16 @@ other layouts of releases 1.0, 1.2 and 1.3 moved by -1.5% to +0.2%
 against their recorded figures.
 
 The kit's extra DRC rules were not run on any layout of signoff-12.
+
+6. Commits after the runs
+=========================
+
+``714925f`` adds ``eco/find_taps.py``, the generator of release 1.1's tap
+tables, and changes only the comments of ``eco/taps_a0.tcl`` and
+``eco/taps_b0.tcl``, whose entries its output reproduces. The tables are in
+the stamp of release 1.1's stage, so a build at a later commit runs that
+stage again. It was run again in part A's clone at ``97e9ca6`` (``make
+eco-layout`` for a1 and b1), and both final DEFs came out equal to those
+that signoff-12 signed off (SHA-256). ``06e3a6e`` puts release 1.1's
+stage back into ``make signoff``. The other commits after ``7fdc2c8``
+change records and documents.

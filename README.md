@@ -84,7 +84,7 @@ The other releases are given in the datasheet.
 - Release 1.3 is judged by sign-off's power, which the flow's own report read 11.5 mW lower on release 1.1, and findings L1 and L2 were declined (datasheet, section 5.3).
 - The reason for c0's low static drop was read without a drop map, and review findings C3 and C5 are left open (datasheet, section 6.3).
 - The clock gates that the tree builder moves are held to 200 um in c0 alone, and release 1.5 holds its gates in place (datasheet, section 6.3).
-- `make signoff` was not run as one command after the mend: signoff-12 ran it in parts, some steps one by one after a stop, and the commits after `7fdc2c8` change only comments of release 1.1's tap tables, the Makefile's `signoff` list, records and documents; the tap tables are in release 1.1's stage stamp, so that stage runs again on them, and it was not run again after `714925f` (signoff-12 record).
+- `make signoff` was not run as one command after the mend: signoff-12 ran it in parts, some steps one by one after a stop, and the commits after `7fdc2c8` change only comments of release 1.1's tap tables, the Makefile's `signoff` list, records and documents; the stage that reads the tap tables was run again at `97e9ca6` and gave the same final DEFs (signoff-12 record).
 - Release 1.5's draw leaves survivor 15 open, counts 93, 100, 108 and 111 (formerly 92, 99, 107 and 110) as survivors that its own tests or proofs settle, and review finding P8 has no test of its own. Its a0 came out of the rebuild with 1,722 hold buffers against 501 before and 2% more cell area, for a reason not traced (datasheet, section 7.3).
 
 ## Building and testing
