@@ -45,7 +45,9 @@ releases 1.1 to 1.5. After the power-up mend, ``make signoff-base
 SIGNOFF_FLAGS=--record`` from a clean clone of ``7424f17`` (signoff-12)
 gave SIGNOFF PASS on a0 and b0, with every check that applies in a clone
 passed (28; the lock check needs the lock folder beside the project), and
-every own check passed.
+every own check passed. ``signoff run --release`` on both layouts
+(release-8) then gave SIGNOFF PASS, 29 checks each, with the record check
+at 17 of 17.
 
 The RTL was frozen at commit ``abbac22`` and has changed twice since: at
 ``65a8061``, where the reset synchronizer's test bypass became the kit's mux
@@ -68,6 +70,8 @@ below. The figures come from signoff-12 unless another run is named.
    Item                                   Target                  a0                        b0                    Run
    =====================================  ======================  ========================  ====================  ====================
    Sign-off verdict                       SIGNOFF PASS            PASS                      PASS                  signoff-12
+   Sign-off verdict, release bars         SIGNOFF PASS            PASS, record 17 of 17     PASS, record 17 of    release-8
+                                                                                            17
    Setup slack, slow corner               0 or more at 6.944 ns,  +0.716 ns                 +0.595 ns             signoff-12
                                           every mode, 5% OCV
    Hold slack, every mode and corner      0 or more               +0.073 ns                 +0.067 ns             signoff-12
@@ -394,7 +398,9 @@ signoff-low-power SIGNOFF_FLAGS=--record`` from a clean clone of
 gave SIGNOFF PASS on a0 and b0, 28 checks each (the lock check needs the
 lock folder beside the project). Its own checks were run one by one after
 release 1.0's final DEFs and views had been copied in, and all passed
-(signoff-12 record). The figures of release 1.3 come from signoff-12
+(signoff-12 record). ``signoff run --release`` on both (release-8) then
+gave SIGNOFF PASS, 29 checks each, with the record check at 17 of 17. The
+figures of release 1.3 come from signoff-12
 unless another run is named.
 
 The release closed on its first layout (SFSCHED closure history, section
@@ -414,6 +420,8 @@ from signoff-12 unless another run is named.
    Item                                     Target                  a0                        b0                    Run
    =======================================  ======================  ========================  ====================  =====================
    Sign-off verdict                         SIGNOFF PASS            PASS                      PASS                  signoff-12
+   Sign-off verdict, release bars           SIGNOFF PASS            PASS, record 17 of 17     PASS, record 17 of    release-8
+                                                                                              17
    Power, workload run                      at most 55.0 mW         43.6 mW                   44.7 mW               signoff-12
    Power, full-field run                    reported beside the     63.8 mW (a1: 75.6 mW)     64.7 mW (b1: 76.0     ``make
                                             workload                                          mW)                   full-field-power``,

@@ -139,5 +139,9 @@ signoff-12-lp-b0,7424f17,release 1.3 sign-off after the power-up mend,0.615,0.00
 signoff-12-c0,7424f17,release 1.4 sign-off after the power-up mend,0.788,0.000,0.083,,0,873033
 signoff-12-fp-a0,cc12de6,release 1.5 sign-off after the power-up mend,0.847,0.000,0.061,,0,896479
 signoff-12-fp-b0,cc12de6,release 1.5 sign-off after the power-up mend,0.689,0.000,0.071,,0,878647
-release-8-a0,ad65818,release 1.5 release bars after the power-up mend,0.847,0.000,0.061,,0,896479
-release-8-b0,ad65818,release 1.5 release bars after the power-up mend,0.689,0.000,0.071,,0,878647
+release-8-fp-a0,ad65818,release 1.5 release bars after the power-up mend,0.847,0.000,0.061,,0,896479
+release-8-fp-b0,ad65818,release 1.5 release bars after the power-up mend,0.689,0.000,0.071,,0,878647
+release-8-1.0-a0,97e9ca6,release 1.0 release bars after the power-up mend,0.716,0.000,0.073,,0,874388
+release-8-1.0-b0,97e9ca6,release 1.0 release bars after the power-up mend,0.595,0.000,0.067,,0,878122
+release-8-lp-a0,3fa82d7,release 1.3 release bars after the power-up mend,0.836,0.000,0.067,,0,880984
+release-8-lp-b0,3fa82d7,release 1.3 release bars after the power-up mend,0.615,0.000,0.074,,0,881301

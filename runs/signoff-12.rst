@@ -135,8 +135,23 @@ The same for b0 gave::
 
 Both record checks passed 17 of 17 items (release-8). A first run on b0
 was stopped at 01:01, with three sign-off runs on the machine and 8 GB of
-memory left, and was run again from 01:25. The release bars of releases
-1.0 to 1.4 were not run again on signoff-12's layouts.
+memory left, and was run again from 01:25.
+
+The same runs of ``signoff/sfsched.toml`` on release 1.0's a0 and b0, side
+by side in part A's clone at ``97e9ca6`` from 02:04 to 02:31, gave::
+
+  SIGNOFF PASS sfsched-a0: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF PASS sfsched-b0: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+with the record check at 17 of 17 on each. The runs of
+``signoff/sfsched_low_power.toml`` on release 1.3's a0 and b0, side by
+side in part B's clone at ``3fa82d7`` from 02:32 to 02:59, gave::
+
+  SIGNOFF PASS sfsched-low-power-a0: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF PASS sfsched-low-power-b0: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+with the record check at 17 of 17 on each. The release bars of releases
+1.1, 1.2 and 1.4 were not run again on signoff-12's layouts.
 
 5. Layout changes seen
 ======================

@@ -28,10 +28,10 @@ section a release.
 
 | Release | Layouts | Verdict | Signed off by | Commit of the figures | Datasheet |
 |---|---|---|---|---|---|
-| 1.0, base at 144 MHz | a0, b0 | SIGNOFF PASS | signoff-12 | `5daa37f` | section 2 |
+| 1.0, base at 144 MHz | a0, b0 | SIGNOFF PASS, release bars PASS | signoff-12, release-8 | `5daa37f` | section 2 |
 | 1.1, clip flag in the metal layers | a1, b1 | SIGNOFF PASS | signoff-12 | `5daa37f` | section 3 |
 | 1.2, fast grade at 166.7 MHz | fast a0, fast b0 | SIGNOFF PASS | signoff-12 | `5daa37f` | section 4 |
-| 1.3, low power | a0, b0 with clock gates | SIGNOFF PASS | signoff-12 | `5daa37f` | section 5 |
+| 1.3, low power | a0, b0 with clock gates | SIGNOFF PASS, release bars PASS | signoff-12, release-8 | `5daa37f` | section 5 |
 | 1.4, compact outline | c0 | SIGNOFF PASS | signoff-12 | `5daa37f` | section 6 |
 | 1.5, full-field power | a0, b0 with the candidate map | SIGNOFF PASS, release bars PASS | signoff-12, release-8 | `5daa37f` | section 7 |
 
@@ -75,7 +75,7 @@ The other releases are given in the datasheet.
 ## Open items
 
 - The kit's extra DRC rules were not run on the layouts of signoff-12. They found no marker on the layouts of releases 1.0 to 1.4 before the power-up mend, and their run on release 1.5 was stopped before its end (datasheet, sections 2.3 to 7.3). The density rules were never run, because the block has no fill.
-- The release-bar runs (`signoff run --release`, which adds the comparison with the recorded figures) were run again on release 1.5 alone (release-8). Releases 1.0 to 1.4 rest on their sign-off runs in signoff-12.
+- The release-bar runs (`signoff run --release`, which adds the comparison with the recorded figures) were run again on releases 1.0, 1.3 and 1.5 (release-8). Releases 1.1, 1.2 and 1.4 rest on their sign-off runs in signoff-12.
 - In each release's draw the survivors are those of the draw before the mend, most of them under a number one higher. Release 1.0's undecided mutants are now 99 and 100, and six more survivors are explained but not proved; the proofs of the mutant survivors ran on the RTL before the mend and were not run again (datasheet, sections 2.3 and 3.3, and the mutants record, section 7).
 - The hand-off SPEF corners are sign-off's scaled nominal extraction (datasheet, section 2.3).
 - Release 1.1 leaves the clip flags unscanned, and the fast grade's bit 25 clip leg has no scan pattern (datasheet, sections 3.3 and 4.3).
