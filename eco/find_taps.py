@@ -133,7 +133,7 @@ def read_taps(path):
             if kind in ("charge_carry", "shot_carry", "clear_valid", "core_reset"):
                 taps[f"{bank}/{kind}"] = (net, int(inverted))
     for kind, net in re.findall(r"^\s+(pick_valid|word_bit|test_mode)\s+\{(\S+)\s", text, re.M):
-        taps[f"shared/{kind}"] = (net, 0)
+        taps[f"top/{kind}"] = (net, 0)
     return taps
 
 
@@ -238,7 +238,7 @@ def main():
             "# the flags off the word in scan test.", "set eco_shared {",
             f"  west_group    {WEST_GROUP}", f"  east_group    {EAST_GROUP}"]
     for kind in ("pick_valid", "word_bit", "test_mode"):
-        net, _, full = choose(f"shared/{kind}", EAST_GROUP, False)
+        net, _, full = choose(f"top/{kind}", EAST_GROUP, False)
         if full:
             sys.exit(f"find_taps: every {kind} net drives eight loads")
         out.append(f"  {kind:13s} {{{word(net)} {word(driver[net])} 0}}")
