@@ -28,6 +28,9 @@ import random
 import re
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+from spare_table import read_placements  # noqa: E402
+
 LIBERTY = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                        "platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib")
 WIDTH = 4096
@@ -157,18 +160,8 @@ def main():
                           | {(n, 1) for n, v in value.items() if v == want ^ mask})
         candidates = found if candidates is None else {k: candidates[k] & found[k] for k in found}
 
-    units, place, in_components = 1000.0, {}, False
-    for line in open(new_def):
-        if line.startswith("UNITS DISTANCE MICRONS"):
-            units = float(line.split()[3])
-        elif line.startswith("COMPONENTS"):
-            in_components = True
-        elif line.startswith("END COMPONENTS"):
-            break
-        elif in_components:
-            m = re.match(r"\s*-\s+(\S+)\s+\S+.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
-            if m:
-                place[m.group(1).replace("\\", "")] = (int(m.group(2)) / units, int(m.group(3)) / units)
+    placed, units = read_placements(new_def)
+    place = {name: (x / units, y / units) for name, (x, y) in placed.items()}
 
     centres = {}
 

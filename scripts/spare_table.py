@@ -16,10 +16,11 @@ import re
 import sys
 
 
-def read_groups(path):
-    """{group: (x, y, cells)}, centres of the cells' origins in um."""
+def read_placements(path):
+    """({component: (x, y)} of a DEF's placed components in database
+    units, database units per um or None)"""
     units = None
-    groups = {}
+    places = {}
     in_components = False
     with open(path) as handle:
         for line in handle:
@@ -30,10 +31,20 @@ def read_groups(path):
             elif line.startswith("END COMPONENTS"):
                 break
             elif in_components:
-                match = re.match(r"\s*-\s+spare_(r\d+c\d+|gap_[ns])_\S+\s+\S+.*\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                match = re.match(r"\s*-\s+(\S+)\s+\S+.*\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
                 if match:
-                    group, x, y = match.group(1), int(match.group(2)), int(match.group(3))
-                    groups.setdefault(group, []).append((x, y))
+                    places[match.group(1).replace("\\", "")] = (int(match.group(2)), int(match.group(3)))
+    return places, units
+
+
+def read_groups(path):
+    """{group: (x, y, cells)}, centres of the cells' origins in um."""
+    places, units = read_placements(path)
+    groups = {}
+    for name, (x, y) in places.items():
+        match = re.match(r"spare_(r\d+c\d+|gap_[ns])_\S", name)
+        if match:
+            groups.setdefault(match.group(1), []).append((x, y))
     if units is None:
         sys.exit(f"spare_table: {path} has no UNITS line")
     if not groups:
@@ -97,4 +108,5 @@ def main():
     print("spare_table: the table matches the layouts")
 
 
-main()
+if __name__ == "__main__":
+    main()
