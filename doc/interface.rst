@@ -298,9 +298,10 @@ words and the stalled loop a fifth. Waiting words leave one per cycle while
 
 After the end word has been queued, the memories are cleared (256 cycles)
 and loading of the next field may start. ``chg_ready`` rises 257
-``core_clk`` cycles after the end word enters the order output, and 260
-cycles after ``core_rst_n`` rises. With no active configuration, it rises
-after a commit, before ``ring_busy`` falls.
+``core_clk`` cycles after the end word enters the order output, and on the
+259th rising edge of ``core_clk`` after ``core_rst_n`` rises (where the
+rise meets an edge, that edge may count as the first). With no active
+configuration, it rises after a commit, before ``ring_busy`` falls.
 
 5.5 Loading rate
 ----------------
