@@ -660,8 +660,8 @@ or other documents. The reviewer worked the outline on the row grid, the
 utilization window, the area budget by class, the band and centre-column
 densities, the pin spans and pitches, the capture distances and spare
 reach in the shorter band, the static drop against the feed points and
-the scan chains by hand, with the sizes of the kit's LEF and Liberty
-files. No layout, timing or sign-off step was run for the review. No case
+the scan chains by calculation, with the sizes of the kit's LEF and
+Liberty files. No layout, timing or sign-off step was run for the review. No case
 broke a limit. Two were rated medium: the band density, whose map had no
 limit, and the utilization window, which was stated for placement while
 the figure of 68% is the routed one. The findings are listed below with
@@ -728,7 +728,7 @@ draft) was given to one reviewer who had not worked on it, with the design
 and interface specifications and nothing else of the project: no RTL,
 runs, layouts or reports. The reviewer worked the map's port by phase, the
 read ahead cycle by cycle, the skip rules, resets, the power budget and
-the floorplan by hand, with the kit's LEF, Liberty and SRAM models. No
+the floorplan by calculation, with the kit's LEF, Liberty and SRAM models. No
 simulation, layout or sign-off step was run for the review. No case broke
 the function or a limit. Four were rated medium, all for what the plan
 left unstated: the cycle in which the scan starts after the update, where

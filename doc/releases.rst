@@ -21,17 +21,19 @@ in 256 cycles per pick.
 The block is built in IHP SG13G2 at 144 MHz in two outline revisions, a0 and
 b0, from one netlist. The later releases are a change in the metal layers
 (a1 and b1), a 166.7 MHz fast grade in the same two outlines, a clock-gated
-low-power release in both, and that release laid out in a compact outline,
-c0. Every figure names the run that made it, and the runs are recorded in
-``runs/``.
+low-power release in both, that release laid out in a compact outline, c0,
+and a full-field power release in a0 and b0 with a candidate map that skips
+the SRAM reads of subfields already ordered. Every figure names the run that
+made it, and the runs are recorded in ``runs/``.
 
 The routed a0 layout (``doc/layout_a0.png``) shows the eight SRAMs in two
 rows with their pins facing the central band of logic, the TopMetal1 straps,
 and the west, east, north and south pins. ``doc/layout_b0.png`` shows b0,
 ``doc/layout_fast_a0.png`` and ``doc/layout_fast_b0.png`` the fast grade,
 ``doc/layout_low_power_a0.png`` and ``doc/layout_low_power_b0.png`` release
-1.3, and ``doc/layout_c0.png`` (routed) and ``doc/placed_c0.png`` (placed)
-release 1.4 in the compact outline.
+1.3, ``doc/layout_c0.png`` (routed) and ``doc/placed_c0.png`` (placed)
+release 1.4 in the compact outline, and ``doc/layout_field_power_a0.png``
+and ``doc/layout_field_power_b0.png`` release 1.5.
 
 2. Release 1.0, base at 144 MHz
 ===============================
@@ -39,24 +41,23 @@ release 1.4 in the compact outline.
 2.1 Status
 ----------
 
-Release 1.0 was first signed off at commit ``63df99d`` (signoff-5 and
-release-2). ``make signoff`` builds and signs off release 1.0 first, then
-releases 1.1 to 1.5. After the power-up mend, ``make signoff-base
-SIGNOFF_FLAGS=--record`` from a clean clone of ``7424f17`` (signoff-12)
+``make signoff`` builds and signs off release 1.0 first, then releases 1.1
+to 1.5. The layouts of release 1.0 are those of signoff-12: ``make
+signoff-base SIGNOFF_FLAGS=--record`` from a clean clone of ``7424f17``
 gave SIGNOFF PASS on a0 and b0, with every check that applies in a clone
 passed (28; the lock check needs the lock folder beside the project), and
 every own check passed. ``signoff run --release`` on both layouts
 (release-8) then gave SIGNOFF PASS, 29 checks each, with the record check
 at 17 of 17.
 
-The RTL was frozen at commit ``abbac22`` and has changed twice since: at
-``65a8061``, where the reset synchronizer's test bypass became the kit's mux
-cell, so that synthesis can't rebuild it into logic that glitches, and at
-``76e27e6``, the power-up mend, where the registers that drive
-``chg_ready`` and ``pick_valid`` take ``core_rst_n`` at once through a
-synchronizer of their own (SFSCHED design specification, section 7). The
-outline is frozen in ``flow/outline.tcl``. The closure of both revisions is
-described in the SFSCHED closure history, sections 2 to 13.
+The RTL was frozen at commit ``abbac22``, and it holds two changes made
+after that commit. The reset synchronizer's test bypass is the kit's mux
+cell (``65a8061``), so that synthesis can't rebuild it into logic that
+glitches. The registers that drive ``chg_ready`` and ``pick_valid`` take
+``core_rst_n`` at once through a port reset synchronizer of their own
+(``76e27e6``; SFSCHED design specification, section 7). The outline is
+frozen in ``flow/outline.tcl``. The closure of both revisions is described
+in the SFSCHED closure history, sections 2 to 13.
 
 2.2 Targets and results
 -----------------------
@@ -81,9 +82,8 @@ below. The figures come from signoff-12 unless another run is named.
                                           crossings
    DRC, LVS, router violations, antennas  none, DRC on the main   0, clean, 0, 0            0, clean, 0, 0        signoff-12
                                           rules
-   DRC, the kit's extra rules             none                    not run on these          not run               (drc-extra-2 found
-                                                                  layouts                                         none before the
-                                                                                                                  mend)
+   DRC, the kit's extra rules             none                    not run on these          not run               (drc-extra-2, on
+                                                                  layouts                                         signoff-5's layouts)
    Antenna diode at each read input pin   one a pin               61 of 61                  61 of 61              signoff-12,
                                                                                                                   floorplan check
    Spare cells                            about 1% of the logic   26 groups, 416 cells,     26 groups, within     signoff-12,
@@ -110,8 +110,7 @@ below. The figures come from signoff-12 unless another run is named.
    Mutants caught                         26 of 30, 14 of 20      27 of 30, 15 of 20                              signoff-12
    Ports at power-up                      no transfer while       12 of 12 bench runs pass                        powerup-1
                                           core_rst_n is low       from every register at
-                                                                  one (11 of 12 failed
-                                                                  before the mend)
+                                                                  one
    Scan                                   full scan, eight        9,063 flops in chains                           signoff-12
                                           chains                  of 1,267 (five), 1,265,
                                                                   732 and 731, flushed on
@@ -122,10 +121,9 @@ below. The figures come from signoff-12 unless another run is named.
                                                                   against the layout
    =====================================  ======================  ========================  ====================  ====================
 
-The size is settled at four lanes. The plan's 31,000 placed cells were an
-estimate, and the specification's planned size is now the measured one of
-signoff-4, 40,839 cells in a0 and 40,538 in b0, with the spares counted
-apart. Four lanes, one for each bank, are what the function describes and
+The size is settled at four lanes. The specification's planned size is
+the one measured in signoff-4, 40,839 cells in a0 and 40,538 in b0, with
+the spares counted apart, in place of the plan's estimate of 31,000. Four lanes, one for each bank, are what the function describes and
 what holds the 300-cycle bounds. Two lanes would take up to 560 cycles a pick
 and about 4 ms a field (lanes record, SFSCHED design specification, sections
 1 and 12). Most of the repair buffers and inverters build the fanout trees
@@ -133,27 +131,28 @@ that the kit's limit of eight loads needs (repair-1).
 
 The sign-off runs leave out the kit's extra DRC rules, as a release run does
 above 10,000 cells (``signoff/sfsched.toml``, section Decks), because they
-take about two hours a revision. ``make drc-extra REV=a0`` runs them alone,
-and on the release 1.0 layouts they found no marker (drc-extra-2 in the
-drc-extra record). The density rules were not run, because the layout has no
-metal fill. The IR drop assumes chip straps on TopMetal2 every 200 um per
-net (``scripts/power_sources.py``).
+take about two hours a revision. ``make drc-extra REV=a0`` runs them alone.
+They found no marker on the release 1.0 layouts of signoff-5 (drc-extra-2 in
+the drc-extra record) and were not run on those of signoff-12. The density
+rules were not run, because the layout has no metal fill. The IR drop
+assumes chip straps on TopMetal2 every 200 um per net
+(``scripts/power_sources.py``).
 
 2.3 Open items
 --------------
 
-- Mutants 99 and 100 of signoff-12's draw (98 and 99 before the power-up
-  mend) survive the testbench and stayed undecided, on the RTL before the
-  mend, in a sequential equivalence check, an induction and a bounded
-  search that reached about 300 cycles, short of one scan and update pass.
-  Survivors 12 and 14 concern timing that the interface leaves free, and
-  30, 106, 107 and 110 (30, 105, 106 and 109 before) have reasons but no
-  proofs (mutants record, sections 3 and 7). Mutant 106 stays listed,
-  because the macro's datasheet defines both enables high as a
-  write-through (SFSCHED design specification, section 5.1). The proofs
-  were not run again on the mended RTL.
-- The kit's extra DRC rules were not run on signoff-12's layouts. On the
-  layouts before the mend they found no marker (drc-extra-2).
+- Mutants 99 and 100 of signoff-12's draw survive the testbench. A
+  sequential equivalence check, an induction and a bounded search that
+  reached about 300 cycles, short of one scan and update pass, left them
+  undecided; these proofs ran on the RTL of an earlier commit, where the
+  two mutants carry the numbers 98 and 99, and were not run on the
+  present RTL. Survivors 12 and 14 concern timing that the interface
+  leaves free, and 30, 106, 107 and 110 have reasons but no proofs
+  (mutants record, sections 3 and 7). Mutant 106 stays listed, because the
+  macro's datasheet defines both enables high as a write-through (SFSCHED
+  design specification, section 5.1).
+- The kit's extra DRC rules were not run on signoff-12's layouts
+  (section 2.2).
 - The density rules were never run, because the block has no fill (SFSCHED
   integration notes, section 8).
 - The hand-off SPEF at the slow and fast corners is sign-off's own corners,
@@ -170,14 +169,12 @@ net (``scripts/power_sources.py``).
 Release 1.1 adds the ``clipped`` bit to the end word (SFSCHED interface
 specification, section 3.2) as a change in the metal layers alone. It is made
 on the spare cells of the routed release 1.0 layouts, a1 from a0 and b1 from
-b0. eco-1 and release-3 at ``17b96c6`` first signed it off. After the
-power-up mend the release 1.0 layouts were built again, with other net
-names, so the stage's taps were found again on them by
-``eco/find_taps.py`` (SFSCHED design specification, section 13.3), and
-``make signoff-eco SIGNOFF_FLAGS=--record`` in the clone of signoff-12's
-release 1.0 layouts, at ``7fdc2c8``, gave SIGNOFF PASS on a1 and b1, 29
-checks each with the frozen check against release 1.0, and passed every
-own check (signoff-12 record).
+b0. The stage's taps on signoff-12's release 1.0 layouts are found by
+``eco/find_taps.py`` (SFSCHED design specification, section 13.3). ``make
+signoff-eco SIGNOFF_FLAGS=--record`` in the clone of those layouts, at
+``7fdc2c8``, gave SIGNOFF PASS on a1 and b1, 29 checks each with the frozen
+check against release 1.0, and passed every own check (signoff-12
+record).
 
 Release 1.1 leaves the RTL, the flow and release 1.0's sign-off
 configuration as they are. Its RTL, testbench and model changes are patches
@@ -186,7 +183,7 @@ layout is the scripted stage ``eco/clip_flag.tcl`` on the routed release 1.0
 databases, signed off by ``signoff/sfsched_eco.toml`` (SFSCHED design
 specification, section 13). On signoff-12's layouts the change leaves the
 worst setup slack of a1 and b1 within a picosecond of a0's and b0's. Its
-first closure is described in the SFSCHED closure history, section 14.
+closure is described in the SFSCHED closure history, section 14.
 
 3.2 Targets and results
 -----------------------
@@ -210,9 +207,8 @@ named.
                                           crossings
    DRC, LVS, router violations, antennas  none, DRC on the main   0, clean, 0, 0            0, clean, 0, 0        signoff-12
                                           rules
-   DRC, the kit's extra rules             none                    not run on these          not run               (drc-extra-3 found
-                                                                  layouts                                         none before the
-                                                                                                                  mend)
+   DRC, the kit's extra rules             none                    not run on these          not run               (drc-extra-3, on
+                                                                  layouts                                         eco-1's layouts)
    Antenna diode at each read input pin   one a pin               61 of 61                  61 of 61              floorplan check
    Spare cells                            about 1% of the logic   25 used in 6 groups, 391  the same 25 used      signoff-12,
                                           cells                   left                                            floorplan check
@@ -235,14 +231,12 @@ named.
    Mutants caught                         26 of 30, 14 of 20      27 of 30, 15 of 20                              signoff-12
    Ports at power-up                      no transfer while       12 of 12 bench runs pass                        powerup-1,
                                           core_rst_n is low       from every register at                          signoff-12
-                                                                  one; the layouts before
-                                                                  the mend fail gatesim
-                                                                  (gatesim-a1-before)
+                                                                  one, gatesim passes
    Scan                                   full scan, eight        the chains of a0 and b0,                        signoff-12
                                           chains                  flushed on both changed
                                                                   netlists, the 52 spare
-                                                                  flops, four of them now
-                                                                  the clip flags, outside
+                                                                  flops, four of them the
+                                                                  clip flags, outside
    Hand-off views                         usable by the chip      LEF, Liberty at three                           signoff-12
                                                                   corners and SDC checked
                                                                   against the layout
@@ -255,8 +249,8 @@ named.
   under the numbers 13, 15 and 31, and 99, 100, 106, 107 and 110 in control
   logic (mutants record, section 7).
 - The density rules were never run, because the block has no fill. The
-  kit's extra DRC rules were not run on signoff-12's a1 and b1; before the
-  mend they found no marker (drc-extra-3).
+  kit's extra DRC rules were not run on signoff-12's a1 and b1 (section
+  3.2).
 - The four clip flags and their 18 gates are not scanned in release 1.1, so
   no tester pattern covers them (SFSCHED design specification, section
   13.4).
@@ -277,11 +271,10 @@ can swap them. The SRAM clocks are advanced along their own tree branches by
 what each read path needs (SFSCHED design specification, section 14), and
 the repairs use sign-off's corner wire capacitance (fast-4).
 
-The grade was first signed off by signoff-7 at ``bd15837`` and
-release-4. After the power-up mend, ``make signoff-fast
-SIGNOFF_FLAGS=--record`` from a clean clone of ``cc12de6`` (signoff-12)
-built it again from release 1.1's mended RTL and gave SIGNOFF PASS on fast
-a0 and fast b0, 28 checks each (the lock check needs the lock folder
+The layouts of the grade are those of signoff-12: ``make signoff-fast
+SIGNOFF_FLAGS=--record`` from a clean clone of ``cc12de6`` built them from
+release 1.1's RTL and gave SIGNOFF PASS on fast a0 and fast b0, 28 checks
+each (the lock check needs the lock folder
 beside the project). Its own checks, which compare with release 1.0's
 layouts, were run one by one after release 1.0's final DEFs and views had
 been copied in from the clone that built them, and all passed (signoff-12
@@ -310,9 +303,8 @@ signoff-12 unless another run is named.
    Static IR drop                         2% per rail             0.12%                     0.09%                 signoff-12
    DRC, LVS, router violations, antennas  none, DRC on the main   0, clean, 0, 0            0, clean, 0, 0        signoff-12
                                           rules
-   DRC, the kit's extra rules             none                    not run on these          not run               (drc-extra-4 found
-                                                                  layouts                                         none before the
-                                                                                                                  mend)
+   DRC, the kit's extra rules             none                    not run on these          not run               (drc-extra-4, on
+                                                                  layouts                                         signoff-7's layouts)
    Signal and grid layers                 signals Metal1 to       pass                      pass                  routing check,
                                           Metal5, grid on Metal5                                                  floorplan check
                                           and TopMetal1, as
@@ -322,6 +314,8 @@ signoff-12 unless another run is named.
    West, east and south pins              equal in fast a0 and    125 pins agree                                  fast-pins
                                           fast b0
    Antenna diode at each read input pin   one a pin               61 of 61                  61 of 61              floorplan check
+   Capture registers to ``A_DOUT``        reported, not held      44.3 um at most           3 over 150 um, 727.6  floorplan check
+                                                                                            um at most
    Spare cells                            26 groups               416 cells, every          within 274 um         floorplan check
                                                                   register within 295 um
    Utilization, spares apart              50% a0, 55% b0          50.0%                     54.9%                 floorplan check
@@ -342,9 +336,8 @@ signoff-12 unless another run is named.
                                                                   corners and SDC checked
    =====================================  ======================  ========================  ====================  ====================
 
-The grade was closed in four layouts (SFSCHED closure history, section 15).
-The first, fast-1, ran before the plan was written, and its figures were not
-used by the plan.
+The grade's closure is described in the SFSCHED closure history, section
+15.
 
 4.3 Open items
 --------------
@@ -354,17 +347,19 @@ used by the plan.
   control logic, which are release 1.0's (section 2.3) under the draw's
   numbers (mutants record, section 7).
 - The density rules were never run, because the block has no fill. The
-  kit's extra DRC rules were not run on signoff-12's layouts; before the
-  mend they found no marker on fast a0 and fast b0 (drc-extra-4).
+  kit's extra DRC rules were not run on signoff-12's layouts (section
+  4.2).
 - In the fast grade the clip flags are scanned, but ``test_mode`` still
   holds their OR off bit 25 of the end word, so that leg is covered by the
   bench and the gate-level runs and by no scan pattern (SFSCHED design
   review, section 6, finding F1). Release 1.3 drops the ``test_mode`` term,
   and its scan capture test covers the leg.
-- The grade's floorplan check has no capture-distance rule. Before the
-  mend one capture register of fast a0 lay 487.8 um from its ``A_DOUT`` pin
-  (SFSCHED design review, section 6, finding F3); the rebuilt layouts were
-  not measured.
+- The grade's floorplan check reports the capture registers' distances
+  and does not hold them. In signoff-12's fast b0 three lie over 150 um
+  from their ``A_DOUT`` pins, up to 727.6 um for ``u_bank3.charge_word[12]``,
+  which reads the bank 3 charge RAM of the next item; fast a0 holds all 256
+  within 44.3 um (SFSCHED design review, section 6, finding F3, and SFSCHED
+  design specification, section 14.2).
 - The clock advance of fast b0's bank 3 charge RAM stopped 0.109 ns short
   of its margin after four steps, with its clock pin 527 um from its tree
   driver and a 0.234 ns edge at the slow corner with placement wires, and
@@ -378,7 +373,7 @@ used by the plan.
 5.1 Status
 ----------
 
-Release 1.3 cuts the power of the workload run from 64.8 mW (a1) and
+Release 1.3 cuts the power of the workload run from 64.9 mW (a1) and
 65.3 mW (b1) to 43.6 mW (a0) and 44.7 mW (b0) at 144 MHz, against the
 specification's limit of 55.0 mW
 (``signoff/sfsched_low_power.limits.toml``), with release 1.1's function and
@@ -391,21 +386,19 @@ keep the outline, every pin, the macro positions, the spare groups and the
 power grid of release 1.0's a0 and b0, and are signed off with
 ``signoff/sfsched_low_power.toml`` (name ``sfsched-low-power-$rev``).
 
-The first layouts (lp-1) were signed off at ``b9660f4`` and ``ef1d08e``
-(release-5 for the release bars). After the power-up mend, ``make
+The layouts of release 1.3 are those of signoff-12: ``make
 signoff-low-power SIGNOFF_FLAGS=--record`` from a clean clone of
-``7424f17`` (signoff-12) built both layouts again from the mended RTL and
-gave SIGNOFF PASS on a0 and b0, 28 checks each (the lock check needs the
-lock folder beside the project). Its own checks were run one by one after
+``7424f17`` built both from the release's RTL and gave SIGNOFF PASS on a0
+and b0, 28 checks each (the lock check needs the lock folder beside the
+project). Its own checks were run one by one after
 release 1.0's final DEFs and views had been copied in, and all passed
 (signoff-12 record). ``signoff run --release`` on both (release-8) then
 gave SIGNOFF PASS, 29 checks each, with the record check at 17 of 17. The
-figures of release 1.3 come from signoff-12
-unless another run is named.
+figures of release 1.3 come from signoff-12 unless another run is named.
 
-The release closed on its first layout (SFSCHED closure history, section
-16). The plan was reviewed before layout (SFSCHED design review, section 7),
-and its findings are answered there.
+The release's closure is described in the SFSCHED closure history, section
+16, and the review of its plan, with the answers to its findings, in the
+SFSCHED design review, section 7.
 
 5.2 Targets and results
 -----------------------
@@ -423,8 +416,8 @@ from signoff-12 unless another run is named.
    Sign-off verdict, release bars           SIGNOFF PASS            PASS, record 17 of 17     PASS, record 17 of    release-8
                                                                                               17
    Power, workload run                      at most 55.0 mW         43.6 mW                   44.7 mW               signoff-12
-   Power, full-field run                    reported beside the     63.8 mW (a1: 75.6 mW)     64.7 mW (b1: 76.0     ``make
-                                            workload                                          mW)                   full-field-power``,
+   Power, full-field run                    reported beside the     63.8 mW (eco-1's a1:      64.7 mW (eco-1's b1:  ``make
+                                            workload                75.6 mW)                  76.0 mW)              full-field-power``,
                                                                                                                     signoff-12
    Setup slack, slow corner                 0 or more at 6.944 ns,  +0.836 ns                 +0.615 ns             signoff-12
                                             every mode, 5% OCV
@@ -437,9 +430,8 @@ from signoff-12 unless another run is named.
                                                                                                                     power
    DRC, LVS, router violations, antennas    none, DRC on the main   0, clean, 0, 0            0, clean, 0, 0        signoff-12
                                             rules
-   DRC, the kit's extra rules               none                    not run on these          not run               (drc-extra-5 found
-                                                                    layouts                                         none before the
-                                                                                                                    mend)
+   DRC, the kit's extra rules               none                    not run on these          not run               (drc-extra-5, on
+                                                                    layouts                                         lp-1's layouts)
    Signal and grid layers                   signals Metal1 to       pass                      pass                  routing check,
                                             Metal5, grid on Metal5                                                  floorplan check
                                             and TopMetal1, as
@@ -476,20 +468,19 @@ from signoff-12 unless another run is named.
                                                                     corners and SDC checked
    =======================================  ======================  ========================  ====================  =====================
 
-The workload's power by group before and after is given below, from
-sign-off's power check on eco-1's layouts of release 1.1 (before the
-power-up mend) and on signoff-12's of release 1.3.
+The workload's power by group in releases 1.1 and 1.3 is given below,
+from sign-off's power check on the layouts of signoff-12.
 
 .. table:: Workload power by group, releases 1.1 and 1.3
 
    ===================  ========  ===============  ========  ===============
    Group                a1        a0, release 1.3  b1        b0, release 1.3
    ===================  ========  ===============  ========  ===============
-   Registers            28.15 mW  11.01 mW         28.15 mW  11.01 mW
-   Clock network        10.69 mW  6.70 mW          11.18 mW  7.78 mW
-   SRAM macros          25.27 mW  25.28 mW         25.27 mW  25.28 mW
-   Combinational logic  0.68 mW   0.62 mW          0.68 mW   0.61 mW
-   Total                64.79 mW  43.60 mW         65.28 mW  44.68 mW
+   Registers            28.14 mW  11.01 mW         28.21 mW  11.01 mW
+   Clock network        10.72 mW  6.70 mW          11.16 mW  7.78 mW
+   SRAM macros          25.28 mW  25.28 mW         25.28 mW  25.28 mW
+   Combinational logic  0.71 mW   0.62 mW          0.69 mW   0.61 mW
+   Total                64.85 mW  43.60 mW         65.34 mW  44.68 mW
    ===================  ========  ===============  ========  ===============
 
 5.3 Open items
@@ -497,9 +488,9 @@ power-up mend) and on signoff-12's of release 1.3.
 
 - The density rules were not run on release 1.3's layouts, because the block
   has no fill. The kit's extra DRC rules were not run on signoff-12's
-  layouts; before the mend they found no marker (drc-extra-5).
-- Mutant 93 of signoff-12's draw (92 before the mend: the neighbour gate's
-  enable stuck at 1) changes only power. The clock-gating test
+  layouts (section 5.2).
+- Mutant 93 of signoff-12's draw (the neighbour gate's enable stuck at 1)
+  changes only power. The clock-gating test
   ``gate_activity`` holds every gate's open cycles on the workload to the
   bound of the SFSCHED design specification, section 15.3, and fails on it
   (``make low-power-tests-fault``). The sign-off draw still counts it a
@@ -509,20 +500,21 @@ power-up mend) and on signoff-12's of release 1.3.
 - The review's findings L1 and L2 were declined. One gate per lane stage and
   a write-data gate of its own would save about 2 mW more on the workload
   and more on a full field (SFSCHED design review, section 7).
-- The full field takes 63.8 mW in a0, about 11.8 mW below release 1.1's full field but
-  about release 1.1's workload figure, because the lanes' gates stay open
-  while most subfields are candidates. Skipping SRAM reads, priced in the
-  SFSCHED design specification, section 15.4, is not built.
-- The flow's own power report reads 11.5 mW below sign-off's on release
-  1.1's layouts, all of it in the registers' clock pins (power-1). A sum
-  over the cells' Liberty tables comes nearer the flow's figure. The cause
-  was not traced, and release 1.3 is judged by sign-off's higher figure.
-  Both engines read the SRAMs' workload power 1.5 mW low, because they take
-  the macro's read and write enables as independent (power-1), so release
-  1.3's workload power may lie near 45.6 mW, still under the goal. The
-  SFSCHED integration notes, section 13, give the chip's budget as
-  sign-off's figure with that correction, 45.6 mW on the workload and
-  64.3 mW on a full field, and say why.
+- The full field takes 63.8 mW in a0, 11.8 mW below eco-1's a1 (75.6 mW)
+  but about release 1.1's workload figure, because the lanes' gates stay
+  open while most subfields are candidates. Release 1.3 does not skip SRAM
+  reads (SFSCHED design specification, section 15.4); release 1.5 does
+  (section 7).
+- The flow's own power report reads 11.5 mW below sign-off's on the
+  release 1.1 layouts of power-1, all of it in the registers' clock pins.
+  A sum over the cells' Liberty tables comes nearer the flow's figure. The
+  cause was not traced, and release 1.3 is judged by sign-off's higher
+  figure. Both engines read the SRAMs' workload power 1.5 mW low, because
+  they take the macro's read and write enables as independent (power-1),
+  so release 1.3's workload power may lie near 45.1 mW in a0 and 46.2 mW
+  in b0, still under the goal. The SFSCHED integration notes, section 13,
+  give the chip's budget as sign-off's figure with that correction,
+  46.2 mW on the workload and 64.9 mW on a full field, and say why.
 
 6. Release 1.4, compact outline c0
 ==================================
@@ -542,16 +534,14 @@ flow in ``build/compact/flow`` with the settings of ``flow/compact``, and is
 signed off with ``signoff/sfsched_compact.toml`` (name
 ``sfsched-compact-$rev``, rev c0).
 
-The first layout (compact-1) was signed off at ``457d138`` (release-6 for
-the release bars). The plan was reviewed before the layout was taken
-(SFSCHED design review, section 8). After the power-up mend, ``make
-signoff-compact SIGNOFF_FLAGS=--record`` in the clone of part B of
-signoff-12 (``7424f17``) built c0 again from release 1.3's mended RTL and
-gave SIGNOFF PASS, 28 checks (the lock check needs the lock folder beside
-the project). Its own checks were run one by one after the spare-group
-table of the integration notes had been regenerated, and all passed
-(signoff-12 record). The figures of release 1.4 come from signoff-12
-unless another run is named.
+The review of the plan is the SFSCHED design review, section 8. The layout
+of release 1.4 is that of signoff-12: ``make signoff-compact
+SIGNOFF_FLAGS=--record`` in the clone of part B of that run (``7424f17``)
+built c0 from release 1.3's RTL and gave SIGNOFF PASS, 28 checks (the lock
+check needs the lock folder beside the project). Its own checks were run one
+by one after the spare-group table of the integration notes had been
+regenerated, and all passed (signoff-12 record). The figures of release 1.4
+come from signoff-12 unless another run is named.
 
 6.2 Targets and results
 -----------------------
@@ -584,8 +574,8 @@ comes from signoff-12 unless another run is named.
    Static IR drop, workload and full field  2% per rail                   0.073%, 0.097%                    signoff-12, full-field
                                                                                                             power
    DRC, LVS, router violations, antennas    none, DRC on the main rules   0, clean, 0, 0                    signoff-12
-   DRC, the kit's extra rules               none                          not run on this layout            (drc-extra-6 found none
-                                                                                                            before the mend)
+   DRC, the kit's extra rules               none                          not run on this layout            (drc-extra-6, on
+                                                                                                            compact-1's layout)
    Signal and grid layers                   signals Metal1 to Metal5,     pass                              routing check, floorplan
                                             grid on Metal5 and                                              check
                                             TopMetal1, as specified
@@ -640,9 +630,9 @@ layouts).
    Total                                880,984 um2               873,033 um2  -7,951 um2 (-0.9%)
    ===================================  ========================  ===========  ==================
 
-The first layout closed on its first pass with the placement density
-target at 0.70 (SFSCHED closure history, section 17). Its placed band was at 59.6% and
-its densest bin of 104 x 45 um at 80%, the trial global route had no
+c0 is placed with a density target of 0.70 (SFSCHED closure history,
+section 17). In compact-1's layout the placed band was at 59.6% and its
+densest bin of 104 x 45 um at 80%, the trial global route had no
 overflow, and the router left no violation. Sizing the cells with slack down
 was priced at placement (4,520 um2, 0.12 mW of a vectorless figure, no slack
 lost) and not taken, because the die is fixed by the chip's strip.
@@ -651,26 +641,25 @@ lost) and not taken, because the die is fixed by the chip's strip.
 --------------
 
 - The density rules were not run, because the block has no fill. The kit's
-  extra DRC rules were not run on signoff-12's c0; before the mend they
-  found no marker (drc-extra-6).
+  extra DRC rules were not run on signoff-12's c0 (section 6.2).
 - The static drop came out below a0's (0.073% against 0.10%) where the plan
   expected about 1.5 times a0's. The worst points of both layouts lie where a
   strap runs on past its last feed, which c0's shorter straps shorten. This
   was read from the feed points and the worst points, not from a drop map.
 - The clock tree builder moves some clock gates off their registers'
-  centroid: in signoff-12's c0 the ring shift gate by 143.5 um, and before
-  the mend c0's two configuration copy gates by 127 and 151 um and release
-  1.3's b0 ring shift gate by 392 um (gates-1, which found that the builder
-  and not the repairs moves them). c0 is held to 200 um. Release 1.3 was
-  signed off without the rule and is left as it is. Release 1.5 holds its
-  gates in place through the tree.
+  centroid: in signoff-12's c0 the ring shift gate by 143.5 um. On the
+  layouts that gates-1 read, c0's two configuration copy gates lay 127 and
+  151 um off and release 1.3's b0 ring shift gate 392 um off, and that run
+  found that the builder and not the repairs moves them. c0 is held to 200
+  um. Release 1.3 has no such rule. Release 1.5 holds its gates in place
+  through the tree.
 - No pass or fail limit was set on the density map (SFSCHED design review,
   section 8, finding C3), and no drop run with the feed points shifted by
   100 um was made (finding C5).
-- The sign-off mutant draw still counts mutant 93 (92 before the mend) a
-  survivor. The ``gate_activity`` clock-gating test fails on it, but the
-  draw runs only the design description's bench, and an extra bench that
-  reaches inside the design does not build on the draw's flattened netlist.
+- The sign-off mutant draw counts mutant 93 a survivor. The
+  ``gate_activity`` clock-gating test fails on it, but the draw runs only
+  the design description's bench, and an extra bench that reaches inside the
+  design does not build on the draw's flattened netlist.
 
 7. Release 1.5, full-field power
 ================================
@@ -695,26 +684,21 @@ settings of ``flow/field_power`` and signed off with
 ``signoff/sfsched_field_power.toml`` (name ``sfsched-field-power-$rev``,
 rev a0 and b0).
 
-The SRAM accesses were counted and the plan priced before the RTL was laid
-out (power-2), and the plan was reviewed (SFSCHED design review, section
-9). The first layouts (fp-1) gave SIGNOFF PASS on both revisions, 29
-checks each, with their rows recorded at ``72205a2``, and passed every own
-check. ``signoff run --release`` on them (release-7) then gave SIGNOFF
-PASS, 30 checks each, with the record check at 17 of 17. The clock gates
-are held at their registers' centroid through the tree, which the tree
-builder moved in releases 1.3 and 1.4 (gates-1).
+The plan's SRAM accesses and power are counted in power-2, and its review
+is the SFSCHED design review, section 9. The clock gates are held at their
+registers' centroid through the tree, because the tree builder moves them
+(gates-1, section 6.3).
 
-After the power-up mend, signoff-12 built release 1.5 again from its RTL
-in a clean clone of ``cc12de6`` (release 1.0's layouts and views in the
-same clone from ``7424f17``, whose inputs are the same) and gave SIGNOFF
-PASS on both revisions, 28 checks each (the lock check needs the lock
-folder beside the project). Every own check passed; the steps after the
-pin comparison were run one by one after the spare-group table of the
+The layouts of release 1.5 are those of signoff-12, built from the release's
+RTL in a clean clone of ``cc12de6`` (release 1.0's layouts and views in the
+same clone from ``7424f17``, whose inputs are the same), which gave SIGNOFF
+PASS on both revisions, 28 checks each (the lock check needs the lock folder
+beside the project). Every own check passed; the steps after the pin
+comparison were run one by one after the spare-group table of the
 integration notes had been regenerated (signoff-12 record). ``signoff run
 --release`` on both layouts (release-8) then gave SIGNOFF PASS, 29 checks
-each, with the record check at 17 of 17.
-The figures of release 1.5 come from signoff-12 unless another run is
-named.
+each, with the record check at 17 of 17. The figures of release 1.5 come
+from signoff-12 unless another run is named.
 
 7.2 Targets and results
 -----------------------
@@ -768,22 +752,25 @@ the power-2 and fp-1 records.
 --------------
 
 - The density rules were not run, because the block has no fill. The kit's
-  extra DRC rules were not run on signoff-12's layouts. Before the mend
-  they were started on a0 and stopped after 1 h 54 min, before their end,
-  to free memory for signoff-11.
-- The sign-off mutant draw counts survivors 15, 93, 100, 108 and 111 (15,
-  92, 99, 107 and 110 before the power-up mend). 93 and 100 fail the own
-  test ``gate_activity``, and 108 and 111 were proved equivalent from
-  reset on the RTL before the mend (mutant proofs 13 and 14, not run
-  again), but the draw runs only the design description's bench.
+  extra DRC rules have not run to their end on any layout of release 1.5:
+  they were not run on signoff-12's layouts, and a run on an earlier a0
+  was stopped after 1 h 54 min to free memory for signoff-11 (signoff-11
+  record).
+- The sign-off mutant draw counts survivors 15, 93, 100, 108 and 111. 93
+  and 100 fail the own test ``gate_activity``. 108 and 111 were proved
+  equivalent from reset (mutant proofs 13 and 14) on the RTL of an earlier
+  commit, where they carry the numbers 107 and 110, and the proofs were not
+  run on the present RTL. The draw runs only the design description's
+  bench.
   Survivor 15 (the commit request synchronizer's first stage without
   reset) stays open without a proof, as release 1.0's survivor 12
   (mutants record, sections 6 and 7).
-- a0 came out of the rebuild with 1,722 hold buffers and 1,521 fanout
-  buffers, against 501 and 649 in a rebuild of the RTL before the mend at
-  ``817cc15``, 2% more cell area and a skew of 0.198 ns against 0.156 ns.
-  b0 did not grow. The cause was not traced; every figure stays within its
-  limit.
+- a0 has 1,722 hold buffers and 1,521 fanout buffers, against 501 and 649
+  in a build of release 1.5's a0 from the RTL of ``817cc15`` with the same
+  flow, 2% more cell area and a skew of 0.198 ns against 0.156 ns. b0
+  has 878,647 um2 of cells, less than the 893,255 um2 recorded for an
+  earlier b0. The cause was not traced; every figure stays within its
+  limit (signoff-12 record, section 5).
 - Review finding P8 has no test of its own: a field whose last record is
   the only one with shots (SFSCHED design review, section 9).
 - The tag assertion of finding P3 was not added. The read-activity test
@@ -805,8 +792,11 @@ its lock, design and bench checks at 6.0 ns, then release 1.3's sources
 patched in ``build/low_power/src`` with their lock, design and bench checks
 and the clock-gating tests. It then runs release 1.4's lock and design
 checks and c0 from release 1.3's RTL through placement, with the floorplan
-check at c0's own figures and its fault case on the outline, and closes
-with a count of passed and failed steps.
+check at c0's own figures and its fault case on the outline. Last come
+release 1.5's sources patched in ``build/field_power/src`` with their lock
+and design checks, the release's own tests, and its a0 through placement
+with the floorplan check. It closes with a count of passed and failed
+steps, 15 in all.
 
 The make targets are listed below.
 
@@ -817,7 +807,17 @@ The make targets are listed below.
    ============================================================  ========================================================
    ``make signoff``                                              both revisions from RTL to GDS, the sign-off command on
                                                                  each, and the project's own checks, then release 1.1,
-                                                                 then the fast grade, then release 1.3, then release 1.4
+                                                                 then the fast grade, then release 1.3, then release
+                                                                 1.4, then release 1.5
+   ``make signoff-field-power``                                  release 1.5 alone: its bench and own tests with their
+                                                                 fault cases, a0 and b0 from its RTL, equivalence,
+                                                                 sign-off, the project's own checks with their fault
+                                                                 cases, the full field and the workload power
+   ``make field-power-layout FIELD_POWER_REV=a0``                one release 1.5 layout to GDS
+   ``make field-power-tests``                                    release 1.5's own tests, ``make field-power-tests-fault``
+                                                                 shows each failing on a bad input
+   ``make workload-power REV=field-power-a0``                    sign-off's power and static drop on the workload run of
+                                                                 a release 1.5 layout
    ``make signoff-compact``                                      release 1.4 alone: c0 from release 1.3's RTL,
                                                                  equivalence, sign-off, the project's own checks with
                                                                  their fault cases and the full-field power
@@ -892,7 +892,8 @@ The make targets are listed below.
 
 The sign-off command ``signoff`` is configured in ``signoff/sfsched.toml``,
 ``signoff/sfsched_eco.toml``, ``signoff/sfsched_fast.toml``,
-``signoff/sfsched_low_power.toml`` and ``signoff/sfsched_compact.toml``.
+``signoff/sfsched_low_power.toml``, ``signoff/sfsched_compact.toml`` and
+``signoff/sfsched_field_power.toml``.
 The thread count of every layout step is fixed at 4 in the flow's make
 include, and make stops when another is given, so that every recorded run
 repeats. ``build/`` holds every result and is never committed.

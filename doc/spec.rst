@@ -685,7 +685,7 @@ that uses one leaves it unscanned.
 The chains of the built design are listed below. Release 1.0 has 9,063
 flops in them, 7,600 in the core domain and 1,463 in the ring domain, so
 the core chains are longer than the average of about 1,130. The core count
-includes the power-up mend's four registers: the two stages of
+includes the port reset's four registers: the two stages of
 ``u_port_reset``, ``load_ready`` and ``port_valid``. Releases 1.2, 1.3 and
 1.4 add the four clip flags to the core chains, 9,067 flops in all, and
 release 1.5 the candidate map's 30 registers and the four bank ports'
@@ -803,9 +803,10 @@ at 0. In scan test bit 25 of the end word is then 0, as in release 1.0.
 Bits 11 to 25 of the end word are all 0 in release 1.0 and are all
 written by output-buffer flops that exist for the peak. In both outlines
 each of them is formed by one AND gate of ``pick_valid`` and the peak bit,
-whose output feeds the four buffer entries. Bit 25 was chosen because its
-gate lies 69 um from the nearest spare group in a0 and in b0, within 6 um
-of the nearest of the fifteen, and because the top bit of the peak field
+whose output feeds the four buffer entries. Bit 25 was chosen because, in
+the release 1.0 layouts on which the change was planned, its gate lay
+69 um from the nearest spare group in a0 and in b0, within 6 um of the
+nearest of the fifteen, and because the top bit of the peak field
 keeps the flag apart from the count in bits [10:0].
 
 13.2 Netlist change
@@ -859,32 +860,32 @@ listed below.
    ==================  =============  ==========================================
 
 Banks 0, 1, 2 and 3 use the groups r2c3, r2c6, r0c2 and r0c6, the groups
-nearest the adders of each bank in both outlines of the release 1.0
-layouts built after the power-up mend. The change uses 25 spare cells (4
-flops and 21 gates), the same instances in a1 and b1, so the two keep one
-logical netlist. Their routed netlists already differed in release 1.0 by
-their repair buffers, and some of the nets tapped differ in name for that
-reason (``eco/taps_a0.tcl`` and ``eco/taps_b0.tcl``). Each cell's inputs
-are freed from their tie cells, and the tie cells stay in place. The flop's
-clock pin is already on the clock tree.
+nearest the adders of each bank in both outlines of signoff-12's release 1.0
+layouts. The change uses 25 spare cells (4 flops and 21 gates), the same
+instances in a1 and b1, so the two keep one logical netlist. Their routed
+netlists already differed in release 1.0 by their repair buffers, and some
+of the nets tapped differ in name for that reason (``eco/taps_a0.tcl`` and
+``eco/taps_b0.tcl``). Each cell's inputs are freed from their tie cells, and
+the tie cells stay in place. The flop's clock pin is already on the clock
+tree.
 
 13.3 Taps and timing
 --------------------
 
 Each bank's adders sit beside its SRAM row, where the captured read data
-meets the stored sum, and the carries lie on some of the block's worst
-setup paths. A tap is a net that carries the adder's carry or its
-complement, drives at most seven loads before the change, so that no net
-passes the kit's fanout limit of eight, and lies nearest its group. The
-candidates are found by ``eco/find_taps.py``, which gives the registers,
-SRAM outputs and ports of a routed netlist and of the release 1.0 a0
-netlist of commit ``817cc15``, on which the earlier taps were proved, the
-same random values over 24,576 states, half of them biased towards sums at
-their maximum, and takes each net that equals the earlier tap or its
-complement on all of them. The whole change is proved equal to the patched
-RTL (section 13.5). ``record_stage_valid[2]``, ``clear_valid``, the
-core reset, ``pick_valid`` and ``test_mode`` are taken from copies near each
-group under the same fanout rule.
+meets the stored sum, and the carries lie on some of the block's worst setup
+paths. A tap is a net that carries the adder's carry or its complement,
+drives at most seven loads before the change, so that no net passes the
+kit's fanout limit of eight, and lies nearest its group. The candidates are
+found by ``eco/find_taps.py``. It takes as reference the release 1.0 a0
+netlist of commit ``817cc15`` and that commit's tap table, which was proved
+on it. It gives the registers, SRAM outputs and ports of a routed netlist
+and of the reference the same random values over 24,576 states, half of them
+biased towards sums at their maximum, and takes each net that equals a
+reference tap or its complement on all of them. The whole change is proved
+equal to the patched RTL (section 13.5). ``record_stage_valid[2]``,
+``clear_valid``, the core reset, ``pick_valid`` and ``test_mode`` are taken
+from copies near each group under the same fanout rule.
 
 A new path from a carry passes through two gates, the OAI and the AOI, into
 the flag's flop, and the extra load on the carry is one gate input and a
@@ -1063,19 +1064,19 @@ from the macro is 1.5 ns or more at the fast corner, because the macro's
 clock to output is long there too. It gains hold at the SRAM inputs, which
 needed one delay cell each in release 1.0 (section 10.2).
 
-The capture registers of the signed grade layouts (signoff-7) were measured
-afterwards with the capture item of the floorplan check, pin centre to pin
-centre through any buffers on the net. In fast a0 one register,
-``u_bank2.charge_word[12]``, lies 487.8 um from its ``A_DOUT`` pin and the
-other 255 within 150 um. In fast b0 all 256 lie within 43.4 um. The 372 to
-661 um of the grade review (finding F3) were read on the layouts of
-fast-2, which that review read, before the clock step bounded its slew. The distances stand until
-the grade is laid out again, because the grade is signed off with them
-(its worst setup slack is +0.284 ns in fast a0), and holding the register
-at its pin means a new layout of the grade with new signed figures. Release
-1.3 holds the rule from its first layout (section 15.6). Release 1.0's
-layouts, measured the same way, hold one register at 216.1 um in a0 and 11
-over 150 um, up to 764.3 um, in b0.
+The floorplan check reports the grade's capture registers without holding
+them, pin centre to pin centre through any buffers on the net. In
+signoff-12's fast a0 all 256 lie within 150 um of their ``A_DOUT`` pin,
+44.3 um at most. In fast b0 three lie further:
+``u_bank3.charge_word[12]`` at 727.6 um, ``u_bank0.thermal_word[6]`` at
+284.9 um and ``u_bank3.charge_word[18]`` at 177.6 um. The 372 to 661 um of
+the grade review (finding F3) were read on the layouts of fast-2, which
+that review read, before the clock step bounded its slew. The grade is
+signed off with these distances (its worst setup slack is +0.338 ns in
+fast a0 and +0.355 ns in fast b0), and holding the registers at their pins
+would take a new layout of the grade. Release 1.3 holds the rule (section
+15.6). In signoff-12's release 1.0 layouts the check reports one register
+over 150 um in a0 (178.8 um) and four in b0, up to 670.7 um.
 
 14.3 Clock structure
 --------------------
@@ -1460,10 +1461,10 @@ those more than 100 um from their pin are moved, with the cells between,
 to the pin's x, just beyond the macro's 7.56 um keep-out, and detailed
 placement legalizes them (``flow/low_power/place_capture.tcl``). The chains
 are stitched after the move. The floorplan check holds the bound for
-release 1.3 and reports the largest distance. The rule is new. Release
-1.0's b0, rebuilt from the same flow, has 11 registers over 150 um
-(764.3 um at most) and its a0 one (216.1 um), so the check prints that
-figure for the earlier releases without failing them.
+release 1.3 and reports the largest distance. Release 1.0's layouts of
+signoff-12, built without the move, have four registers over 150 um in b0
+(670.7 um at most) and one in a0 (178.8 um), so the check reports the
+distances of releases 1.0 to 1.2 without failing them.
 
 The repairs behind the tree and after global routing estimate wire
 capacitance as sign-off extracts it, 1.12 times the nominal value at the
@@ -1474,27 +1475,28 @@ the read path at 6.944 ns has the budget of section 10.1.
 15.7 Measured power
 -------------------
 
-The layouts of release 1.3 built after the power-up mend (signoff-12) meet
-the goal in both revisions. Sign-off's workload power by group is given
-below beside release 1.1's layouts of the same revision before the mend
-(eco-1), from the same bench run and activity source.
+The layouts of release 1.3 of signoff-12 meet the goal in both revisions.
+Sign-off's workload power by group is given below beside the release 1.1
+layouts of signoff-12 of the same revision, from the same bench run and
+activity source.
 
 .. table:: Workload power, release 1.1 and release 1.3 (mW)
 
    =====================  =======  =======  =======  =======
    Group                  a1       a0       b1       b0
    =====================  =======  =======  =======  =======
-   Registers              28.15    11.01    28.15    11.01
-   Clock network          10.69    6.70     11.18    7.78
-   SRAM macros            25.27    25.28    25.27    25.28
-   Combinational logic    0.68     0.62     0.68     0.61
-   Total                  64.79    43.60    65.28    44.68
+   Registers              28.14    11.01    28.21    11.01
+   Clock network          10.72    6.70     11.16    7.78
+   SRAM macros            25.28    25.28    25.28    25.28
+   Combinational logic    0.71     0.62     0.69     0.61
+   Total                  64.85    43.60    65.34    44.68
    =====================  =======  =======  =======  =======
 
-The saving is 21.2 mW in a0 and 20.6 mW in b0, against 21.8 mW expected in
+The saving is 21.3 mW in a0 and 20.7 mW in b0, against 21.8 mW expected in
 section 15.2, and the layouts end 11.4 and 10.3 mW under 55.0 mW. On the
 full-field run sign-off's power check gives 63.8 mW in a0 and 64.7 mW in
-b0, against 75.6 mW in a1 and 76.0 mW in b1, a saving of 11.8 and 11.3 mW.
+b0, against 75.6 mW in a1 and 76.0 mW in b1 of eco-1 (the full-field run
+was not made on signoff-12's a1 and b1), 11.8 and 11.3 mW less.
 The registers take 23.0 mW there and the macros 27.0 mW, because the lanes'
 gates stay open for most of each scan when every subfield is loaded. The
 full field is therefore near release 1.1's workload figure, and the chip's
@@ -1979,9 +1981,9 @@ grows by the map's logic and one macro.
 17.7 Measured power
 -------------------
 
-The layouts of release 1.5 built after the power-up mend (signoff-12) meet
-the limit in both revisions. Sign-off's power by group on the full field is
-given below beside release 1.3's layouts of the same revision.
+The layouts of release 1.5 of signoff-12 meet the limit in both
+revisions. Sign-off's power by group on the full field is given below
+beside release 1.3's layouts of signoff-12 of the same revision.
 
 .. table:: Full-field power, release 1.3 and release 1.5 (mW)
 
@@ -2008,15 +2010,15 @@ with the macros at 4.14 mW.
 Release 1.5's RTL is release 1.3's patched copy with
 ``field_power/rtl.patch`` applied on top, in ``build/field_power/src``, and
 its design description ``build/field_power/design.json`` lists the two new
-files and both macros. The files that releases 1.0 to 1.4 build from are
-not changed, and their layouts do not move. The release runs release 1.3's
-flow in its own build folder (``build/field_power/flow``) with the base
+files and both macros. The files that releases 1.0 to 1.4 build from are not
+changed, and their layouts do not move. The release runs release 1.3's flow
+in its own build folder (``build/field_power/flow``) with the base
 constraints and the settings of ``flow/field_power`` on top of release
 1.3's: the map's views, its place and macro grid, the spare groups found
 from the two SRAM rows alone, and the clock gates held in place. The tree
 builder moves clock gates off the centroid that they were placed at
-(release 1.3's b0 ring shift gate by 388 um), so each gate is held FIRM
-from its move before the tree until global routing has been repaired,
+(gates-1: release 1.3's b0 ring shift gate by 388 um), so each gate is held
+FIRM from its move before the tree until global routing has been repaired,
 and the floorplan check holds each gate within 20 um of its registers'
 centroid behind the tree.
 

@@ -17,14 +17,11 @@ ordered.
 ## Releases
 
 Each release is signed off when the sign-off command gives SIGNOFF PASS.
-After the power-up mend of the east and west ports (the registers that
-drive `chg_ready` and `pick_valid` take `core_rst_n` at once; SFSCHED
-interface specification, section 6), every release was built again from
-its RTL and signed off in signoff-12, in parts from clean clones of
-`7424f17`, `cc12de6` and, for release 1.1, `7fdc2c8`, whose inputs for the
-other releases are the same. Their targets, results and open items are
-given in full in the [SFSCHED releases datasheet](doc/releases.rst), one
-section a release.
+The layouts of every release were built from its RTL and signed off in
+signoff-12, in parts from clean clones of `7424f17`, `cc12de6` and, for
+release 1.1, `7fdc2c8`, whose inputs for the other releases are the same.
+Their targets, results and open items are given in full in the [SFSCHED
+releases datasheet](doc/releases.rst), one section a release.
 
 | Release | Layouts | Verdict | Signed off by | Commit of the figures | Datasheet |
 |---|---|---|---|---|---|
@@ -37,11 +34,9 @@ section a release.
 
 Releases 1.0 to 1.5 are signed off, and what stays open in them is listed
 under Open items below. The figures in this README are those of signoff-12,
-whose rows of `runs/signoff.csv` were committed at `5daa37f`. Every
-sign-off run of the gate-level bench (gatesim) passes, from every register
-at one too, on all eleven layouts, where release 1.1's a1 of the RTL before
-the mend failed it (signoff-12, section 3). Some steps of the parts were
-run one by one after a stop, as the signoff-12 record says.
+whose rows of `runs/signoff.csv` were committed at `5daa37f`. Sign-off's
+gate-level bench (gatesim), which also runs from every register at one,
+passes on all eleven layouts.
 
 ## Targets and results
 
@@ -74,18 +69,18 @@ The other releases are given in the datasheet.
 
 ## Open items
 
-- The kit's extra DRC rules were not run on the layouts of signoff-12. They found no marker on the layouts of releases 1.0 to 1.4 before the power-up mend, and their run on release 1.5 was stopped before its end (datasheet, sections 2.3 to 7.3). The density rules were never run, because the block has no fill.
-- The release-bar runs (`signoff run --release`, which adds the comparison with the recorded figures) were run again on releases 1.0, 1.3 and 1.5 (release-8). Releases 1.1, 1.2 and 1.4 rest on their sign-off runs in signoff-12.
-- In each release's draw the survivors are those of the draw before the mend, most of them under a number one higher. Release 1.0's undecided mutants are now 99 and 100, and six more survivors are explained but not proved; the proofs of the mutant survivors ran on the RTL before the mend and were not run again (datasheet, sections 2.3 and 3.3, and the mutants record, section 7).
+- The kit's extra DRC rules were not run on the layouts of signoff-12; the drc-extra record holds their runs on earlier layouts of releases 1.0 to 1.4 (datasheet, sections 2.3 to 7.3). The density rules were never run, because the block has no fill.
+- The release-bar runs (`signoff run --release`, which adds the comparison with the recorded figures) were run on the layouts of releases 1.0, 1.3 and 1.5 (release-8), and not on those of releases 1.1, 1.2 and 1.4, which rest on their sign-off runs in signoff-12.
+- Release 1.0's draw leaves mutants 99 and 100 undecided, and six more survivors are explained but not proved. The proofs of the mutant survivors ran on the RTL of an earlier commit and were not run on the present RTL (datasheet, sections 2.3 and 3.3, and the mutants record, section 7).
 - The hand-off SPEF corners are sign-off's scaled nominal extraction (datasheet, section 2.3).
 - Release 1.1 leaves the clip flags unscanned, and the fast grade's bit 25 clip leg has no scan pattern (datasheet, sections 3.3 and 4.3).
-- The fast grade's SRAM clock advance left fast b0's bank 3 charge RAM 0.109 ns short of its margin for the repair to close, and the capture distance of the grade's layouts was not measured after the mend (datasheet, section 4.3).
-- The sign-off mutant draw counts a survivor that only the clock-gating test catches (mutant 93, formerly 92) in releases 1.3, 1.4 and 1.5 (datasheet, sections 5.3 to 7.3).
-- Release 1.3 is judged by sign-off's power, which the flow's own report read 11.5 mW lower on release 1.1, and findings L1 and L2 were declined (datasheet, section 5.3).
+- The fast grade's SRAM clock advance left fast b0's bank 3 charge RAM 0.109 ns short of its margin for the repair to close, and three of fast b0's capture registers lie over 150 um from their SRAM read pins, up to 727.6 um, which the grade's floorplan check reports and does not hold (datasheet, section 4.3).
+- The sign-off mutant draw counts a survivor that only the clock-gating test catches (mutant 93) in releases 1.3, 1.4 and 1.5 (datasheet, sections 5.3 to 7.3).
+- Release 1.3 is judged by sign-off's power, which the flow's own report read 11.5 mW lower on the release 1.1 layouts of power-1, and findings L1 and L2 were declined (datasheet, section 5.3).
 - The reason for c0's low static drop was read without a drop map, and review findings C3 and C5 are left open (datasheet, section 6.3).
 - The clock gates that the tree builder moves are held to 200 um in c0 alone, and release 1.5 holds its gates in place (datasheet, section 6.3).
-- `make signoff` was not run as one command after the mend: signoff-12 ran it in parts, some steps one by one after a stop, and the commits after `7fdc2c8` change only comments of release 1.1's tap tables, the Makefile's `signoff` list, records and documents; the stage that reads the tap tables was run again at `97e9ca6` and gave the same final DEFs (signoff-12 record).
-- Release 1.5's draw leaves survivor 15 open, counts 93, 100, 108 and 111 (formerly 92, 99, 107 and 110) as survivors that its own tests or proofs settle, and review finding P8 has no test of its own. Its a0 came out of the rebuild with 1,722 hold buffers against 501 before and 2% more cell area, for a reason not traced (datasheet, section 7.3).
+- `make signoff` was not run as one command on the present sources: signoff-12 ran it in parts, some steps one by one after a stop, and the commits after `7fdc2c8` change the comments of release 1.1's tap tables and add their generator, `eco/find_taps.py`, put release 1.1's stage back into the Makefile's `signoff` list, share the DEF reader of the spare-table check with that generator (`5b2823c`, after which both tap tables come out byte for byte and the five spare tables still match their layouts), and change records and documents. The stage that reads the tap tables was run again at `97e9ca6` and gave the same final DEFs (signoff-12 record).
+- Release 1.5's draw leaves survivor 15 open, counts 93, 100, 108 and 111 as survivors that its own tests or proofs settle, and review finding P8 has no test of its own. Its a0 has 1,722 hold buffers, against 501 in a build of the same a0 from the RTL of `817cc15` with the same flow, and 2% more cell area than that build; the cause was not traced (datasheet, section 7.3).
 
 ## Building and testing
 
