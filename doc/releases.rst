@@ -274,11 +274,10 @@ the repairs use sign-off's corner wire capacitance (fast-4).
 The layouts of the grade are those of signoff-12: ``make signoff-fast
 SIGNOFF_FLAGS=--record`` from a clean clone of ``cc12de6`` built them from
 release 1.1's RTL and gave SIGNOFF PASS on fast a0 and fast b0, 28 checks
-each (the lock check needs the lock folder
-beside the project). Its own checks, which compare with release 1.0's
-layouts, were run one by one after release 1.0's final DEFs and views had
-been copied in from the clone that built them, and all passed (signoff-12
-record).
+each (the lock check needs the lock folder beside the project). Its own
+checks, which compare with release 1.0's layouts, were run one by one after
+release 1.0's final DEFs and views had been copied in from the clone that
+built them, and all passed (signoff-12 record).
 
 4.2 Targets and results
 -----------------------
