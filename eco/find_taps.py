@@ -29,7 +29,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
-from spare_table import read_placements  # noqa: E402
+from spare_table import group_centres, read_placements  # noqa: E402
 
 LIBERTY = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                        "platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib")
@@ -161,18 +161,11 @@ def main():
         candidates = found if candidates is None else {k: candidates[k] & found[k] for k in found}
 
     placed, units = read_placements(new_def)
+    centres = group_centres(placed, units, new_def)
     place = {name: (x / units, y / units) for name, (x, y) in placed.items()}
 
-    centres = {}
-
-    def centre(group):
-        if group not in centres:
-            points = [p for name, p in place.items() if name.startswith(group + "_")]
-            centres[group] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-        return centres[group]
-
     def distance(inst, group):
-        (x, y), (gx, gy) = place[inst.replace("\\", "")], centre(group)
+        (x, y), (gx, gy, _) = place[inst.replace("\\", "")], centres[group.removeprefix("spare_")]
         return abs(x - gx) + abs(y - gy)
 
     load_pins = {}

@@ -37,9 +37,9 @@ def read_placements(path):
     return places, units
 
 
-def read_groups(path):
-    """{group: (x, y, cells)}, centres of the cells' origins in um."""
-    places, units = read_placements(path)
+def group_centres(places, units, path):
+    """{group: (x, y, cells)} of read_placements' result, centres of the
+    cells' origins in um."""
     groups = {}
     for name, (x, y) in places.items():
         match = re.match(r"spare_(r\d+c\d+|gap_[ns])_\S", name)
@@ -52,6 +52,11 @@ def read_groups(path):
     return {group: (sum(x for x, _ in cells) / len(cells) / units,
                     sum(y for _, y in cells) / len(cells) / units, len(cells))
             for group, cells in groups.items()}
+
+
+def read_groups(path):
+    """{group: (x, y, cells)} of a DEF's spare groups"""
+    return group_centres(*read_placements(path), path)
 
 
 def order(group):
